@@ -1,0 +1,71 @@
+// Bucket compare and hit select
+
+module hte_lane_compare
+  import hte_pkg::*;
+(
+  input  logic [VRF_W-1:0]               key_vrf,
+  input  logic                           key_ipv6,
+  input  logic [KEY_W-1:0]               key,
+  input  logic [MACROS-1:0][DATA_W-1:0]  words,
+  input  logic [MACROS-1:0]              uncorrectable,
+  output logic                           hit,
+  output logic [NH_W-1:0]                hit_nh,
+  output logic                           damaged
+);
+
+  localparam int SLOTS = WAYS * HALVES;
+
+  logic [3:0][31:0]         key_chunk;
+  logic [SLOTS-1:0]         half_match;
+  logic [SLOTS-1:0]         half_usable;
+  logic [SLOTS-1:0]         lost;
+  logic [SLOTS-1:0]         candidate;
+  logic [SLOTS-1:0][NH_W-1:0] half_nh;
+
+  // chunk each half position compares against
+  assign key_chunk[0] = key[31:0];
+  for (genvar q = 1; q < 4; q++) begin : g_chunk
+    assign key_chunk[q] = key_ipv6 ? key[32*q +: 32] : key[31:0];
+  end
+
+  // match every half
+  for (genvar s = 0; s < SLOTS; s++) begin : g_half
+    localparam int MACRO = s / 2;
+    localparam int SIDE = s % 2;
+    localparam int QUARTER = (s % HALVES) % 4;
+    logic [HALF_W-1:0] entry;
+    assign entry = words[MACRO][HALF_W*SIDE +: HALF_W];
+    assign half_usable[s] = !uncorrectable[MACRO];
+    assign half_match[s] = entry[HALF_VALID]
+                           && (entry[HALF_IPV6] == key_ipv6)
+                           && (entry[HALF_VRF_LSB +: VRF_W] == key_vrf)
+                           && (entry[HALF_ADDR_LSB +: 32] == key_chunk[QUARTER]);
+    assign lost[s] = entry[HALF_LOST];
+    assign half_nh[s] = entry[HALF_NH_LSB +: NH_W];
+  end
+
+  // IPv4 halves hit alone, IPv6 pairs need all four halves
+  for (genvar s = 0; s < SLOTS; s++) begin : g_candidate
+    if ((s % HALVES) % 4 == 0 && (s % HALVES) + 3 < HALVES) begin : g_pair_head
+      logic pair_hit;
+      assign pair_hit = &(half_match[s +: 4] & half_usable[s +: 4]);
+      assign candidate[s] = key_ipv6 ? pair_hit : (half_match[s] && half_usable[s]);
+    end else begin : g_single
+      assign candidate[s] = !key_ipv6 && half_match[s] && half_usable[s];
+    end
+  end
+
+  // lowest-numbered hit wins
+  always_comb begin
+    hit_nh = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (candidate[s]) begin
+        hit_nh = half_nh[s];
+      end
+    end
+  end
+
+  assign hit = |candidate;
+  assign damaged = (|uncorrectable) || (|(lost & half_usable));
+
+endmodule

@@ -1,0 +1,115 @@
+// Drop release queue
+
+module hte_drop_queue
+  import hte_pkg::*;
+#(
+  parameter int DEPTH = 8,
+  parameter int POINTER_W = $clog2(DEPTH)
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 enable,
+
+  // gleans that found the CAM full
+  input  logic                 glean_drop,
+  input  logic [HASH_IN_W-1:0] glean_drop_key,
+  input  logic [1:0]           gleans_pending,
+
+  // entries dropped after the retry limit
+  input  logic                 retry_drop,
+  input  logic [HASH_IN_W-1:0] retry_drop_key,
+  output logic                 drop_reserve,
+
+  // drop release stream
+  output logic                 dr_valid,
+  output logic [VRF_W-1:0]     dr_vrf,
+  output logic                 dr_ipv6,
+  output logic [KEY_W-1:0]     dr_key,
+  input  logic                 dr_ready,
+  output logic [4:0]           drop_free
+);
+
+  logic [DEPTH-1:0][HASH_IN_W-1:0] slot_key;
+  logic [POINTER_W-1:0]            write_pointer;
+  logic [POINTER_W-1:0]            read_pointer;
+  logic [POINTER_W:0]              count;
+
+  // push the glean drop first and the retry drop behind it
+  logic                 pop;
+  logic [POINTER_W-1:0] retry_pointer;
+  logic [POINTER_W:0]   pushes;
+
+  assign pop = dr_valid && dr_ready;
+  assign retry_pointer = write_pointer + POINTER_W'(glean_drop);
+  assign pushes = (POINTER_W + 1)'(glean_drop) + (POINTER_W + 1)'(retry_drop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      write_pointer <= write_pointer + POINTER_W'(pushes);
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      count <= count + pushes - (POINTER_W + 1)'(pop);
+    end
+  end
+
+  for (genvar s = 0; s < DEPTH; s++) begin : g_slot
+    logic                 glean_write;
+    logic                 retry_write;
+    logic                 slot_clk;
+    logic [HASH_IN_W-1:0] key;
+
+    assign glean_write = glean_drop && write_pointer == POINTER_W'(s);
+    assign retry_write = retry_drop && retry_pointer == POINTER_W'(s);
+
+    hte_clock_gate u_slot_gate (
+      .clk      (clk),
+      .enable   (glean_write || retry_write),
+      .scan_en  (scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      key <= glean_write ? glean_drop_key : retry_drop_key;
+    end
+
+    assign slot_key[s] = key;
+  end
+
+  // hold the drop stream until the flush has gone
+  logic [HASH_IN_W-1:0] head_key;
+
+  assign head_key = slot_key[read_pointer];
+  assign dr_valid = enable && count != '0;
+  assign dr_vrf = head_key[HASH_IN_W-1 -: VRF_W];
+  assign dr_ipv6 = head_key[KEY_W];
+  assign dr_key = head_key[KEY_W-1:0];
+
+  // One slot is kept back from the figure given to the glean grant, so a retry drop
+  // always has room. It is spent by a retry drop and given back by the next pop, after
+  // which the granted gleans again fit beside the queue.
+  logic [POINTER_W+1:0] claimed;
+
+  assign claimed = (POINTER_W + 2)'(count) + (POINTER_W + 2)'(gleans_pending) + 1'b1;
+  assign drop_free = (claimed >= (POINTER_W + 2)'(DEPTH)) ? 5'd0 : 5'(DEPTH - claimed);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_reserve <= 1'b1;
+    end else if (pop) begin
+      drop_reserve <= 1'b1;
+    end else if (retry_drop) begin
+      drop_reserve <= 1'b0;
+    end
+  end
+
+  // check that the queue never overflows
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    count + pushes <= (POINTER_W + 1)'(DEPTH) + (POINTER_W + 1)'(pop));
+
+endmodule

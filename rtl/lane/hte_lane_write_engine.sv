@@ -45,6 +45,7 @@ module hte_lane_write_engine
   logic                r_whole;
   logic                r_read;
   logic                r_other;
+  logic                r_raw;
 
   // write stage
   logic                w_valid;
@@ -86,7 +87,6 @@ module hte_lane_write_engine
   logic [HALF_W-1:0]   entry_half [4];
   logic [DATA_W-1:0]   low_data;
   logic [DATA_W-1:0]   high_data;
-  logic [DATA_W-1:0]   encode_input;
   logic [HALF_W-1:0]   new_half;
   logic [DATA_W-1:0]   read_word;
   logic [DATA_W-1:0]   merged;
@@ -96,6 +96,7 @@ module hte_lane_write_engine
   assign r_merge = (r_command.op == OP_INSTALL4) || (r_command.op == OP_DELETE4);
   assign r_whole = (r_command.op == OP_INSTALL6) || (r_command.op == OP_WRITE) || (r_command.op == OP_WRITE_RAW);
   assign r_read = (r_command.op == OP_READ);
+  assign r_raw = (r_command.op == OP_WRITE_RAW);
   assign r_other = !r_merge && !r_whole && !r_read;
 
   // offers for an idle slot
@@ -146,7 +147,6 @@ module hte_lane_write_engine
   end
 
   assign high_data = {entry_half[3], entry_half[2]};
-  assign encode_input = w_encoding ? w_merged : low_data;
 
   // merge the new half into the word read back
   always_comb begin
@@ -185,8 +185,8 @@ module hte_lane_write_engine
     end else if (whole_go) begin
       w_valid <= 1'b1;
       w_waiting <= 1'b0;
-      w_encoding <= 1'b0;
-      w_ready <= 1'b1;
+      w_encoding <= !r_raw;
+      w_ready <= r_raw;
       w_pair <= (r_command.op == OP_INSTALL6);
     end else if (write_go) begin
       w_valid <= 1'b0;
@@ -210,8 +210,11 @@ module hte_lane_write_engine
     end
   end
 
+  // hold the data word until it is encoded
   always_ff @(posedge clk) begin
-    if (w_waiting && merge_valid) begin
+    if (whole_go) begin
+      w_merged <= low_data;
+    end else if (w_waiting && merge_valid) begin
       w_merged <= merged;
     end
   end
@@ -220,15 +223,17 @@ module hte_lane_write_engine
   always_ff @(posedge clk) begin
     if (!rst_n || !ready) begin
       w_word_low <= '0;
-      w_word_high <= '0;
+    end else if (whole_go && r_raw) begin
+      w_word_low <= r_command.key;
     end else if (w_encoding) begin
-      w_word_low <= secded_encode(encode_input);
+      w_word_low <= secded_encode(w_merged);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !ready) begin
+      w_word_high <= '0;
     end else if (whole_go) begin
-      if (r_command.op == OP_WRITE_RAW) begin
-        w_word_low <= r_command.key;
-      end else begin
-        w_word_low <= secded_encode(encode_input);
-      end
       w_word_high <= secded_encode(high_data);
     end
   end

@@ -806,8 +806,12 @@ pulse, and a read that finds one or more uncorrectable words gives one
 without reading them, so the old content does not matter.
 
 An ECC report carries the lane, way, bucket and word of an uncorrectable
-word. Each lane holds one report at a time, and a report found while one is
-waiting is dropped (its stat pulse still counts). A report that reaches the
+word. When one read finds several, the lowest macro index is reported (way 0
+first, then the lowest word). Each lane holds one report at a time, and a
+report found while one is waiting is dropped. A lane also does not report
+again the location of the last report it sent, until its next table write of
+any kind, so that a busy bucket with a bad word does not take every glean
+bus slot. The stat pulse is given in both cases. A report that reaches the
 top is stored in ``ECC_LOCATION``, replacing the previous one, and sets
 ``IRQ_STATUS[0]``. The repair is the CPU's job: read the word from another
 lane and write it back with WRITE.
@@ -1401,17 +1405,19 @@ top connects them straight through.
      - out
      - 1
      - 300 ps
-     - pulse per GNQ result
+     - pulse per GNQ result, one cycle before the result is on ``res_*``
    * - ``stat_ecc_single``
      - out
      - 1
      - 300 ps
-     - pulse per read that found a corrected word
+     - pulse per read that found a corrected word, two cycles before a
+       lookup's result is on ``res_*``
    * - ``stat_ecc_double``
      - out
      - 1
      - 300 ps
-     - pulse per read that found an uncorrectable word
+     - pulse per read that found an uncorrectable word, with the same
+       timing
    * - ``scan_en``
      - in
      - 1
@@ -1498,18 +1504,44 @@ When an INSTALL4, INSTALL6 or PURGE enters the FIFO, the lane removes its key
 from the glean queue and queues no glean for that key until its ``wr_done``.
 ``wr_done`` is given only once the write is in the macro and every lookup
 that read the old word has left the result register, so a lookup taken after
-``wr_done`` sees the new content. The top presents READ to every lane, and
-every lane answers. The top keeps only the answer of the lane named in
-``CMD``.
+``wr_done`` sees the new content. A command that completes in cycle ``t``
+(its last write or, for READ, its read goes to the macro, or SUBNET and PURGE
+reach the engine) gives ``wr_done`` in the cycle after edge ``t + 6``. When
+two commands complete together, their pulses follow in order in consecutive
+cycles. The shortest time from ``wr_valid`` to ``wr_done`` is about 10 cycles
+(a whole-word write into an idle lane), and you should not rely on it.
+
+For INSTALL4, INSTALL6 and PURGE with ``wr_ipv6`` = 0, the lane forces
+``wr_key[127:32]`` to 0. The values of WRITE, WRITE_RAW and SUBNET are not
+masked. The subnet table keeps only the top 64 bits of an IPv6 prefix
+(``wr_key[127:64]``) and ``wr_key[31:0]`` of an IPv4 prefix, and ignores
+``wr_nh[11:8]``.
+
+The top presents READ to every lane, and every lane answers. The top keeps
+only the answer of the lane named in ``CMD``. An op code that is not listed
+does nothing but give its ``wr_done``.
+
+After ``rst_n`` rises, the clear starts one cycle later, and ``req_ready``
+rises 257 cycles after the first cycle with ``rst_n`` high.
 
 Glean port
 ~~~~~~~~~~
 
-``gl_valid`` and the item come from a register and hold until taken. An item
-is taken at the edge that ends a cycle with ``gl_grant`` = 1 and
-``gl_valid`` = 1. The lane sends queued gleans, read responses and ECC
-reports on this port, and their order is not specified. A glean leaves the
-glean queue when it is taken.
+``gl_valid`` and the item come from a register. An item is taken at the edge
+that ends a cycle with ``gl_grant`` = 1 and ``gl_valid`` = 1. Because the lane
+registers ``gl_grant``, ``gl_valid`` still shows the taken item during the
+next cycle, and the next item appears one cycle after that. Grants to one
+lane must therefore be at least 2 cycles apart, and the fixed rotation makes
+them 8 apart.
+
+An item waits on the port until it is taken, with one exception. A glean
+whose key an INSTALL4, INSTALL6 or PURGE removes from the queue is withdrawn
+(``gl_valid`` falls) and never sent. A glean stays in its queue entry until it
+is taken, so it counts as queued for the decision rules until then.
+
+The port sends a read response first, then an ECC report, then a glean, and
+takes the queued gleans in round-robin order. For read responses and ECC
+reports, ``gl_vrf`` and ``gl_ipv6`` are 0.
 
 .. list-table:: ``gl_key`` by kind
    :header-rows: 1
@@ -1522,5 +1554,5 @@ glean queue when it is taken.
    * - 1 read response
      - the raw stored word
    * - 2 ECC report
-     - [15] 1 (double error), [12] way, [11:4] bucket, [2:0] word, other
-       bits 0
+     - [15] 1 (double error), [12] way, [11:4] bucket, [2:0] word, every
+       other bit 0

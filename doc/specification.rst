@@ -1,0 +1,690 @@
+Host table engine specification
+===============================
+
+The host table engine (HTE) is the host-table lookup and neighbour-learning
+block of a layer-3 switch, built in ASAP7 for a 1.0 GHz core clock. It serves
+eight ingress pipelines of 600 Gb/s, each of which needs one host lookup per
+packet, 893 Mpps at the minimum packet size. Each pipeline has a lane of its
+own with a full copy of the host table, so the eight lookups of a cycle never
+compete. The top learns unresolved neighbours through the CPU, installs the
+replies into all eight copies at once, and tells the buffer manager when the
+packets it parked for a key can go.
+
+The block is built as two levels: the lane partition ``hte_lane``, hardened
+once and placed eight times (``u_lane0`` to ``u_lane7``, west to east), and
+the top ``hte``. What you see at the ports and registers, with every rule a
+testbench needs, is given in the *Host table engine interface*, and this
+document does not repeat it.
+
+.. list-table:: Names
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Names
+   * - levels
+     - ``hte`` (top), ``hte_lane`` (partition)
+   * - clocks
+     - ``clk`` (core, 1.0 GHz), ``pclk`` (APB, 100 MHz, asynchronous to
+       ``clk``)
+   * - resets
+     - ``rst_n`` (core), ``presetn`` (APB), active low and asynchronous at
+       the pins
+   * - modes
+     - ``func``, ``shift`` (scan shift, both clocks at 10 ns)
+   * - sizing parameter
+     - ``BUCKET_WORDS``, words per bucket per way, planned 4, accepted 3 to 5
+   * - wrappers
+     - ``hte_sram`` (ASAP7 ``fakeram_256x128``), ``hte_clock_gate`` (ASAP7
+       integrated clock gate), ``hte_sync`` (two-flop synchronizer)
+
+Lane
+----
+
+Pipeline
+~~~~~~~~
+
+A lane takes one key per cycle and returns its result six cycles later,
+always. The requirement allows up to eight.
+
+.. list-table:: Lane stages
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - L0
+     - request register at the north pins
+   * - L1
+     - IPv4 masking of address bits 127:32, both hashes, and the SRAM
+       address, enable and write controls, from the lookup or, in an idle
+       slot, from the write engine
+   * - L2
+     - SRAM read, with every 128-bit word registered next to its macro, and
+       the subnet match
+   * - L3
+     - SEC-DED syndrome and correction of every word
+   * - L4
+     - compare of every slot (8 IPv4 half-words or 2 IPv6 pairs per way),
+       next hop of the first hit, ECC report capture
+   * - L5
+     - result select (hit, glean, glean-not-queued or miss) and the glean
+       queue check and update
+   * - L6
+     - result register at the south pins
+
+The SRAM outputs go straight into registers because the macro has only a
+typical timing view, which sign-off derates by 10%. Keeping the macro's
+read path alone in its stage leaves room for that derate.
+
+Table organisation and capacity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane holds ``2 x BUCKET_WORDS`` macros of 256 x 128 bits. Macro ``way x
+BUCKET_WORDS + word`` holds word ``word`` of every bucket of its way, with the
+bucket index as address, so one lookup reads every macro in the same cycle at
+two addresses (``h0`` for way 0, ``h1`` for way 1). A word holds two IPv4
+entries, or half of an IPv6 entry, under an extended Hamming (128,120) code.
+
+The capacity of one copy is ``2 x 256 x 2 x BUCKET_WORDS`` IPv4 hosts: 3,072,
+4,096 and 5,120 at three, four and five words. An IPv6 host takes the place
+of four IPv4 hosts. The stored format, the hashes and the decision rules are
+given in the *Host table engine interface* (sections Table format, Hashes and
+Lookups).
+
+Glean queue and subnet table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane keeps its connected subnets in a 16-entry table of flops, written
+by the SUBNET command. A key that misses the table but matches a subnet is
+queued in the lane's 4-entry glean queue, unless it is already queued or the
+lane is writing it. The queue drains over the glean bus. When the queue is
+full, the result is glean-not-queued (GNQ): the buffer manager must not park
+the packet, because no release will come for it.
+
+Write engine and idle slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Writes use idle slots only, cycles in which no lookup reaches L1. At the
+packet rate a lane looks up 893 times in 1,000 cycles, so 107 cycles in
+1,000 (10.7%) are idle slots. A lookup never waits for a write.
+
+The write engine takes commands from an 8-entry write FIFO. An IPv6 install,
+a whole-word write and a read each take one idle slot. An IPv4 install or
+delete is a read-modify-write, because the check bits cover both halves: its
+read takes one idle slot and its merged write a later one. The engine
+overlaps the write of one command with the read of the next when the two use
+different macros. The merged word of a read-modify-write is ready 5 cycles
+after its read, so when idle slots are at least 5 cycles apart (at 893 Mpps
+they are 9 to 10 apart), a steady stream of commands puts a write and the
+next read into nearly every idle slot. A read is never overlapped with a write to its own macro,
+so a read always sees the words that earlier commands wrote. The install unit
+places consecutive installs in different macros where the bucket allows, to
+keep that overlap possible.
+
+A lane reports ``wr_done`` for a command once its write is in the macro and
+every lookup that read the old word has left the result register. On taking
+an install or PURGE into its FIFO, the lane removes the key from its glean
+queue and queues no glean for it until that ``wr_done``.
+
+After reset the write engine clears every word of every macro to zero, all
+macros together, which takes 256 cycles, and clears the subnet table, the
+glean queue and the FIFO. ``req_ready`` stays low until the clear ends.
+
+Top
+---
+
+The west block holds the APB slave and its crossing, the reply input
+register, the pending-key CAM with its timers, the solicitation output
+register, the drop-release queue and the install unit with its occupancy map.
+The band under the lanes holds one register station per lane for the
+broadcast pipeline, the acknowledge path and the glean bus, along with the
+reset pipeline and the clock trunk. The east block holds the release output
+register. The RTL splits it into ``hte_learn`` (reply, CAM,
+solicitation, drop-release queue, install unit) and ``hte`` (everything
+else).
+
+APB and crossing
+~~~~~~~~~~~~~~~~
+
+The APB slave is the only logic in the ``pclk`` domain. It carries each
+access to the register file in the ``clk`` domain with a four-phase request
+and acknowledge handshake through ``hte_sync``, and holds the address and
+data stable while the handshake runs. A core-ready flag crosses the other
+way, so that while the core is in reset or clearing, the slave ends accesses
+at once with ``apb_pslverr`` instead of waiting on a core that cannot answer.
+The interrupt output is registered in the ``pclk`` domain.
+
+Pending-key CAM
+~~~~~~~~~~~~~~~
+
+The CAM has 16 entries in flops. Each holds the key {VRF, IPv6 flag,
+address}, the next hop of the reply, a retry count and a 16-bit timer. In one
+cycle the registered reply key and the registered glean key are both matched
+against all 16 entries, and the reply is also compared with the glean of the
+same cycle.
+
+.. list-table:: CAM states
+   :header-rows: 1
+   :widths: 14 86
+
+   * - State
+     - Left when
+   * - FREE
+     - A glean matches no entry. The entry takes the key and goes to REQUEST,
+       or to INSTALL if the reply of the same cycle carries the same key.
+   * - REQUEST
+     - The solicitation request transfers on ``sol_*``: WAIT, timer started.
+       A reply for the key: INSTALL.
+   * - WAIT
+     - A reply for the key: INSTALL, with priority over the timer. The timer
+       reaches ``RETRY_TIMEOUT``: REQUEST again, or after ``RETRY_LIMIT``
+       requests a drop release and FREE.
+   * - INSTALL
+     - The install command has been sent and every lane has reported
+       ``wr_done`` for it: forward release with the reply's next hop, and
+       FREE.
+
+INSTALL has an internal sub-state that records whether the install command
+has been issued. A glean that matches any entry is absorbed. A reply that
+matches no entry or an entry in INSTALL is dropped and counted. A glean that
+finds no free entry is dropped, counted, and a drop release is queued for
+its key.
+
+Two rules close hazards found in review. A reply moves an entry from REQUEST
+as well as from WAIT, because the CPU can answer before the request has been
+taken from ``sol_*``, and an entry stuck
+in REQUEST would never be installed. A transfer on ``sol_*`` changes the
+entry only if it is still in REQUEST, because the request offered on the pins
+stays there until taken, even after the reply has arrived, and must not pull
+an entry out of INSTALL or act on a reused entry.
+
+Drop-release queue
+~~~~~~~~~~~~~~~~~~
+
+Drop releases (CAM full and retry limit) go into a queue after the CAM and
+ride the broadcast pipeline at the lowest priority, after forward and flush
+releases, installs and CPU commands. A burst of gleans at a full CAM would
+otherwise fill the pipeline with drop releases and stall installs, which are
+the only way out of the full state. The glean bus is throttled by the same
+queue: a grant is issued only while the queue has room for every glean
+already granted and still in flight, so a drop release never has to be
+discarded.
+
+Glean bus
+~~~~~~~~~
+
+The glean bus is one pipelined chain along the band, with a station under
+each lane. A 3-bit slot counter at the west end issues a grant every cycle to
+lane ``c mod 8`` for counter value ``c``, in a fixed rotation. The grant
+travels east one station per lane, the lane's item travels back west one
+station per lane, so the item of a grant issued in cycle ``c`` to lane ``N``
+reaches the CAM in cycle ``c + 2(N + 1) + k``, where ``k`` is the fixed
+number of registers at the two ends.
+
+No two items ever reach the CAM in the same cycle. Write ``c = 8m + N``. Two
+grants arrive together only if ``8m1 + 3 N1 = 8m2 + 3 N2``, so ``3(N1 - N2)``
+is a multiple of 8. Because 3 and 8 are coprime, ``N1 = N2``, and then
+``m1 = m2``: it is the same grant. The argument needs the rotation to be
+fixed. A grant that skipped idle lanes would break it: with only lanes 5, 6
+and 7 requesting, lane 6 granted in cycle ``c`` and lane 5 granted in cycle
+``c + 2`` both arrive in cycle ``c + 14 + k``. The top may withhold a grant
+to throttle, but it never changes the rotation. A lane therefore waits at
+most 8 cycles for its slot while the bus is not throttled.
+
+The bus carries gleans, read responses and ECC reports. Only gleans go to
+the CAM.
+
+Broadcast pipeline and releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every table command reaches all eight lanes through one pipeline with a
+register station under each lane. Station ``N`` drives lane ``N``'s
+``wr_*`` ports and feeds station ``N + 1``, so lane ``N`` gets a command one
+cycle after lane ``N - 1`` and every lane sees the commands in the same
+order. The copies therefore stay equal.
+
+Releases ride the same pipeline as a command of their own (op 9). The
+stations pass them on without presenting them to the lanes, and the east
+block registers them onto ``rel_*``. Sending a release straight from the
+west end would cross about 1,910 um in one cycle, about 1,050 ps at SS even
+on M6 with repeaters.
+
+The pipeline takes one command a cycle, chosen in this priority order:
+
+1. forward and flush releases,
+2. install commands (INSTALL4, INSTALL6 or PURGE),
+3. CPU commands,
+4. drop releases.
+
+Credits and acknowledge path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top holds 8 credits per lane, one for each entry of the lane's write
+FIFO. A table command (ops 1 to 8) is sent only when every lane has a
+credit, and each ``wr_done`` returns one, so no FIFO can overflow. Releases
+take no credit. The top keeps the commands in flight in order, and a command
+is complete when every lane's ``wr_done`` for it has come back.
+
+Lane ``N``'s ``wr_done`` returns west through ``N + 1`` stations, the same
+depth as lane ``N``'s path on the glean bus. A lane stops queueing gleans for
+a key when the install enters its FIFO, which is before its ``wr_done``, and
+an item goes onto the bus before any later ``wr_done`` of its lane. Because
+both travel the same depth, every glean of that key that a lane sent reaches
+the CAM before that lane's ``wr_done``, while the entry is still in INSTALL,
+and is absorbed. No stale glean can arrive after the release and open a new
+entry.
+
+Install unit and occupancy map
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The install unit computes the same two hashes as the lanes and keeps an
+occupancy map, one bit per half-word slot of the table (256 buckets x 2 ways
+x ``2 x BUCKET_WORDS`` bits, 4,096 flops at four words, in clock-gated flop
+rows). From it the unit chooses the slot, by the rule given in the *Host
+table engine interface* (section Install slot choice). An IPv6 entry goes
+only to a way with a free aligned word pair. Choosing the way with more free
+half-words instead can pick a way with six free half-words and no free pair,
+and report the table full while the other way has a pair. An IPv4 entry goes
+first to a word that already holds one entry, which keeps pairs free for
+IPv6.
+
+CPU writes go through the same pipeline and update the map from the valid
+bits of the written data, in pipeline order.
+
+Neighbour learning
+------------------
+
+The learning path gives these guarantees, which the testbench checks:
+
+- Every glean result with a queued or pending key is followed by exactly one
+  release that settles it, the first release for its key after the result
+  (forward, drop, or a flush after a core reset). A GNQ result is followed by
+  none.
+- A forward release for an installed key leaves the east pins only after
+  every lane has reported ``wr_done``. It therefore follows every glean
+  result for that key that read the old table content, and every lookup
+  taken after it hits.
+- A glean dropped for lack of a CAM entry gets a drop release, and a key
+  that reaches the retry limit gets one. Neither is ever discarded.
+- While a key has an entry, further gleans of it are absorbed, so the CPU
+  sees one request per attempt.
+
+A lane that cannot trust its buckets must not ask for an install. If a
+bucket holds an uncorrectable word or a half-word with the lost bit set, the
+key may be in the table already, so a subnet miss in that bucket returns GNQ
+and queues nothing. Installing it would put a second copy of the host into
+the other lanes' tables.
+
+Error correction
+----------------
+
+Every word read by a lookup or by a read-modify-write passes through a
+SEC-DED decoder. A single error is corrected and counted. The table is not
+scrubbed, so the CPU repairs words from the counters and the ECC report.
+
+A read-modify-write never merges into an uncorrectable word. Merging would
+put fresh check bits over bad data and turn a detected error into a wrong
+next hop in one lane. The lane writes the new half-word instead, sets the
+other half to zero with its lost bit set, and reports the location. The CPU
+then reads the word from another lane and writes it back. WRITE_RAW lets the
+CPU write any stored word, check bits included, which the ECC tests use to
+inject errors.
+
+Reset and clear
+---------------
+
+Each clock domain has its own reset, and either can be asserted alone. The
+rules a user sees are given in the *Host table engine interface* (section
+Reset). ``rst_n`` is synchronised once at the west end and then pipelined
+along the band with one register per station, so lane ``N`` leaves reset
+``N + 1`` cycles after the top and every lane leaves it at a known cycle.
+``presetn`` is synchronised in the ``pclk`` domain and resets only the APB
+slave.
+
+After a core reset every lane clears its table (256 cycles), and the top's
+core-ready flag rises once every lane has finished. The top keeps its credits
+at zero until then. Pending keys are lost in a core reset, so the first
+release after it is a flush (``rel_flush``) that tells the buffer manager to
+drop every packet it parked for this block.
+
+Protocol models
+---------------
+
+The install, acknowledge and release protocol is model-checked in Murphi
+before its RTL is written, in two models: one of the messages (two lanes,
+two keys, two CAM entries) and one of the CAM pipeline, cycle by cycle.
+``make model`` runs them outside CI. Their findings, the decisions their
+writer had to make, and what each model leaves out are recorded here when
+the models have run, and each counterexample becomes a case of the bench run
+``+test=model``. No model result is recorded yet.
+
+Clocking
+--------
+
+``clk`` enters at the middle of the south edge. The top's tree is a balanced
+trunk in the band that drives each lane's clock pin, at the middle of the
+lane's south edge, with equal delay. The top's registers hang on the nearest
+branch, and the band stations next to a lane are clocked to match that lane's
+internal register arrival, which the lane's timing view gives.
+
+Inside a lane the macros are clocked ahead of the registers, by about 60 ps
+at FF and about 100 ps at SS, which the L1 path can afford. The macro's view
+asks for about 50 ps of hold at its inputs, and this advance meets most of it
+by skew. A 50 ps advance sized at SS would leave about -3 to +2 ps of hold at
+FF on about 1,100 register-driven macro pins, so the advance is sized at FF.
+Delay cells in the channels cover the rest, and hold at FF is checked at
+placement with the planned clock arrivals and again after the clock tree.
+
+``pclk`` serves only the APB slave at the west end.
+
+Timing constraints
+------------------
+
+The constraints are written by clock and interface, one file per mode and
+level. Setup uncertainty is 30 ps and hold uncertainty 8 ps. Sign-off adds
+5% OCV.
+
+No multicycle path or false path is set inside one clock unless a proof or
+an assertion backs it, and every exception carries its reason in the
+constraint file. The APB crossing is not cut with a false path. Its paths
+between ``pclk`` and ``clk`` are bounded with ``set_max_delay`` of one core
+clock period, because the held address and data must settle before the
+synchronised handshake samples them. The asynchronous reset pins reach only
+their synchronizers and are bounded the same way.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+The top's request and result budgets are 400 ps. Between the top's pins and
+the lane's pins there are up to 50 ps of top wire and port buffer, so the
+lane's ``req_*`` inputs get 450 ps of input delay, and its ``res_*`` and
+``req_ready`` outputs 450 ps of output delay. Every other lane port (``wr_*``,
+``gl_*``, ``wr_done``, ``stat_*``, ``rst_n``, ``scan_en``) connects to a
+register in a band station about 15 to 40 um away. A budget of 300 ps on each
+side covers the station's clock-to-output, the short wire and a buffer, and
+leaves the lane about 670 ps for its own side after the setup uncertainty.
+
+Test
+----
+
+The design is fully scanned. ASAP7 has no scan flop with an asynchronous
+reset, and its scan flops have only an inverted output, so every register
+uses a synchronous reset and the reset synchronizers are the only place an
+asynchronous pin enters. Clock gates take ``scan_en`` on their test enable.
+The SRAM wrapper blocks the enable and the write while ``scan_en`` is 1, so a
+shift neither reads nor corrupts the table.
+
+Chains stay within one clock domain and one level, hold at most about 1,000
+flops each, and start and end at ports of their level. The top has 12
+``clk`` chains and one ``pclk`` chain, and each lane has 8 chains, which the
+top wires through. A scan shift simulation through every chain is planned to
+check them.
+
+Floorplan
+---------
+
+The block is a strip whose height is fixed by the abutment with the
+next-hop block to the south. Requests enter at the north edge above each
+lane, results leave at the south edge, replies, solicitation requests and
+APB use the west end, and releases leave at the east end.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Content
+   * - west block, about 70 um
+     - APB slave, CAM, install unit, occupancy map, reply and solicitation
+       registers, drop-release queue
+   * - lanes 0 to 7
+     - against the north edge, all R0, with 12 um channels between them
+   * - band, 20 um tall
+     - along the south edge under the lanes: broadcast, acknowledge and
+       glean stations, reset pipeline, result feedthroughs, clock trunk
+   * - east block, about 12 um
+     - release registers
+
+The band is on the south side because the widest lane interface, the 143
+request bits, enters from the north, while only 16 result bits per lane cross
+the band. The band routes horizontally on M2, M4 and M6, and the results
+cross it vertically on M5 and M7. Lanes route on M1 to M6 and the top up to
+M7.
+
+Lane outline
+~~~~~~~~~~~~
+
+Inside a lane the macros stand in one row of facing pairs, MY on the west and
+R0 on the east of each pair, with a 20 um channel in each pair for the two
+words' read registers and SEC-DED. The macro pins are on one side edge, with
+address and controls at the top, write data in the middle and read data at
+the bottom, so data flows from north to south through the lane. A 14 um band
+above the macros holds the request registers and hashes, and a 22 um band
+below holds the compare, select, result registers, write engine, glean queue
+and subnet table. Way 0 is the west half and way 1 the east half.
+
+The lane height is therefore 14 + 84 + 22 = 120 um. A ``fakeram_256x128`` is
+16.72 x 84 um, so a pair with its channel is 2 x 16.72 + 20 = 53.44 um wide,
+and ``BUCKET_WORDS`` pairs make the row. The lane is the row plus 7 um at
+each end, widened where needed to keep the utilisation (macro and cell area
+over the outline) at 54%. The cell area is about 3,800 um2 at four words, and
+is taken as about 3,400 and 4,200 um2 at three and five, because the read
+registers, decoders and compares grow with the words while the request,
+hash, FIFO, subnet and glean logic does not. The strip is 140 um tall (120 um
+of lane and the 20 um band) and 70 + 8 x lane + 7 x 12 + 12 um long.
+
+.. list-table:: Floorplan by ``BUCKET_WORDS``
+   :header-rows: 1
+   :widths: 22 13 13 13
+
+   * - 
+     - 3 words
+     - 4 words
+     - 5 words
+   * - macros per lane
+     - 6
+     - 8
+     - 10
+   * - macro row (um)
+     - 160.3
+     - 213.8
+     - 267.2
+   * - macro area (um2)
+     - 8,427
+     - 11,236
+     - 14,045
+   * - cell area, estimate (um2)
+     - 3,400
+     - 3,800
+     - 4,200
+   * - lane outline (um)
+     - 183 x 120
+     - 228 x 120
+     - 281 x 120
+   * - utilisation
+     - 54%
+     - 55%
+     - 54%
+   * - strip (um)
+     - 1,630 x 140
+     - 1,990 x 140
+     - 2,414 x 140
+   * - length to height
+     - 11.6
+     - 14.2
+     - 17.2
+
+At three words the row plus its ends (175 um) would put the utilisation at
+56%, so the lane widens to 183 um. The strip then falls to 11.6 to 1, and
+keeping the 228 um lane for the 14 to 1 shape would leave it at about 43%.
+At five words the strip grows to about 17 to 1. Only four words keeps the
+ratio near 14 to 1 at the planned utilisation.
+
+``BUCKET_WORDS`` = 4 is the planned value. It is confirmed at the first
+synthesis count of the lane, recorded with that run in ``runs/``, by taking
+the value whose lane comes nearest the planned 24,000 cells and 54%
+utilisation.
+
+Power
+-----
+
+The grid is M1 and M2 rails, M5 and M6 straps in each lane (the lane's supply
+pins are its M6 straps), and M7, M8 and M9 straps at the top. Bumps at 50 um
+pitch over the whole strip feed it, VDD and VSS in a checkerboard, and each
+bump is a source on the M9 straps under its pad. Hot spots are cleared in the
+grid and the clock tree, never by changing activity.
+
+The limit is 3% of 0.7 V per rail at 1.25 times the virus power. Static IR
+drop scales with current, so that is 2.4% (16.8 mV) at the virus power. The
+drops of the two levels add, so the limit is shared:
+
+.. list-table:: IR drop budget at the virus power
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Level
+     - Path
+     - Share
+     - Drop
+   * - top
+     - bumps to the lane pins
+     - 2.0%
+     - 14.0 mV
+   * - lane
+     - lane pins to its cells
+     - 0.4%
+     - 2.8 mV
+   * - total
+     - 
+     - 2.4%
+     - 16.8 mV
+
+An SRAM is taken as 3 mW when read every cycle and 0.3 mW when idle, weighted
+by the accesses of the virus run. These are estimates, because the macro has
+no power view. With every macro accessed every cycle, the 64 macros would
+draw at most 192 mW.
+
+Power virus and idle slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power virus is the bench run ``+test=virus`` of 20,000 cycles: every lane
+looks up at 893 Mpps on keys that invert every bit, a table write goes into
+every idle slot, and a reply arrives every cycle. It must draw at least 1.1
+times the standard-cell power of the sustained workload, ``+test=workload``.
+
+A write in every idle slot means 0.107 table commands a cycle for each lane,
+2,140 in the run. Every command is broadcast, so the whole block needs 0.107
+commands a cycle. APB commands are far too slow for that, so the writes must
+be installs: about 0.107 installs a cycle, 2,140 in the run, about half of
+the 4,096 IPv4 slots. The bench renews each lane's key pair with new
+connected-subnet keys about every 67 lookups and answers every solicitation
+request at once.
+
+Each install holds a CAM entry from its glean to its release. With 16 entries
+and 0.107 installs a cycle, an entry must turn over in under 16 / 0.107 =
+150 cycles on average. The path of one entry adds up as follows, in cycles,
+for lane 7 and with the bench answering at once.
+
+.. list-table:: CAM entry turnover under the virus (estimate)
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Step
+     - Cycles
+   * - glean waits for its slot and crosses the bus
+     - up to 26
+   * - solicitation out, reply in
+     - about 4
+   * - slot choice and arbitration
+     - about 3
+   * - broadcast to lane 7
+     - 8
+   * - first idle slot, read, write in the next idle slot
+     - about 15
+   * - older lookups leave the lane, ``wr_done``
+     - 7
+   * - ``wr_done`` returns west
+     - up to 9
+   * - total without waiting in the write FIFO
+     - about 72
+
+That leaves about 78 cycles, or about 8 commands at one per 9.3 cycles, for
+waiting in the write FIFO, which matches its 8 entries. The CAM and the FIFO
+are therefore just large enough together. The virus run reports the share of
+idle slots that carried a write, which shows whether this holds.
+
+Sizes
+-----
+
+.. list-table:: Planned sizes
+   :header-rows: 1
+   :widths: 25 25 30 20
+
+   * - Level
+     - Cells
+     - Flops
+     - SRAMs
+   * - ``hte_lane``
+     - about 24,000 each
+     - about 6,000
+     - 8
+   * - ``hte`` own logic
+     - about 22,000
+     - about 9,750 (4,096 in the occupancy map)
+     - 0
+   * - total
+     - about 214,000
+     - about 57,750
+     - 64
+
+The requirement estimates 17,000 cells for the top and 209,000 in all. The
+occupancy map, the CAM with its comparators and the install hashes alone
+filled a 48 um west block to 67%, so the top is planned at 22,000 cells and
+the west block at 70 um.
+
+Verification
+------------
+
+The self-checking testbench is written from the *Host table engine
+interface* by an engineer other than the RTL authors, with a reference model.
+Each lane is tested where it stands in the top, with no bench of its own. Every run prints its progress, its figures and a final
+pass or fail line, and has a watchdog.
+
+.. list-table:: Bench runs (status: planned)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Covers
+   * - ``+test=workload``
+     - sustained workload at 893 Mpps per lane with installs in idle slots,
+       measuring the lookup rate and latency
+   * - ``+test=virus``
+     - the power virus, and the share of idle slots that carried a write
+   * - ``+test=learn``
+     - glean to release, replies meeting gleans and installs, two lanes
+       gleaning one key, ``sol_ready`` toggling, IPv4 keys with nonzero
+       upper bits
+   * - ``+test=limits``
+     - full glean queue, CAM, drop queue, table and write FIFO, retry expiry
+       and retry limit
+   * - ``+test=ecc``
+     - single and double errors in lookups and read-modify-writes, lost
+       half-word giving GNQ
+   * - ``+test=cpu``
+     - registers, CPU write and install to one word, read-back, subnets,
+       delete, a mixed IPv4 and IPv6 bucket
+   * - ``+test=reset_core``
+     - core reset alone in mid-traffic, with APB accesses during it and in
+       the first cycle after
+   * - ``+test=reset_apb``
+     - APB reset alone in mid-traffic, with an access in the first cycle
+       after
+   * - ``+test=glean_bus``
+     - only lanes 5, 6 and 7 gleaning, then every lane, with no glean lost or
+       duplicated
+   * - ``+test=random +seed=1`` and ``+seed=2``
+     - random mix against the reference model
+   * - ``+test=model``
+     - each counterexample of the protocol models replayed

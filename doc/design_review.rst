@@ -1,0 +1,162 @@
+Host table engine design review
+===============================
+
+Before any design work, the plan was reviewed against the requirements by
+working concrete cases through it step by step: area and pin counts against
+the floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the design's own hazards. Only faults shown by a failing
+case were kept. The plan was reviewed twice, and every fault below was fixed
+in the plan before the RTL was written. Any later change to the architecture
+gets the same review, and its rows are added here.
+
+Bench runs are named by their plusargs. Placement and timing runs are
+recorded in ``runs/``, and those marked planned have not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 29 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The virus cannot write in every idle slot. Installs need new glean
+       keys, keys that only invert give two keys a lane (16 installs in all),
+       and APB writes reach about 200 in 20,000 cycles against about 2,140
+       idle slots a lane.
+     - high
+     - The virus renews each lane's keys with new connected-subnet keys about
+       every 67 lookups and answers every solicitation request at once, about
+       0.107 installs a cycle. The CAM must then turn over in under about 150
+       cycles, which the specification derives (section Power virus and idle
+       slots).
+     - ``+test=virus``, share of idle slots that carried a write
+   * - 2
+     - A release sent from the west CAM to the east pins crosses about
+       1,910 um in one cycle, about 1,050 ps at SS even on M6 with repeaters.
+     - high
+     - Releases ride the broadcast pipeline as a command of their own, which
+       the lanes pass on without acting on it.
+     - placed timing at SS of the band paths (``runs/`` record, planned)
+   * - 3
+     - Parked packets are never released. After a drop or a full table, the
+       HOLD state absorbed further gleans, and a glean lost at a full lane
+       queue or a full CAM still left a glean result behind.
+     - high
+     - HOLD removed. Lanes purge and suppress gleans for a key they are
+       writing, and the acknowledge path has the depth of the glean bus, so no
+       stale glean arrives after the release. A glean lost at a full CAM gets
+       a drop release, and a lane that cannot queue returns GNQ.
+     - ``+test=learn``, ``+test=limits`` (every glean result followed by a
+       release for its key, or GNQ), ``+test=model``
+   * - 4
+     - Core reset alone in mid-traffic. An APB access waited on a core in
+       reset and then ran during the table clear, and the reset forgot keys
+       whose packets were parked.
+     - high
+     - APB accesses end at once with ``apb_pslverr`` while the core is in
+       reset or clearing, and the first release after a core reset is a
+       flush.
+     - ``+test=reset_core``, ``+test=reset_apb``
+   * - 5
+     - An IPv6 install chose the way with more free half-words (six), which
+       had no free aligned pair, and reported the table full while the other
+       way had a pair.
+     - medium
+     - IPv6 entries go only to a way with a free aligned pair, and IPv4
+       entries first to a word that holds one entry.
+     - ``+test=cpu``, mixed IPv4 and IPv6 bucket
+   * - 6
+     - A read-modify-write merged into a word with a double error and wrote
+       fresh check bits, turning a detected error into a wrong next hop in
+       one lane.
+     - medium
+     - No merge into an uncorrectable word. The new entry is written with the
+       other half invalid and marked lost, and the location is reported.
+       WRITE_RAW lets the test inject the error.
+     - ``+test=ecc``
+   * - 7
+     - Read-modify-writes to one macro do not overlap, so with first-free
+       slot choice only 50 to 67% of idle slots carried a write.
+     - medium
+     - The install unit places consecutive installs in different macros where
+       the bucket allows.
+     - ``+test=virus``, share of idle slots that carried a write
+   * - 8
+     - The west block, 48 x 120 um, was 67% full with the occupancy map, CAM,
+       comparators and hashes alone. The top is about 22,000 cells, not
+       17,000.
+     - medium
+     - West block widened to about 70 um, top planned at about 22,000 cells.
+     - first synthesis count and placed utilisation of the west block
+       (``runs/`` record, planned)
+   * - 9
+     - Five-word buckets need 10 macros a lane, about 267 um of macro row,
+       which makes the strip longer than 16 to 1. Three words leave a 228 um lane
+       at 43%.
+     - medium
+     - The floorplan is derived for three, four and five words before
+       ``BUCKET_WORDS`` is chosen, keeping the ratio near 14 to 1
+       (specification, section Floorplan).
+     - first synthesis count (``runs/`` record, planned)
+   * - 10
+     - A 50 ps macro clock advance sized at SS left -3 to +2 ps of hold at FF
+       on about 1,100 register-driven macro pins.
+     - medium
+     - The advance is sized at FF (about 60 ps there, about 100 ps at SS),
+       delay cells in the channels cover the rest, and hold at FF is checked
+       at placement.
+     - hold at FF after placement and after the clock tree (``runs/``
+       record, planned)
+   * - 11
+     - An uncorrectable word or a lost half-word in one lane hides an
+       installed host, the lane gleans it, and the top installs a second copy
+       in every lane.
+     - high
+     - A subnet miss in a bucket that holds an uncorrectable word or a lost
+       half-word returns GNQ and queues nothing.
+     - ``+test=ecc``
+   * - 12
+     - A burst of gleans at a full CAM fills the broadcast pipeline with drop
+       releases, and the installs that would free entries cannot get through.
+     - high
+     - Drop releases wait in a queue after the CAM at the lowest priority,
+       and glean grants are issued only while that queue has room for every
+       glean in flight.
+     - ``+test=limits``
+   * - 13
+     - A grant that skips idle lanes lets gleans from two lanes reach the
+       CAM in the same cycle (lane 6 granted in cycle c and lane 5 in cycle
+       c + 2 both arrive at c + 14 + k).
+     - high
+     - Fixed-rotation grant. A grant to lane N issued in cycle c arrives at
+       c + 2(N + 1) + k, and two such arrivals coincide only if 3(N1 - N2)
+       is a multiple of 8, that is, only for the same grant.
+     - ``+test=glean_bus``
+   * - 14
+     - Nonzero bits 127:32 of an IPv4 key change its hash and compare, so the
+       same host misses or is learnt twice.
+     - medium
+     - The bits are forced to 0 right after the request and reply input
+       registers, and the interface says they are ignored.
+     - ``+test=learn``
+   * - 15
+     - A reply that arrives while its entry is still in REQUEST is dropped,
+       and a later acceptance of the solicitation pulls an entry out of
+       INSTALL.
+     - high
+     - A reply moves an entry in REQUEST or WAIT to INSTALL, and an
+       acceptance changes the state only in REQUEST.
+     - ``+test=learn``
+   * - 16
+     - Registering ``sol_ready`` like the other inputs makes the block act on
+       a stale ready, so a solicitation request is sent twice or lost.
+     - high
+     - ``sol_ready`` is exempt from the input-register rule, and
+       ``sol_valid`` and the key are held until a cycle with ``sol_ready``.
+     - ``+test=learn``
+
+The protocol models have not been run yet. Their findings will be added as
+rows here, each covered by ``+test=model``.

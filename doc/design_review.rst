@@ -14,9 +14,9 @@ recorded in ``runs/``, and those marked planned have not been made yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 36 9 29 22
+   :widths: 5 36 9 28 22
 
-   * - #
+   * - Row
      - Failing case
      - Severity
      - Fix

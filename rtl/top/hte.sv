@@ -7,8 +7,8 @@ module hte
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
-  input  logic [76:0]       scan_in,
-  output logic [76:0]       scan_out,
+  input  logic [SCAN_PORTS-1:0] scan_in,
+  output logic [SCAN_PORTS-1:0] scan_out,
 
   // lane 0
   input  logic              req0_valid,
@@ -127,8 +127,6 @@ module hte
   output logic              apb_pslverr,
   output logic              apb_irq
 );
-
-  localparam int TOP_SCAN = 13;
 
   // lane pins and ports
   logic             req_valid [LANES];
@@ -696,11 +694,11 @@ module hte
 
   // The top's own chains are stitched in layout, so the RTL leaves them open.
   // verilator lint_off UNUSEDSIGNAL
-  logic [TOP_SCAN-1:0] top_scan_in;
+  logic [TOP_CHAINS-1:0] top_scan_in;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign top_scan_in = scan_in[TOP_SCAN-1:0];
-  assign scan_out[TOP_SCAN-1:0] = '0;
+  assign top_scan_in = scan_in[TOP_CHAINS-1:0];
+  assign scan_out[TOP_CHAINS-1:0] = '0;
 
   // lane 0
   hte_lane u_lane0 (
@@ -735,8 +733,8 @@ module hte
     .stat_ecc_single(stat_ecc_single[0]),
     .stat_ecc_double(stat_ecc_double[0]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[20:13]),
-    .scan_out       (scan_out[20:13])
+    .scan_in        (scan_in[TOP_CHAINS + 0 * LANE_CHAINS +: LANE_CHAINS]),
+    .scan_out       (scan_out[TOP_CHAINS + 0 * LANE_CHAINS +: LANE_CHAINS])
   );
 
   // lane 1
@@ -772,8 +770,8 @@ module hte
     .stat_ecc_single(stat_ecc_single[1]),
     .stat_ecc_double(stat_ecc_double[1]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[28:21]),
-    .scan_out       (scan_out[28:21])
+    .scan_in        (scan_in[TOP_CHAINS + 1 * LANE_CHAINS +: LANE_CHAINS]),
+    .scan_out       (scan_out[TOP_CHAINS + 1 * LANE_CHAINS +: LANE_CHAINS])
   );
 
   // lane 2
@@ -809,8 +807,8 @@ module hte
     .stat_ecc_single(stat_ecc_single[2]),
     .stat_ecc_double(stat_ecc_double[2]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[36:29]),
-    .scan_out       (scan_out[36:29])
+    .scan_in        (scan_in[TOP_CHAINS + 2 * LANE_CHAINS +: LANE_CHAINS]),
+    .scan_out       (scan_out[TOP_CHAINS + 2 * LANE_CHAINS +: LANE_CHAINS])
   );
 
   // lane 3
@@ -846,8 +844,8 @@ module hte
     .stat_ecc_single(stat_ecc_single[3]),
     .stat_ecc_double(stat_ecc_double[3]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[44:37]),
-    .scan_out       (scan_out[44:37])
+    .scan_in        (scan_in[TOP_CHAINS + 3 * LANE_CHAINS +: LANE_CHAINS]),
+    .scan_out       (scan_out[TOP_CHAINS + 3 * LANE_CHAINS +: LANE_CHAINS])
   );
 
   // lane 4
@@ -883,8 +881,8 @@ module hte
     .stat_ecc_single(stat_ecc_single[4]),
     .stat_ecc_double(stat_ecc_double[4]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[52:45]),
-    .scan_out       (scan_out[52:45])
+    .scan_in        (scan_in[TOP_CHAINS + 4 * LANE_CHAINS +: LANE_CHAINS]),
+    .scan_out       (scan_out[TOP_CHAINS + 4 * LANE_CHAINS +: LANE_CHAINS])
   );
 
   // lane 5
@@ -920,8 +918,8 @@ module hte
     .stat_ecc_single(stat_ecc_single[5]),
     .stat_ecc_double(stat_ecc_double[5]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[60:53]),
-    .scan_out       (scan_out[60:53])
+    .scan_in        (scan_in[TOP_CHAINS + 5 * LANE_CHAINS +: LANE_CHAINS]),
+    .scan_out       (scan_out[TOP_CHAINS + 5 * LANE_CHAINS +: LANE_CHAINS])
   );
 
   // lane 6
@@ -957,8 +955,8 @@ module hte
     .stat_ecc_single(stat_ecc_single[6]),
     .stat_ecc_double(stat_ecc_double[6]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[68:61]),
-    .scan_out       (scan_out[68:61])
+    .scan_in        (scan_in[TOP_CHAINS + 6 * LANE_CHAINS +: LANE_CHAINS]),
+    .scan_out       (scan_out[TOP_CHAINS + 6 * LANE_CHAINS +: LANE_CHAINS])
   );
 
   // lane 7
@@ -994,8 +992,8 @@ module hte
     .stat_ecc_single(stat_ecc_single[7]),
     .stat_ecc_double(stat_ecc_double[7]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[76:69]),
-    .scan_out       (scan_out[76:69])
+    .scan_in        (scan_in[TOP_CHAINS + 7 * LANE_CHAINS +: LANE_CHAINS]),
+    .scan_out       (scan_out[TOP_CHAINS + 7 * LANE_CHAINS +: LANE_CHAINS])
   );
 
 endmodule

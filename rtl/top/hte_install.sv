@@ -180,8 +180,9 @@ module hte_install
     .mark          (halves)
   );
 
-  // The command register loads only when empty and the previous mark has been written,
-  // so the next read always sees this install's halves.
+  // The halves are marked when the command is taken, which keeps the map in broadcast
+  // order with the CPU's updates. The choice waits for that mark, and the bucket
+  // registers above have followed every write since the read.
   assign move = phase == PH_CHOOSE && !ic_valid && !mark_valid;
 
   always_ff @(posedge clk) begin
@@ -195,8 +196,8 @@ module hte_install
       end else if (ic_ready) begin
         ic_valid <= 1'b0;
       end
-      if (move) begin
-        mark_valid <= found;
+      if (ic_valid && ic_ready) begin
+        mark_valid <= ic_op != OP_PURGE;
       end else if (mark_taken) begin
         mark_valid <= 1'b0;
       end
@@ -212,7 +213,7 @@ module hte_install
     end
   end
 
-  // load the command and its mark
+  // load the command
   logic command_clk;
 
   hte_clock_gate u_command_gate (
@@ -239,10 +240,11 @@ module hte_install
     ic_key <= payload_key[KEY_W-1:0];
     ic_nh <= payload_nh;
     ic_entry <= payload_entry;
-    mark_way <= way;
-    mark_bucket <= way ? bucket1 : bucket0;
     mark_halves <= halves;
   end
+
+  assign mark_way = ic_way;
+  assign mark_bucket = ic_bucket;
 
   // count issued commands
   always_ff @(posedge clk) begin

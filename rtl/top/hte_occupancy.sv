@@ -92,13 +92,13 @@ module hte_occupancy
   always_comb begin
     write_enable = '0;
     write_value = '0;
-    if (update_valid) begin
-      write_enable = update_columns;
-      write_value = update_values;
-    end
     if (mark_taken) begin
-      write_enable = write_enable | mark_columns;
-      write_value = write_value | (mark_columns & ~update_columns);
+      write_enable = mark_columns;
+      write_value = mark_columns;
+    end
+    if (update_valid) begin
+      write_enable = write_enable | update_columns;
+      write_value = (write_value & ~update_columns) | update_values;
     end
   end
 

@@ -58,13 +58,6 @@ module hte_slot_choice
     end
   end
 
-  // IPv4 step one: a word holding one entry
-  logic [MACROS-1:0] single_preferred;
-  logic [MACROS-1:0] single_choice;
-
-  assign single_preferred = single & ~avoid;
-  assign single_choice = (single_preferred != '0) ? single_preferred : single;
-
   // IPv4 step two: an empty word of the way with more free halves
   logic [MACROS-1:0] empty_way;
   logic [MACROS-1:0] empty_preferred;
@@ -75,12 +68,12 @@ module hte_slot_choice
   assign empty_preferred = empty_way & ~avoid;
   assign empty_choice = (empty_preferred != '0) ? empty_preferred : empty_way;
 
-  // take the lowest macro of the step that has one
+  // take a word holding one entry first, else an empty word
   logic [MACROS-1:0] ipv4_choice;
   logic [MACROS-1:0] ipv4_pick;
   logic [MACRO_W-1:0] ipv4_macro;
 
-  assign ipv4_choice = (single != '0) ? single_choice : empty_choice;
+  assign ipv4_choice = (single != '0) ? single : empty_choice;
   assign ipv4_pick = ipv4_choice & (~ipv4_choice + 1'b1);
 
   always_comb begin

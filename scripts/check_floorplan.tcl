@@ -61,6 +61,8 @@ proc read_settings {path} {
       dict set values $name [string trim $value]
     } elseif {[regexp {^set\s+(?:::)?(?:env\()?([A-Z][A-Z0-9_]*)\)?\s+(.*)$} $line -> name value]} {
       dict set values $name [string trim [string trim $value] "\"{}"]
+    } elseif {[regexp {^set_routing_layers\s.*-signal\s+\S+-(\S+)} $line -> layer]} {
+      dict set values MAX_ROUTING_LAYER $layer
     }
   }
   close $handle
@@ -211,7 +213,7 @@ proc check_routing_layers {settings top_layer} {
     }
   }
   if {[llength $high] > 0} {
-    fail routing_layers "[llength $high] nets are wired above $top_layer, such as [lrange [lsort -unique $high] 0 4]"
+    fail wires "[llength $high] nets are wired above $top_layer, such as [lrange [lsort -unique $high] 0 4]"
   } else {
     pass wires "no wire above $top_layer ($signal_wires routed signal nets)"
   }

@@ -72,7 +72,7 @@ expect_failure cut_chain scan_chain "$work/cut_chain.def" "$settings"
 
 # route the lane up to M7
 high_layer=$work/high_layer.${settings##*.}
-sed -E 's/^(export +)?(MAX_ROUTING_LAYER *[:?]?= *).*/\1\2M7/; s/^(set +(::)?(env\()?MAX_ROUTING_LAYER\)? +).*/\1M7/' \
+sed -E 's/^(export +)?(MAX_ROUTING_LAYER *[:?]?= *).*/\1\2M7/; s/^(set +(::)?(env\()?MAX_ROUTING_LAYER\)? +).*/\1M7/; s/^(set_routing_layers.*-signal +[^ -]+-)[^ ]+/\1M7/' \
   "$settings" >"$high_layer"
 expect_failure high_layer routing_layers "$design" "$high_layer"
 

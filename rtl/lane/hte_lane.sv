@@ -76,6 +76,7 @@ module hte_lane
   logic [BUCKET_W-1:0] s3_bucket [WAYS];
   lookup_key_t         s3_key;
   logic                s3_subnet;
+  logic [3:0][31:0]    s3_chunk;
   logic [MACROS-1:0][DATA_W-1:0] s3_data;
   logic [MACROS-1:0]   s3_single;
   logic [MACROS-1:0]   s3_double;
@@ -268,11 +269,19 @@ module hte_lane
     s3_subnet <= s2_subnet;
   end
 
+  // select the chunk each half position compares against
+  always_ff @(posedge clk) begin
+    s3_chunk[0] <= s2_key.key[31:0];
+    for (int q = 1; q < 4; q++) begin
+      s3_chunk[q] <= s2_key.ipv6 ? s2_key.key[32*q +: 32] : s2_key.key[31:0];
+    end
+  end
+
   // L4: compare every slot
   hte_lane_compare u_compare (
     .key_vrf(s3_key.vrf),
     .key_ipv6(s3_key.ipv6),
-    .key(s3_key.key),
+    .key_chunk(s3_chunk),
     .words(s3_data),
     .uncorrectable(s3_double),
     .hit(compare_hit),

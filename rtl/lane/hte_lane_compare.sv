@@ -5,7 +5,7 @@ module hte_lane_compare
 (
   input  logic [VRF_W-1:0]               key_vrf,
   input  logic                           key_ipv6,
-  input  logic [KEY_W-1:0]               key,
+  input  logic [3:0][31:0]               key_chunk,
   input  logic [MACROS-1:0][DATA_W-1:0]  words,
   input  logic [MACROS-1:0]              uncorrectable,
   output logic                           hit,
@@ -15,18 +15,11 @@ module hte_lane_compare
 
   localparam int SLOTS = WAYS * HALVES;
 
-  logic [3:0][31:0]         key_chunk;
   logic [SLOTS-1:0]         half_match;
   logic [SLOTS-1:0]         half_usable;
   logic [SLOTS-1:0]         lost;
   logic [SLOTS-1:0]         candidate;
   logic [SLOTS-1:0][NH_W-1:0] half_nh;
-
-  // chunk each half position compares against
-  assign key_chunk[0] = key[31:0];
-  for (genvar q = 1; q < 4; q++) begin : g_chunk
-    assign key_chunk[q] = key_ipv6 ? key[32*q +: 32] : key[31:0];
-  end
 
   // match every half
   for (genvar s = 0; s < SLOTS; s++) begin : g_half

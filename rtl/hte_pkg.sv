@@ -34,7 +34,7 @@ package hte_pkg;
 
   // scan chains
   parameter int LANE_CHAINS = 8;
-  parameter int TOP_CHAINS = 13;
+  parameter int TOP_CHAINS = 16;
   parameter int SCAN_PORTS = TOP_CHAINS + LANES * LANE_CHAINS;
 
   // result kinds

@@ -114,9 +114,26 @@ module hte_slot_choice
   end
 
   // result and the halves it takes
-  logic [HALVES-1:0] ipv4_used;
+  logic [HALVES-1:0] ipv4_mark;
+  logic [HALVES-1:0] ipv6_mark;
+  logic              ipv4_half;
 
-  assign ipv4_used = ipv4_macro >= MACRO_W'(BUCKET_WORDS) ? used_way1 : used_way0;
+  always_comb begin
+    ipv4_mark = '0;
+    ipv4_half = 1'b0;
+    for (int m = 0; m < MACROS; m++) begin
+      if (ipv4_pick[m]) begin
+        ipv4_half = (m < BUCKET_WORDS) ? used_way0[2 * (m % BUCKET_WORDS)] : used_way1[2 * (m % BUCKET_WORDS)];
+        ipv4_mark[2 * (m % BUCKET_WORDS) + 32'(ipv4_half)] = 1'b1;
+      end
+    end
+    ipv6_mark = '0;
+    for (int p = 0; p < PAIRS; p++) begin
+      if (pair_pick[p]) begin
+        ipv6_mark[4 * p +: 4] = 4'hf;
+      end
+    end
+  end
 
   always_comb begin
     if (ipv6) begin
@@ -124,15 +141,13 @@ module hte_slot_choice
       way = ipv6_way;
       word = ipv6_word;
       half = 1'b0;
-      mark = '0;
-      mark[2 * ipv6_word +: 4] = 4'hf;
+      mark = ipv6_mark;
     end else begin
       found = single != '0 || empty != '0;
       way = ipv4_macro >= MACRO_W'(BUCKET_WORDS);
       word = way ? WORD_SEL_W'(ipv4_macro - MACRO_W'(BUCKET_WORDS)) : WORD_SEL_W'(ipv4_macro);
-      half = ipv4_used[2 * word];
-      mark = '0;
-      mark[2 * word + 32'(half)] = 1'b1;
+      half = ipv4_half;
+      mark = ipv4_mark;
     end
   end
 

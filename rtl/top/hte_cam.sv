@@ -173,20 +173,14 @@ module hte_cam
 
   // resolve the reply
   logic [ENTRIES-1:0] reply_hit;
+  logic [ENTRIES-1:0] install_existing;
+  logic [ENTRIES-1:0] install_new;
   logic [ENTRIES-1:0] reply_install;
 
   assign reply_hit = (match_reply_hit | (match_reply_hit_previous ? previous_target : '0)) & occupied;
-
-  always_comb begin
-    reply_install = '0;
-    if (match_reply_valid) begin
-      reply_install = reply_hit & (in_request | in_wait);
-      if (match_reply_equal_glean) begin
-        reply_install = reply_install | allocate;
-      end
-    end
-  end
-
+  assign install_existing = match_reply_valid ? (reply_hit & (in_request | in_wait)) : '0;
+  assign install_new = (match_reply_valid && match_reply_equal_glean) ? allocate : '0;
+  assign reply_install = install_existing | install_new;
   assign reply_drop = match_reply_valid && reply_install == '0;
 
   // effective retry settings
@@ -224,41 +218,33 @@ module hte_cam
   logic [ENTRIES-1:0]         asked_next;
   logic [ENTRIES-1:0][3:0]    sent_next;
   logic [ENTRIES-1:0][15:0]   timer_next;
+  logic [ENTRIES-1:0]         start_wait;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
+      start_wait[e] = in_request[e] && accept[e] && asked[e];
       state_next[e] = state[e];
-      asked_next[e] = asked[e] || ask[e];
-      sent_next[e] = sent[e];
-      timer_next[e] = timer[e];
       case (state[e])
         ST_FREE: begin
-          if (allocate[e]) begin
-            state_next[e] = reply_install[e] ? ST_INSTALL : ST_REQUEST;
-            asked_next[e] = 1'b0;
-            sent_next[e] = 4'd0;
+          if (install_new[e]) begin
+            state_next[e] = ST_INSTALL;
+          end else if (allocate[e]) begin
+            state_next[e] = ST_REQUEST;
           end
         end
         ST_REQUEST: begin
-          if (reply_install[e]) begin
+          if (install_existing[e]) begin
             state_next[e] = ST_INSTALL;
-          end else if (accept[e] && asked[e]) begin
+          end else if (start_wait[e]) begin
             state_next[e] = ST_WAIT;
-            timer_next[e] = timeout_start;
-            if (sent[e] != 4'hf) begin
-              sent_next[e] = sent[e] + 4'd1;
-            end
           end
         end
         ST_WAIT: begin
-          if (reply_install[e]) begin
+          if (install_existing[e]) begin
             state_next[e] = ST_INSTALL;
-          end else if (!expired[e]) begin
-            timer_next[e] = timer[e] - 16'd1;
-          end else if (!at_limit[e]) begin
+          end else if (expired[e] && !at_limit[e]) begin
             state_next[e] = ST_REQUEST;
-            asked_next[e] = 1'b0;
-          end else if (leave[e]) begin
+          end else if (expired[e] && leave[e]) begin
             state_next[e] = ST_FREE;
           end
         end
@@ -281,6 +267,30 @@ module hte_cam
           state_next[e] = ST_FREE;
         end
       endcase
+    end
+  end
+
+  // A new request clears the offer flag, and the retry count starts with the entry.
+  // The timer and count need no reply priority, because a reply takes the entry out
+  // of WAIT for good.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      asked_next[e] = asked[e] || ask[e];
+      if (allocate[e] || (expired[e] && !at_limit[e])) begin
+        asked_next[e] = 1'b0;
+      end
+      sent_next[e] = sent[e];
+      if (allocate[e]) begin
+        sent_next[e] = 4'd0;
+      end else if (start_wait[e] && sent[e] != 4'hf) begin
+        sent_next[e] = sent[e] + 4'd1;
+      end
+      timer_next[e] = timer[e];
+      if (start_wait[e]) begin
+        timer_next[e] = timeout_start;
+      end else if (in_wait[e] && !expired[e]) begin
+        timer_next[e] = timer[e] - 16'd1;
+      end
     end
   end
 

@@ -3,7 +3,7 @@
 package hte_pkg;
 
   // table geometry
-  parameter int BUCKET_WORDS = 4;
+  parameter int BUCKET_WORDS = 3;
   parameter int WAYS = 2;
   parameter int MACROS = WAYS * BUCKET_WORDS;
   parameter int HALVES = 2 * BUCKET_WORDS;

@@ -67,7 +67,7 @@ module hte_lane
   logic [MACRO_W-1:0]  s2_macro;
   logic [BUCKET_W-1:0] s2_bucket [WAYS];
   lookup_key_t         s2_key;
-  logic                s2_subnet;
+  logic [15:0]         s2_subnet;
   logic [MACROS-1:0][WORD_W-1:0] s2_word;
 
   logic                s3_valid;
@@ -266,7 +266,7 @@ module hte_lane
     s3_key <= s2_key;
     s3_macro <= s2_macro;
     s3_bucket <= s2_bucket;
-    s3_subnet <= s2_subnet;
+    s3_subnet <= |s2_subnet;
   end
 
   // select the chunk each half position compares against

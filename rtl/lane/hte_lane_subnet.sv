@@ -20,7 +20,7 @@ module hte_lane_subnet
   input  logic              key_ipv6,
   input  logic [63:0]       key_upper,
   input  logic [31:0]       key_lower,
-  output logic              match
+  output logic [15:0]       match
 );
 
   localparam int ENTRIES = 16;
@@ -88,9 +88,9 @@ module hte_lane_subnet
                             && (((entry_prefix ^ aligned_key) & care) == 64'd0);
   end
 
-  // register the match
+  // register the match of every entry
   always_ff @(posedge clk) begin
-    match <= |entry_match;
+    match <= entry_match;
   end
 
 endmodule

@@ -85,8 +85,10 @@ module hte_broadcast
 
   logic [LANES-1:0] done_q;
   logic [3:0]       credit [LANES];
+  logic [3:0]       credit_next [LANES];
   logic [3:0]       done_count [LANES];
   logic             credit_ok;
+  logic             credit_ok_next;
   logic             retire;
   logic             lane_ok;
   logic             take_fr;
@@ -108,12 +110,10 @@ module hte_broadcast
     end
   end
 
-  // check credits and completion
+  // check completion
   always_comb begin
-    credit_ok = 1'b1;
     retire = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
-      credit_ok = credit_ok && (credit[lane] != 4'd0);
       retire = retire && (done_count[lane] != 4'd0);
     end
   end
@@ -180,17 +180,35 @@ module hte_broadcast
 
   // count credits and acknowledges per lane
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    assign credit_next[lane] = credit[lane] - 4'(cmd_lane) + 4'(done_q[lane]);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit[lane] <= FULL_CREDIT;
         done_count[lane] <= '0;
       end else begin
-        credit[lane] <= credit[lane] - 4'(cmd_lane) + 4'(done_q[lane]);
+        credit[lane] <= credit_next[lane];
         done_count[lane] <= done_count[lane] + 4'(done_q[lane]) - 4'(retire);
       end
     end
 
     credit_range : assert property (@(posedge clk) disable iff (!rst_n) credit[lane] <= FULL_CREDIT);
+  end
+
+  // register the credit check, which every ready depends on
+  always_comb begin
+    credit_ok_next = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      credit_ok_next = credit_ok_next && (credit_next[lane] != 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_ok <= 1'b1;
+    end else begin
+      credit_ok <= credit_ok_next;
+    end
   end
 
   // keep the order of lane commands

@@ -83,6 +83,8 @@ module hte_regs
   logic [2:0]  irq_set;
   logic [31:0] counter [COUNTERS];
   logic [3:0]  counter_step [COUNTERS];
+  logic [COUNTERS-1:0] counter_carry;
+  logic        read_wait;
   logic [3:0]  gnq_q;
   logic [3:0]  ecc_single_q;
   logic [3:0]  ecc_double_q;
@@ -126,8 +128,10 @@ module hte_regs
       access_phase <= 1'b0;
       apb_ack <= 1'b0;
     end else if (access_phase) begin
-      access_phase <= 1'b0;
-      apb_ack <= 1'b1;
+      if (!read_wait) begin
+        access_phase <= 1'b0;
+        apb_ack <= 1'b1;
+      end
     end else if (request_sync && !apb_ack && core_ready) begin
       access_phase <= 1'b1;
     end else if (!request_sync) begin
@@ -145,6 +149,8 @@ module hte_regs
   end
 
   assign write_strobe = access_phase && access_write;
+  assign read_wait = !access_write && (access_addr[11:5] == ADDR_COUNTERS[11:5]) && (access_addr[1:0] == 2'd0) &&
+                     counter_carry[access_addr[4:2]];
 
   // select the read data
   always_comb begin
@@ -177,7 +183,7 @@ module hte_regs
   end
 
   always_ff @(posedge clk) begin
-    if (access_phase && !access_write) begin
+    if (access_phase && !access_write && !read_wait) begin
       apb_rdata <= read_value;
     end
   end
@@ -251,12 +257,23 @@ module hte_regs
   assign counter_step[6] = ecc_single_q;
   assign counter_step[7] = ecc_double_q;
 
+  // The low byte takes the step and the upper bits take its carry a cycle later, to keep the
+  // 32-bit add out of one cycle. A read waits a cycle while a carry is pending.
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic [8:0] low_sum;
+
+    assign low_sum = {1'b0, counter[index][7:0]} + 9'(counter_step[index]);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         counter[index] <= '0;
-      end else if (counter_step[index] != 4'd0) begin
-        counter[index] <= counter[index] + 32'(counter_step[index]);
+        counter_carry[index] <= 1'b0;
+      end else begin
+        counter[index][7:0] <= low_sum[7:0];
+        counter_carry[index] <= low_sum[8];
+        if (counter_carry[index]) begin
+          counter[index][31:8] <= counter[index][31:8] + 24'd1;
+        end
       end
     end
   end

@@ -32,13 +32,11 @@ module hte_grant
   output logic [KEY_W-1:0]  word_key
 );
 
-  localparam int TAIL = 3;
-
-  logic [2:0]      slot_count;
-  logic [4:0]      in_flight;
-  logic            slot_q;
-  logic [TAIL-1:0] slot_tail;
-  logic            word_clk;
+  logic [2:0] slot_count;
+  logic [2:0] next_lane;
+  logic [4:0] in_flight;
+  logic       slot_q;
+  logic       word_clk;
 
   // rotate the slot every cycle
   always_ff @(posedge clk) begin
@@ -49,28 +47,32 @@ module hte_grant
     end
   end
 
-  // Grant only while the drop queue has room for every slot still in flight. A slot counts until
-  // three cycles after it reached the west end, which covers the CAM's own delay to the queue.
-  assign grant_valid = core_ready && (drop_free > in_flight);
+  // Grant only while the drop queue has room for every slot still in flight, and after a
+  // suppressed slot grant no other lane before that one. A fixed rotation with free skipping
+  // settles into a pattern that can leave some lanes without any grant.
+  assign grant_valid = core_ready && (drop_free > in_flight) && (slot_count == next_lane);
   assign grant_lane = slot_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_flight <= '0;
-    end else begin
-      in_flight <= in_flight + 5'(grant_valid) - 5'(slot_tail[TAIL-1]);
+      next_lane <= '0;
+    end else if (grant_valid) begin
+      next_lane <= slot_count + 3'd1;
     end
   end
 
+  // count slots until they reach the west end, where the CAM takes over their reservation
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      in_flight <= '0;
       slot_q <= 1'b0;
-      slot_tail <= '0;
     end else begin
+      in_flight <= in_flight + 5'(grant_valid) - 5'(slot_q);
       slot_q <= slot_in;
-      slot_tail <= {slot_tail[TAIL-2:0], slot_q};
     end
   end
+
+  slot_granted : assert property (@(posedge clk) disable iff (!rst_n) !(slot_q && in_flight == 5'd0));
 
   // sort the word by kind
   always_ff @(posedge clk) begin

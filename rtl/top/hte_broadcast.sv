@@ -192,7 +192,7 @@ module hte_broadcast
       end
     end
 
-    credit_range : assert property (@(posedge clk) disable iff (!rst_n) credit[lane] <= FULL_CREDIT);
+    credit_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit[lane] <= FULL_CREDIT);
   end
 
   // register the credit check, which every ready depends on

@@ -72,7 +72,7 @@ module hte_grant
     end
   end
 
-  slot_granted : assert property (@(posedge clk) disable iff (!rst_n) !(slot_q && in_flight == 5'd0));
+  slot_granted : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(slot_q && in_flight == 5'd0));
 
   // sort the word by kind
   always_ff @(posedge clk) begin

@@ -190,7 +190,7 @@ module hte_station
   end
 
   // check that the rotation left this lane's slot empty
-  slot_free : assert property (@(posedge clk) disable iff (!reset_out_n) !(gl_grant && slot_in));
+  slot_free : assert property (@(posedge clk) disable iff (reset_out_n !== 1'b1) !(gl_grant && slot_in));
 
   // chain the lanes' ready
   always_ff @(posedge clk) begin

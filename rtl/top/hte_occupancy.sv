@@ -102,15 +102,15 @@ module hte_occupancy
     end
   end
 
-  // Every row is enabled during reset and written with zeros, so the map needs no
-  // reset flops of its own.
-  logic [ROW_W-1:0] column_enable;
-  logic [ROW_W-1:0] column_value;
-
-  assign column_enable = rst_n ? write_enable : '1;
-  assign column_value = rst_n ? write_value : '0;
-
+  // Only the written row's clock is enabled, and every row's flops take one shared
+  // value: the written row as read, with the written halves replaced. During reset
+  // every row is enabled and takes zeros, so the map needs no reset flops.
   logic [BUCKETS-1:0][ROW_W-1:0] row;
+  logic [ROW_W-1:0]              row_written;
+  logic [ROW_W-1:0]              row_value;
+
+  assign row_written = row[write_row];
+  assign row_value = rst_n ? ((row_written & ~write_enable) | (write_value & write_enable)) : '0;
 
   for (genvar r = 0; r < BUCKETS; r++) begin : g_row
     logic             row_write;
@@ -127,11 +127,7 @@ module hte_occupancy
     );
 
     always_ff @(posedge row_clk) begin
-      for (int b = 0; b < ROW_W; b++) begin
-        if (column_enable[b]) begin
-          bits[b] <= column_value[b];
-        end
-      end
+      bits <= row_value;
     end
 
     assign row[r] = bits;

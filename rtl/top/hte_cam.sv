@@ -46,6 +46,7 @@ module hte_cam
 
   // events
   output logic                                glean_pending,
+  output logic                                glean_may_drop,
   output logic                                glean_drop,
   output logic [HASH_IN_W-1:0]                glean_drop_key,
   output logic                                reply_drop,
@@ -162,6 +163,7 @@ module hte_cam
   assign glean_drop = match_glean_valid && !glean_absorbed && free == '0;
   assign glean_drop_key = match_glean_key;
   assign glean_pending = match_glean_valid;
+  assign glean_may_drop = match_glean_valid && free == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

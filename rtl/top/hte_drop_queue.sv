@@ -35,14 +35,14 @@ module hte_drop_queue
   logic [POINTER_W-1:0]            read_pointer;
   logic [POINTER_W:0]              count;
 
-  // push the glean drop first and the retry drop behind it
+  // push one drop a cycle
+  logic                 push;
+  logic [HASH_IN_W-1:0] push_key;
   logic                 pop;
-  logic [POINTER_W-1:0] retry_pointer;
-  logic [POINTER_W:0]   pushes;
 
+  assign push = glean_drop || retry_drop;
+  assign push_key = glean_drop ? glean_drop_key : retry_drop_key;
   assign pop = dr_valid && dr_ready;
-  assign retry_pointer = write_pointer + POINTER_W'(glean_drop);
-  assign pushes = (POINTER_W + 1)'(glean_drop) + (POINTER_W + 1)'(retry_drop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -50,32 +50,29 @@ module hte_drop_queue
       read_pointer <= '0;
       count <= '0;
     end else begin
-      write_pointer <= write_pointer + POINTER_W'(pushes);
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      count <= count + pushes - (POINTER_W + 1)'(pop);
+      count <= count + (POINTER_W + 1)'(push) - (POINTER_W + 1)'(pop);
     end
   end
 
   for (genvar s = 0; s < DEPTH; s++) begin : g_slot
-    logic                 glean_write;
-    logic                 retry_write;
     logic                 slot_clk;
     logic [HASH_IN_W-1:0] key;
 
-    assign glean_write = glean_drop && write_pointer == POINTER_W'(s);
-    assign retry_write = retry_drop && retry_pointer == POINTER_W'(s);
-
     hte_clock_gate u_slot_gate (
       .clk      (clk),
-      .enable   (glean_write || retry_write),
+      .enable   (push && write_pointer == POINTER_W'(s)),
       .scan_en  (scan_en),
       .gated_clk(slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      key <= glean_write ? glean_drop_key : retry_drop_key;
+      key <= push_key;
     end
 
     assign slot_key[s] = key;
@@ -108,8 +105,11 @@ module hte_drop_queue
     end
   end
 
-  // check that the queue never overflows
+  // check that the queue never overflows and takes one drop a cycle
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    count + pushes <= (POINTER_W + 1)'(DEPTH) + (POINTER_W + 1)'(pop));
+    push |-> count < (POINTER_W + 1)'(DEPTH) || pop);
+
+  one_push: assert property (@(posedge clk) disable iff (!rst_n)
+    !(glean_drop && retry_drop));
 
 endmodule

@@ -126,6 +126,7 @@ module hte_learn
   logic                              exit_valid;
   logic [3:0]                        exit_entry;
   logic                              glean_pending;
+  logic                              glean_may_drop;
   logic                              glean_drop;
   logic [HASH_IN_W-1:0]              glean_drop_key;
   logic                              reply_drop;
@@ -159,6 +160,7 @@ module hte_learn
     .entry_key     (entry_key),
     .entry_nh      (entry_nh),
     .glean_pending (glean_pending),
+    .glean_may_drop(glean_may_drop),
     .glean_drop    (glean_drop),
     .glean_drop_key(glean_drop_key),
     .reply_drop    (reply_drop),
@@ -184,7 +186,7 @@ module hte_learn
     .sol_ready    (sol_ready)
   );
 
-  // forward releases and retry drops
+  // A retry drop waits while the glean in the CAM may take the drop queue's one write port.
   logic                 drop_reserve;
   logic                 retry_drop;
   logic [HASH_IN_W-1:0] retry_drop_key;
@@ -204,6 +206,7 @@ module hte_learn
     .exit_valid    (exit_valid),
     .exit_entry    (exit_entry),
     .drop_reserve  (drop_reserve),
+    .drop_port_busy(glean_may_drop),
     .retry_drop    (retry_drop),
     .retry_drop_key(retry_drop_key),
     .fr_valid      (fr_valid),

@@ -21,6 +21,7 @@ module hte_release_pick
 
   // drop queue
   input  logic                              drop_reserve,
+  input  logic                              drop_port_busy,
   output logic                              retry_drop,
   output logic [HASH_IN_W-1:0]              retry_drop_key,
 
@@ -53,7 +54,7 @@ module hte_release_pick
   end
 
   assign forward = !fr_valid && !flush_pending && release_ready != '0;
-  assign retry_drop = !forward && !flush_pending && drop_reserve && drop_ready != '0;
+  assign retry_drop = !forward && !flush_pending && drop_reserve && !drop_port_busy && drop_ready != '0;
   assign pick = candidates & (~candidates + 1'b1);
   assign exit_valid = forward || retry_drop;
 

@@ -284,7 +284,7 @@ module hte_cam
       sent_next[e] = sent[e];
       if (allocate[e]) begin
         sent_next[e] = 4'd0;
-      end else if (start_wait[e] && sent[e] != 4'hf) begin
+      end else if (start_wait[e]) begin
         sent_next[e] = sent[e] + 4'd1;
       end
       timer_next[e] = timer[e];

@@ -9,7 +9,7 @@ module hte_drop_queue
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
-  input  logic                 enable,
+  input  logic                 flush_sent,
 
   // gleans that found the CAM full
   input  logic                 glean_drop,
@@ -78,11 +78,11 @@ module hte_drop_queue
     assign slot_key[s] = key;
   end
 
-  // hold the drop stream until the flush has gone
+  // offer the head slot
   logic [HASH_IN_W-1:0] head_key;
 
   assign head_key = slot_key[read_pointer];
-  assign dr_valid = enable && count != '0;
+  assign dr_valid = count != '0;
   assign dr_vrf = head_key[HASH_IN_W-1 -: VRF_W];
   assign dr_ipv6 = head_key[KEY_W];
   assign dr_key = head_key[KEY_W-1:0];
@@ -104,6 +104,10 @@ module hte_drop_queue
       drop_reserve <= 1'b0;
     end
   end
+
+  // check that no drop release can pass the flush
+  flush_first: assert property (@(posedge clk) disable iff (!rst_n)
+    dr_valid |-> flush_sent);
 
   // check that the queue never overflows and takes one drop a cycle
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n)

@@ -10,7 +10,6 @@ module hte_install
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              scan_en,
-  input  logic                              core_ready,
 
   // CAM
   input  logic [ENTRIES-1:0]                install_ready,
@@ -69,7 +68,7 @@ module hte_install
   logic [NH_W-1:0]      pick_nh;
 
   assign pick = install_ready & (~install_ready + 1'b1);
-  assign issue_valid = core_ready && install_ready != '0 && (phase == PH_IDLE || move);
+  assign issue_valid = install_ready != '0 && (phase == PH_IDLE || move);
 
   always_comb begin
     issue_entry = '0;

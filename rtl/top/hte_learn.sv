@@ -224,7 +224,7 @@ module hte_learn
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .enable        (flush_sent),
+    .flush_sent    (flush_sent),
     .glean_drop    (glean_drop),
     .glean_drop_key(glean_drop_key),
     .gleans_pending({1'b0, gv_valid} + {1'b0, glean_pending}),
@@ -260,7 +260,6 @@ module hte_learn
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .core_ready    (core_ready),
     .install_ready (install_ready),
     .entry_key     (entry_key),
     .entry_nh      (entry_nh),
@@ -332,5 +331,9 @@ module hte_learn
       cnt_retry_drop <= retry_drop;
     end
   end
+
+  // check that the CAM stays empty until the lanes are ready
+  ready_first: assert property (@(posedge clk) disable iff (!rst_n)
+    entries_in_use != 5'd0 |-> core_ready);
 
 endmodule

@@ -45,16 +45,9 @@ module hte_release_pick
   logic [HASH_IN_W-1:0] pick_key;
   logic [NH_W-1:0]    pick_nh;
 
-  // Nothing is picked until the flush has been loaded, so the flush carries zero fields.
-  always_comb begin
-    candidates = '0;
-    if (!flush_pending) begin
-      candidates = forward ? release_ready : drop_ready;
-    end
-  end
-
-  assign forward = !fr_valid && !flush_pending && release_ready != '0;
-  assign retry_drop = !forward && !flush_pending && drop_reserve && !drop_port_busy && drop_ready != '0;
+  assign forward = !fr_valid && release_ready != '0;
+  assign retry_drop = !forward && drop_reserve && !drop_port_busy && drop_ready != '0;
+  assign candidates = forward ? release_ready : drop_ready;
   assign pick = candidates & (~candidates + 1'b1);
   assign exit_valid = forward || retry_drop;
 
@@ -116,5 +109,9 @@ module hte_release_pick
     fr_key <= pick_key[KEY_W-1:0];
     fr_nh <= pick_nh;
   end
+
+  // check that no entry waits for a release before the flush has been loaded
+  flush_first: assert property (@(posedge clk) disable iff (!rst_n)
+    flush_pending |-> release_ready == '0 && drop_ready == '0);
 
 endmodule

@@ -166,11 +166,7 @@ module hte_cam
   assign glean_may_drop = match_glean_valid && free == '0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      previous_target <= '0;
-    end else begin
-      previous_target <= match_glean_valid ? (glean_hit | allocate) : '0;
-    end
+    previous_target <= glean_hit | allocate;
   end
 
   // resolve the reply
@@ -179,7 +175,7 @@ module hte_cam
   logic [ENTRIES-1:0] install_new;
   logic [ENTRIES-1:0] reply_install;
 
-  assign reply_hit = (match_reply_hit | (match_reply_hit_previous ? previous_target : '0)) & occupied;
+  assign reply_hit = match_reply_hit | (match_reply_hit_previous ? previous_target : '0);
   assign install_existing = match_reply_valid ? (reply_hit & (in_request | in_wait)) : '0;
   assign install_new = (match_reply_valid && match_reply_equal_glean) ? allocate : '0;
   assign reply_install = install_existing | install_new;

@@ -119,6 +119,7 @@ module hte_lane
   logic                table_write;
   logic                read_busy;
   logic                glean_read_busy;
+  logic [WORD_W-1:0]   read_word;
 
   // lookup decision
   logic                ecc_scope_valid;
@@ -336,6 +337,16 @@ module hte_lane
     end
   end
 
+  // pick the word of a raw read
+  always_comb begin
+    read_word = '0;
+    for (int m = 0; m < MACROS; m++) begin
+      if (s2_macro == MACRO_W'(m)) begin
+        read_word = s2_word[m];
+      end
+    end
+  end
+
   // L5: result select and glean decision
   assign suppressed = fifo_match
                       || (wr_q_valid && wr_q_key_op && (wr_q_lookup_key == s4_key));
@@ -472,7 +483,7 @@ module hte_lane
     .purge(wr_q_valid && wr_q_key_op),
     .purge_key(wr_q_lookup_key),
     .read_valid(s2_raw),
-    .read_word(s2_word[s2_macro]),
+    .read_word(read_word),
     .read_busy(glean_read_busy),
     .report_valid(report_valid),
     .report_way(report_way),

@@ -89,6 +89,7 @@ module hte_lane_write_engine
   logic [DATA_W-1:0]   high_data;
   logic [HALF_W-1:0]   new_half;
   logic [DATA_W-1:0]   read_word;
+  logic                read_uncorrectable;
   logic [DATA_W-1:0]   merged;
 
   // decode the command stage
@@ -157,11 +158,21 @@ module hte_lane_write_engine
     end
   end
 
-  assign read_word = merge_words[w_macro];
+  // pick the word of the pending merge
+  always_comb begin
+    read_word = '0;
+    read_uncorrectable = 1'b0;
+    for (int m = 0; m < MACROS; m++) begin
+      if (w_macro == MACRO_W'(m)) begin
+        read_word = merge_words[m];
+        read_uncorrectable = merge_uncorrectable[m];
+      end
+    end
+  end
 
   // an uncorrectable word keeps only a lost mark in the other half
   always_comb begin
-    if (merge_uncorrectable[w_macro]) begin
+    if (read_uncorrectable) begin
       merged = w_half ? {w_new_half, HALF_W'(1)} : {HALF_W'(1), w_new_half};
     end else begin
       merged = w_half ? {w_new_half, read_word[HALF_W-1:0]} : {read_word[DATA_W-1:HALF_W], w_new_half};

@@ -88,6 +88,7 @@ module hte_regs
   logic [3:0]  gnq_q;
   logic [3:0]  ecc_single_q;
   logic [3:0]  ecc_double_q;
+  logic        ecc_clear;
   logic        ecc_location_valid;
   logic [2:0]  ecc_location_lane;
   logic        ecc_location_way;
@@ -279,27 +280,27 @@ module hte_regs
   end
 
   // capture the last ECC report
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ecc_location_valid <= 1'b0;
-    end else if (ecc_valid) begin
-      ecc_location_valid <= 1'b1;
-    end else if (write_strobe && access_addr == ADDR_IRQ_STATUS && access_wdata[0]) begin
-      ecc_location_valid <= 1'b0;
-    end
-  end
+  assign ecc_clear = write_strobe && (access_addr == ADDR_IRQ_STATUS) && access_wdata[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      ecc_location_valid <= 1'b0;
       ecc_location_lane <= '0;
       ecc_location_way <= 1'b0;
       ecc_location_bucket <= '0;
       ecc_location_word <= '0;
     end else if (ecc_valid) begin
+      ecc_location_valid <= 1'b1;
       ecc_location_lane <= word_lane;
       ecc_location_way <= word_key[12];
       ecc_location_bucket <= word_key[11:4];
       ecc_location_word <= word_key[2:0];
+    end else if (ecc_clear) begin
+      ecc_location_valid <= 1'b0;
+      ecc_location_lane <= '0;
+      ecc_location_way <= 1'b0;
+      ecc_location_bucket <= '0;
+      ecc_location_word <= '0;
     end
   end
 

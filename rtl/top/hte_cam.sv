@@ -27,14 +27,12 @@ module hte_cam
   input  logic [INDEX_W-1:0]                  accept_entry,
 
   // install
-  input  logic                                issue_valid,
-  input  logic [INDEX_W-1:0]                  issue_entry,
+  input  logic [ENTRIES-1:0]                  issue,
   input  logic                                done_valid,
   input  logic [INDEX_W-1:0]                  done_entry,
 
   // release or retry drop
-  input  logic                                exit_valid,
-  input  logic [INDEX_W-1:0]                  exit_entry,
+  input  logic [ENTRIES-1:0]                  leave,
 
   // entry contents
   output logic [ENTRIES-1:0]                  request_ready,
@@ -198,16 +196,12 @@ module hte_cam
 
   // decode the single-entry events
   logic [ENTRIES-1:0] accept;
-  logic [ENTRIES-1:0] issue;
   logic [ENTRIES-1:0] done;
-  logic [ENTRIES-1:0] leave;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       accept[e] = accept_valid && accept_entry == INDEX_W'(e);
-      issue[e] = issue_valid && issue_entry == INDEX_W'(e);
       done[e] = done_valid && done_entry == INDEX_W'(e);
-      leave[e] = exit_valid && exit_entry == INDEX_W'(e);
     end
   end
 

@@ -15,8 +15,7 @@ module hte_install
   input  logic [ENTRIES-1:0]                install_ready,
   input  logic [ENTRIES-1:0][HASH_IN_W-1:0] entry_key,
   input  logic [ENTRIES-1:0][NH_W-1:0]      entry_nh,
-  output logic                              issue_valid,
-  output logic [INDEX_W-1:0]                issue_entry,
+  output logic [ENTRIES-1:0]                issue,
 
   // occupancy map
   output logic [BUCKET_W-1:0]               read_bucket0,
@@ -64,11 +63,14 @@ module hte_install
 
   // take the lowest entry waiting to install
   logic [ENTRIES-1:0]   pick;
+  logic                 issue_valid;
+  logic [INDEX_W-1:0]   issue_entry;
   logic [HASH_IN_W-1:0] pick_key;
   logic [NH_W-1:0]      pick_nh;
 
   assign pick = install_ready & (~install_ready + 1'b1);
   assign issue_valid = install_ready != '0 && (phase == PH_IDLE || move);
+  assign issue = issue_valid ? pick : '0;
 
   always_comb begin
     issue_entry = '0;

@@ -121,10 +121,8 @@ module hte_learn
   logic [ENTRIES-1:0]                ask;
   logic                              accept_valid;
   logic [3:0]                        accept_entry;
-  logic                              issue_valid;
-  logic [3:0]                        issue_entry;
-  logic                              exit_valid;
-  logic [3:0]                        exit_entry;
+  logic [ENTRIES-1:0]                issue;
+  logic [ENTRIES-1:0]                leave;
   logic                              glean_pending;
   logic                              glean_may_drop;
   logic                              glean_drop;
@@ -147,12 +145,10 @@ module hte_learn
     .ask           (ask),
     .accept_valid  (accept_valid),
     .accept_entry  (accept_entry),
-    .issue_valid   (issue_valid),
-    .issue_entry   (issue_entry),
+    .issue         (issue),
     .done_valid    (dn_valid),
     .done_entry    (dn_entry),
-    .exit_valid    (exit_valid),
-    .exit_entry    (exit_entry),
+    .leave         (leave),
     .request_ready (request_ready),
     .install_ready (install_ready),
     .release_ready (release_ready),
@@ -203,8 +199,7 @@ module hte_learn
     .drop_ready    (drop_ready),
     .entry_key     (entry_key),
     .entry_nh      (entry_nh),
-    .exit_valid    (exit_valid),
-    .exit_entry    (exit_entry),
+    .leave         (leave),
     .drop_reserve  (drop_reserve),
     .drop_port_busy(glean_may_drop),
     .retry_drop    (retry_drop),
@@ -263,8 +258,7 @@ module hte_learn
     .install_ready (install_ready),
     .entry_key     (entry_key),
     .entry_nh      (entry_nh),
-    .issue_valid   (issue_valid),
-    .issue_entry   (issue_entry),
+    .issue         (issue),
     .read_bucket0  (read_bucket0),
     .read_bucket1  (read_bucket1),
     .read_way0     (read_way0),

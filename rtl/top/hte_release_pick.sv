@@ -3,8 +3,7 @@
 module hte_release_pick
   import hte_pkg::*;
 #(
-  parameter int ENTRIES = 16,
-  parameter int INDEX_W = $clog2(ENTRIES)
+  parameter int ENTRIES = 16
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
@@ -16,8 +15,7 @@ module hte_release_pick
   input  logic [ENTRIES-1:0]                drop_ready,
   input  logic [ENTRIES-1:0][HASH_IN_W-1:0] entry_key,
   input  logic [ENTRIES-1:0][NH_W-1:0]      entry_nh,
-  output logic                              exit_valid,
-  output logic [INDEX_W-1:0]                exit_entry,
+  output logic [ENTRIES-1:0]                leave,
 
   // drop queue
   input  logic                              drop_reserve,
@@ -49,14 +47,12 @@ module hte_release_pick
   assign retry_drop = !forward && drop_reserve && !drop_port_busy && drop_ready != '0;
   assign candidates = forward ? release_ready : drop_ready;
   assign pick = candidates & (~candidates + 1'b1);
-  assign exit_valid = forward || retry_drop;
+  assign leave = (forward || retry_drop) ? pick : '0;
 
   always_comb begin
-    exit_entry = '0;
     pick_key = '0;
     pick_nh = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      exit_entry = exit_entry | (pick[e] ? INDEX_W'(e) : '0);
       pick_key = pick_key | (pick[e] ? entry_key[e] : '0);
       pick_nh = pick_nh | (pick[e] ? entry_nh[e] : '0);
     end

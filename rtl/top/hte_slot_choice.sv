@@ -40,7 +40,7 @@ module hte_slot_choice
 
   assign way1_first = free_count1 > free_count0;
 
-  // classify words by macro: way 0 words first, then way 1
+  // classify words by macro
   logic [MACROS-1:0] single;
   logic [MACROS-1:0] empty;
   logic [MACROS-1:0] avoid;
@@ -58,7 +58,7 @@ module hte_slot_choice
     end
   end
 
-  // IPv4 step two: an empty word of the way with more free halves
+  // find an empty word in the way with more free halves
   logic [MACROS-1:0] empty_way;
   logic [MACROS-1:0] empty_preferred;
   logic [MACROS-1:0] empty_choice;
@@ -83,7 +83,7 @@ module hte_slot_choice
     end
   end
 
-  // IPv6: a free aligned pair, way with more free halves first
+  // find a free aligned pair for IPv6
   logic [PAIRS-1:0] pair_free0;
   logic [PAIRS-1:0] pair_free1;
   logic [PAIRS-1:0] pair_first;
@@ -113,7 +113,7 @@ module hte_slot_choice
     end
   end
 
-  // result and the halves it takes
+  // mark the halves taken
   logic [HALVES-1:0] ipv4_mark;
   logic [HALVES-1:0] ipv6_mark;
   logic              ipv4_half;

@@ -27,12 +27,10 @@ module hte_lane_subnet
 
   logic [63:0]        aligned_prefix;
   logic [6:0]         clamped_length;
-  logic [63:0]        aligned_key;
   logic [ENTRIES-1:0] entry_match;
 
-  // align both families to the top of a 64-bit field
+  // align the prefix to the top of a 64-bit field
   assign aligned_prefix = write_ipv6 ? write_prefix_upper : {write_prefix_lower, 32'd0};
-  assign aligned_key = key_ipv6 ? key_upper : {key_lower, 32'd0};
 
   // clamp the length to the family's limit
   always_comb begin
@@ -47,6 +45,7 @@ module hte_lane_subnet
     logic             load;
     logic             gated_clk;
     logic [63:0]      care;
+    logic [63:0]      entry_key;
     logic             entry_valid;
     logic             entry_ipv6;
     logic [VRF_W-1:0] entry_vrf;
@@ -82,10 +81,12 @@ module hte_lane_subnet
       assign care[63-b] = entry_length > 7'(b);
     end
 
+    // align the key by the entry's family, which keeps the key's family bit off the compare
+    assign entry_key = entry_ipv6 ? key_upper : {key_lower, 32'd0};
     assign entry_match[e] = entry_valid
                             && (entry_ipv6 == key_ipv6)
                             && (entry_vrf == key_vrf)
-                            && (((entry_prefix ^ aligned_key) & care) == 64'd0);
+                            && (((entry_prefix ^ entry_key) & care) == 64'd0);
   end
 
   // register the match of every entry

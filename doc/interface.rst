@@ -23,8 +23,9 @@ address}, and two keys are equal when all three fields are equal after the
 IPv4 masking of `IPv4 keys`_.
 
 The table size follows the parameter ``BUCKET_WORDS``, the number of 128-bit
-words per bucket in each way. Its planned value is 4, and 3 to 5 are allowed.
-Every number below that depends on it is given for 4.
+words per bucket in each way. It is 3, the value set at the first synthesis
+count, and the RTL accepts 3 to 5. Every number below that depends on it is
+given for 3.
 
 .. list-table:: Sizes that follow ``BUCKET_WORDS``
    :header-rows: 1
@@ -32,19 +33,19 @@ Every number below that depends on it is given for 4.
 
    * - Item
      - Rule
-     - At 4 words
+     - At 3 words
    * - SRAM macros per lane
      - 2 x ``BUCKET_WORDS``
-     - 8
+     - 6
    * - half-words per bucket and way
      - 2 x ``BUCKET_WORDS``
-     - 8
+     - 6
    * - IPv6 word pairs per bucket and way
      - ``BUCKET_WORDS`` / 2, rounded down
-     - 2
+     - 1
    * - IPv4 capacity per lane
      - 2 ways x 256 buckets x 2 x ``BUCKET_WORDS``
-     - 4,096
+     - 3,072
 
 Top ports
 ---------
@@ -380,13 +381,13 @@ ports at the east end.
      - 1 in scan shift, 0 in functional mode
    * - ``scan_in``
      - in
-     - 77
+     - 80
      - clk, pclk
      - shift
      - scan chain inputs (see `Scan`_)
    * - ``scan_out``
      - out
-     - 77
+     - 80
      - clk, pclk
      - shift
      - scan chain outputs
@@ -445,8 +446,7 @@ kind follows from ``rel_flush`` and ``rel_drop``.
    * - 1
      - 0
      - flush
-     - drop every packet parked for this block (key and next hop carry no
-       meaning)
+     - drop every packet parked for this block (key and next hop are 0)
    * - 0
      - 1
      - drop
@@ -485,18 +485,18 @@ both clocks run at 100 MHz. Chain ``k`` runs from ``scan_in[k]`` to
    * - Bits
      - Clock
      - Flops
-   * - 11:0
+   * - 14:0
      - clk
      - top
-   * - 12
+   * - 15
      - pclk
      - top (APB slave)
-   * - 13 + 8N + k
+   * - 16 + 8N + k
      - clk
      - lane ``N``, chain ``k`` (``k`` = 0 to 7)
 
-A chain holds at most about 1,000 flops. The chains are inserted in
-synthesis, so in the RTL ``scan_out`` is 0. The SRAM macros are neither
+A chain holds at most about 1,000 flops. The chains are stitched during
+placement, so in the RTL ``scan_out`` is 0. The SRAM macros are neither
 enabled nor written while ``scan_en`` is 1, so a shift keeps the table.
 
 Lookups
@@ -690,7 +690,8 @@ and a word holding it in half 0 with half 1 empty is stored as
 An IPv6 entry takes an aligned word pair, words ``2p`` and ``2p + 1`` of one
 way and bucket. Its four half-words ``q = 2 x (word - 2p) + half`` all have
 valid = 1, ipv6 = 1, the same VRF, the same next hop and lost = 0, and
-half-word ``q`` holds chunk ``key[32q+31:32q]``.
+half-word ``q`` holds chunk ``key[32q+31:32q]``. At three words only words 0
+and 1 form a pair, and word 2 holds IPv4 entries only.
 
 .. list-table:: IPv6 entry in pair ``p``
    :header-rows: 1
@@ -855,16 +856,28 @@ Other events:
 - A reply that matches no entry, or an entry in INSTALL, is dropped and
   counted in ``CNT_REPLY_DROP``. An installed entry keeps the next hop of the
   first reply.
-- A reply in the same cycle as the timer expiry moves the entry to INSTALL.
-- A reply that reaches the CAM in the same cycle as the glean that opens the
-  entry sends the entry straight to INSTALL, with no solicitation request.
+- A reply in the same cycle as the timer expiry moves the entry to INSTALL,
+  and so does a reply to an entry at the retry limit that is waiting for
+  room in the drop queue.
+- Gleans and replies take effect one at a time in the order they reach the
+  CAM, a glean before a reply of the same cycle. A reply that comes right
+  behind the glean that opens the entry therefore sends the entry straight
+  to INSTALL, with no solicitation request.
 - A transfer on ``sol_*`` whose key no longer has its entry in REQUEST
-  changes nothing.
-- New values of ``RETRY_TIMEOUT`` and ``RETRY_LIMIT`` apply from the next
-  decision that uses them.
+  changes nothing. An entry is not offered again while its previous request
+  is still on ``sol_*``, so a late transfer never acts on a newer request of
+  a reused entry.
+- The entry becomes FREE when its forward release is loaded at the west end,
+  before the release reaches the east pins. A later glean of the key opens a
+  new entry.
+- A new ``RETRY_TIMEOUT`` applies from the next time an entry enters WAIT,
+  and a new ``RETRY_LIMIT`` from the next expiry.
 
-The order in which entries in REQUEST are offered on ``sol_*`` is not
-specified.
+An entry stays in WAIT for exactly ``RETRY_TIMEOUT`` cycles. After a
+transfer on ``sol_*`` in cycle ``t``, the retry is offered no earlier than
+cycle ``t + RETRY_TIMEOUT + 3``. The order in which entries in REQUEST are
+offered on ``sol_*`` is not specified. ``sol_vrf``, ``sol_ipv6`` and
+``sol_key`` carry no meaning while ``sol_valid`` is 0.
 
 Install slot choice
 ~~~~~~~~~~~~~~~~~~~
@@ -880,7 +893,9 @@ chooses the slot from it. It uses the two hashes of the reply key.
   half. Otherwise, the way with more free half-words (way 0 on a tie), and in
   it the lowest free word whose macro differs from the previous install's,
   or the lowest free word if there is no such word, using half 0. The
-  command is INSTALL4.
+  command is INSTALL4. The previous install is the last INSTALL4 or
+  INSTALL6 (for INSTALL6, the macro of its even word). PURGE does not count,
+  and after a core reset there is none.
 - No slot: the table is full. The top sends PURGE instead, counts
   ``CNT_TABLE_FULL`` and sets ``IRQ_STATUS[1]``, and the release that
   follows is a forward release with the reply's next hop.
@@ -1105,7 +1120,7 @@ While the core is in reset:
 After ``rst_n`` rises, each lane writes zeros to every word of its table
 (256 cycles, all macros at once) and marks every subnet entry invalid. Lane
 ``N`` raises ``reqN_ready`` when its own clear ends, so the lanes become
-ready one cycle apart, west first, no earlier than 256 cycles after the rise.
+ready one cycle apart, west first, no earlier than 257 cycles after the rise.
 ``rpl_ready`` rises, and APB accesses reach the core again, once every lane
 is ready. A request or an APB access in the first cycle after ``rst_n`` rises
 therefore finds ``reqN_ready`` low and ends with ``apb_pslverr``.
@@ -1241,7 +1256,9 @@ Latencies
    * - request taken, result on ``resN_*``
      - 6, fixed (taken at edge E, seen after edge E+6)
    * - ``rst_n`` rises, ``reqN_ready`` rises
-     - at least 256
+     - at least 257
+   * - solicitation request transferred, retry offered
+     - at least ``RETRY_TIMEOUT`` + 3
    * - lane has a glean, its grant
      - at most 8 while the glean bus is not paused
    * - install, release

@@ -33,7 +33,8 @@ document does not repeat it.
    * - modes
      - ``func``, ``shift`` (scan shift, both clocks at 10 ns)
    * - sizing parameter
-     - ``BUCKET_WORDS``, words per bucket per way, planned 4, accepted 3 to 5
+     - ``BUCKET_WORDS``, words per bucket per way, 3 (set at the first
+       synthesis count), accepted 3 to 5
    * - wrappers
      - ``hte_sram`` (ASAP7 ``fakeram_256x128``), ``hte_clock_gate`` (ASAP7
        integrated clock gate), ``hte_sync`` (two-flop synchronizer)
@@ -65,8 +66,8 @@ always. The requirement allows up to eight.
    * - L3
      - SEC-DED syndrome and correction of every word
    * - L4
-     - compare of every slot (8 IPv4 half-words or 2 IPv6 pairs per way),
-       next hop of the first hit, ECC report capture
+     - compare of every slot (at three words, 6 IPv4 half-words and one IPv6
+       pair per way), next hop of the first hit, ECC report capture
    * - L5
      - result select (hit, glean, glean-not-queued or miss) and the glean
        queue check and update
@@ -185,8 +186,12 @@ same cycle.
        ``wr_done`` for it: forward release with the reply's next hop, and
        FREE.
 
-INSTALL has an internal sub-state that records whether the install command
-has been issued. A glean that matches any entry is absorbed. A reply that
+Inside the RTL, INSTALL has three sub-states: waiting for the install unit,
+command issued, and release pending. The entry becomes FREE when its forward
+release is loaded into the release register at the west end. Gleans and
+replies take effect one at a time in the order they reach the CAM, a glean
+before a reply of the same cycle, because the key of the glean being acted
+on is compared with the next cycle's keys as well. A glean that matches any entry is absorbed. A reply that
 matches no entry or an entry in INSTALL is dropped and counted. A glean that
 finds no free entry is dropped, counted, and a drop release is queued for
 its key.
@@ -202,14 +207,16 @@ an entry out of INSTALL or act on a reused entry.
 Drop-release queue
 ~~~~~~~~~~~~~~~~~~
 
-Drop releases (CAM full and retry limit) go into a queue after the CAM and
+Drop releases (CAM full and retry limit) go into an 8-entry queue after the CAM and
 ride the broadcast pipeline at the lowest priority, after forward and flush
 releases, installs and CPU commands. A burst of gleans at a full CAM would
 otherwise fill the pipeline with drop releases and stall installs, which are
 the only way out of the full state. The glean bus is throttled by the same
 queue: a grant is issued only while the queue has room for every glean
 already granted and still in flight, so a drop release never has to be
-discarded.
+discarded. One entry is held back for retry drops, and an entry that reaches
+the retry limit while that entry is taken waits in WAIT, where a reply can
+still install it.
 
 Glean bus
 ~~~~~~~~~
@@ -280,7 +287,7 @@ Install unit and occupancy map
 
 The install unit computes the same two hashes as the lanes and keeps an
 occupancy map, one bit per half-word slot of the table (256 buckets x 2 ways
-x ``2 x BUCKET_WORDS`` bits, 4,096 flops at four words, in clock-gated flop
+x ``2 x BUCKET_WORDS`` bits, 3,072 flops at three words, in clock-gated flop
 rows). From it the unit chooses the slot, by the rule given in the *Host
 table engine interface* (section Install slot choice). An IPv6 entry goes
 only to a way with a free aligned word pair. Choosing the way with more free
@@ -416,9 +423,9 @@ The SRAM wrapper blocks the enable and the write while ``scan_en`` is 1, so a
 shift neither reads nor corrupts the table.
 
 Chains stay within one clock domain and one level, hold at most about 1,000
-flops each, and start and end at ports of their level. The top has 12
-``clk`` chains and one ``pclk`` chain, and each lane has 8 chains, which the
-top wires through. A scan shift simulation through every chain is planned to
+flops each, and start and end at ports of their level. The top has 15
+``clk`` chains, enough for 15,000 flops, and one ``pclk`` chain. Each lane
+has 8 chains, which the top wires through. A scan shift simulation through every chain is planned to
 check them.
 
 Floorplan
@@ -464,19 +471,21 @@ above the macros holds the request registers and hashes, and a 22 um band
 below holds the compare, select, result registers, write engine, glean queue
 and subnet table. Way 0 is the west half and way 1 the east half.
 
-The lane height is therefore 14 + 84 + 22 = 120 um. A ``fakeram_256x128`` is
-16.72 x 84 um, so a pair with its channel is 2 x 16.72 + 20 = 53.44 um wide,
-and ``BUCKET_WORDS`` pairs make the row. The lane is the row plus 7 um at
-each end, widened where needed to keep the utilisation (macro and cell area
-over the outline) at 54%. The cell area is about 3,800 um2 at four words, and
-is taken as about 3,400 and 4,200 um2 at three and five, because the read
-registers, decoders and compares grow with the words while the request,
-hash, FIFO, subnet and glean logic does not. The strip is 140 um tall (120 um
-of lane and the 20 um band) and 70 + 8 x lane + 7 x 12 + 12 um long.
+The lane height is therefore 14 + 84 + 22 = 120 um (444 rows of 0.27 um,
+119.88 um). A ``fakeram_256x128`` is 16.72 x 84 um, so a pair with its
+channel and a 2 um halo on each outer side is 2 x 16.72 + 20 + 4 = 57.44 um
+wide, and ``BUCKET_WORDS`` pairs make the row. The lane is as wide as the
+macro and cell area at 54% utilisation needs (utilisation counts the macros
+with the cells), and never narrower than the row. The cell areas below are
+the first synthesis counts of the lane at each width (run record *Bucket
+width from the first synthesis*), before scan flops, repair buffers and the
+clock tree. The plan had estimated 3,800 um2 at four words. The strip is
+140 um tall (the lane and the 20 um band) and 70 + 8 x lane + 7 x 12 + 12 um
+long.
 
 .. list-table:: Floorplan by ``BUCKET_WORDS``
    :header-rows: 1
-   :widths: 22 13 13 13
+   :widths: 28 13 13 13
 
    * - 
      - 3 words
@@ -487,44 +496,42 @@ of lane and the 20 um band) and 70 + 8 x lane + 7 x 12 + 12 um long.
      - 8
      - 10
    * - macro row (um)
-     - 160.3
-     - 213.8
-     - 267.2
+     - 172.3
+     - 229.8
+     - 287.2
    * - macro area (um2)
      - 8,427
      - 11,236
      - 14,045
-   * - cell area, estimate (um2)
-     - 3,400
-     - 3,800
-     - 4,200
-   * - lane outline (um)
-     - 183 x 120
-     - 228 x 120
-     - 281 x 120
-   * - utilisation
-     - 54%
-     - 55%
-     - 54%
+   * - cell area at synthesis (um2)
+     - 3,966
+     - 4,299
+     - 4,630
+   * - lane outline at 54% (um)
+     - 191.8 x 119.9
+     - 240.2 x 119.9
+     - 288.6 x 119.9
    * - strip (um)
-     - 1,630 x 140
-     - 1,990 x 140
-     - 2,414 x 140
+     - 1,700 x 140
+     - 2,088 x 140
+     - 2,475 x 140
    * - length to height
-     - 11.6
-     - 14.2
-     - 17.2
+     - 12.1
+     - 14.9
+     - 17.7
 
-At three words the row plus its ends (175 um) would put the utilisation at
-56%, so the lane widens to 183 um. The strip then falls to 11.6 to 1, and
-keeping the 228 um lane for the 14 to 1 shape would leave it at about 43%.
-At five words the strip grows to about 17 to 1. Only four words keeps the
-ratio near 14 to 1 at the planned utilisation.
+At every width the area, not the macro row, sets the lane width. Four words
+comes nearest the 14 to 1 shape, three words makes the strip shorter and five
+makes it much longer.
 
-``BUCKET_WORDS`` = 4 is the planned value. It is confirmed at the first
-synthesis count of the lane, recorded with that run in ``runs/``, by taking
-the value whose lane comes nearest the planned 24,000 cells and 54%
-utilisation.
+``BUCKET_WORDS`` is 3. The plan's value was 4, to be confirmed at the first
+synthesis count. That count gave 26,056 cells at three words, 28,414 at four
+and 30,849 at five, and three words comes nearest the planned 24,000 cells
+of a lane. A copy of the table then holds 3,072 IPv4 hosts, the low end of
+the accepted range. The strip at three words is about 1,700 x 140 um, about
+12 to 1 instead of the planned 14 to 1. The height is fixed by the abutment
+and the lanes start at 54%, so the strip is shorter. Keeping 14 to 1 would
+need lanes about 224 um wide at about 46%.
 
 Power
 -----
@@ -562,8 +569,8 @@ drops of the two levels add, so the limit is shared:
 
 An SRAM is taken as 3 mW when read every cycle and 0.3 mW when idle, weighted
 by the accesses of the virus run. These are estimates, because the macro has
-no power view. With every macro accessed every cycle, the 64 macros would
-draw at most 192 mW.
+no power view. With every macro accessed every cycle, the 48 macros would
+draw at most 144 mW.
 
 Power virus and idle slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -576,8 +583,10 @@ times the standard-cell power of the sustained workload, ``+test=workload``.
 A write in every idle slot means 0.107 table commands a cycle for each lane,
 2,140 in the run. Every command is broadcast, so the whole block needs 0.107
 commands a cycle. APB commands are far too slow for that, so the writes must
-be installs: about 0.107 installs a cycle, 2,140 in the run, about half of
-the 4,096 IPv4 slots. The bench renews each lane's key pair with new
+be installs: about 0.107 installs a cycle, 2,140 in the run, about 70% of
+the 3,072 IPv4 slots of a copy. At that fill a few installs may find both of
+their buckets full and become PURGEs, which write nothing, so the share of
+idle slots with a write falls slightly towards the end of the run. The bench renews each lane's key pair with new
 connected-subnet keys about every 67 lookups and answers every solicitation
 request at once.
 
@@ -617,7 +626,7 @@ idle slots that carried a write, which shows whether this holds.
 Sizes
 -----
 
-.. list-table:: Planned sizes
+.. list-table:: Sizes
    :header-rows: 1
    :widths: 25 25 30 20
 
@@ -626,22 +635,24 @@ Sizes
      - Flops
      - SRAMs
    * - ``hte_lane``
-     - about 24,000 each
-     - about 6,000
-     - 8
+     - about 26,000 each
+     - about 6,900
+     - 6
    * - ``hte`` own logic
      - about 22,000
-     - about 9,750 (4,096 in the occupancy map)
+     - about 8,700 (3,072 in the occupancy map)
      - 0
    * - total
-     - about 214,000
-     - about 57,750
-     - 64
+     - about 230,000
+     - about 64,000
+     - 48
 
-The requirement estimates 17,000 cells for the top and 209,000 in all. The
+The lane figures are its first synthesis count at three words (26,056 cells,
+6,908 registers), which is above the requirement's estimate of 24,000. The
+requirement estimates 17,000 cells for the top and 209,000 in all. The
 occupancy map, the CAM with its comparators and the install hashes alone
-filled a 48 um west block to 67%, so the top is planned at 22,000 cells and
-the west block at 70 um.
+filled a 48 um west block to 67%, so the top was planned at 22,000 cells and
+the west block at 70 um. The top's own synthesis count is not recorded yet.
 
 Verification
 ------------

@@ -90,17 +90,18 @@ recorded in ``runs/``, and those marked planned have not been made yet.
        17,000.
      - medium
      - West block widened to about 70 um, top planned at about 22,000 cells.
-     - first synthesis count and placed utilisation of the west block
-       (``runs/`` record, planned)
+     - first synthesis count of the top and placed utilisation of the west
+       block (``runs/`` record, planned)
    * - 9
      - Five-word buckets need 10 macros a lane, about 267 um of macro row,
        which makes the strip longer than 16 to 1. Three words leave a 228 um lane
        at 43%.
      - medium
      - The floorplan is derived for three, four and five words before
-       ``BUCKET_WORDS`` is chosen, keeping the ratio near 14 to 1
-       (specification, section Floorplan).
-     - first synthesis count (``runs/`` record, planned)
+       ``BUCKET_WORDS`` is chosen (specification, section Floorplan). The
+       first synthesis count then set it to 3, which gives a strip of about
+       12 to 1.
+     - run record *Bucket width from the first synthesis*
    * - 10
      - A 50 ps macro clock advance sized at SS left -3 to +2 ps of hold at FF
        on about 1,100 register-driven macro pins.

@@ -105,6 +105,8 @@ module hte_lane
   logic                wr_q_key_op;
   command_t            fifo_push_command;
   lookup_key_t         wr_q_lookup_key;
+  logic                purge_valid;
+  lookup_key_t         purge_key;
   logic                fifo_head_valid;
   command_t            fifo_head;
   logic                fifo_take;
@@ -348,8 +350,7 @@ module hte_lane
   end
 
   // L5: result select and glean decision
-  assign suppressed = fifo_match
-                      || (wr_q_valid && wr_q_key_op && (wr_q_lookup_key == s4_key));
+  assign suppressed = fifo_match;
 
   always_comb begin
     push = 1'b0;
@@ -428,6 +429,19 @@ module hte_lane
 
   assign wr_q_lookup_key = {fifo_push_command.vrf, fifo_push_command.ipv6, fifo_push_command.key};
 
+  // purge queued gleans of a key once its command is in the FIFO
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      purge_valid <= 1'b0;
+    end else begin
+      purge_valid <= wr_q_valid && wr_q_key_op;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    purge_key <= wr_q_lookup_key;
+  end
+
   hte_lane_write_fifo u_fifo (
     .clk(clk),
     .rst_n(rst_n),
@@ -438,7 +452,7 @@ module hte_lane
     .head_command(fifo_head),
     .head_take(fifo_take),
     .retire(fifo_retire),
-    .probe(s4_key),
+    .early_probe(s3_key),
     .probe_match(fifo_match)
   );
 
@@ -476,12 +490,13 @@ module hte_lane
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
+    .early_probe(s3_key),
     .probe(s4_key),
     .probe_queued(queued),
     .room(room),
     .push(push),
-    .purge(wr_q_valid && wr_q_key_op),
-    .purge_key(wr_q_lookup_key),
+    .purge(purge_valid),
+    .purge_key(purge_key),
     .read_valid(s2_raw),
     .read_word(read_word),
     .read_busy(glean_read_busy),

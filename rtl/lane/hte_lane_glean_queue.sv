@@ -8,6 +8,7 @@ module hte_lane_glean_queue
   input  logic                rst_n,
   input  logic                scan_en,
 
+  input  lookup_key_t         early_probe,
   input  lookup_key_t         probe,
   output logic                probe_queued,
   output logic                room,
@@ -38,7 +39,8 @@ module hte_lane_glean_queue
 
   logic [ENTRIES-1:0] queued;
   lookup_key_t        entry [ENTRIES];
-  logic [ENTRIES-1:0] probe_hit;
+  logic [ENTRIES-1:0] key_equal;
+  logic               probe_equal;
   logic [ENTRIES-1:0] purge_hit;
   logic [1:0]         free_slot;
   logic [ENTRIES-1:0] push_mask;
@@ -81,11 +83,16 @@ module hte_lane_glean_queue
     end
 
     assign entry[k] = stored;
-    assign probe_hit[k] = queued[k] && (stored == probe);
+
+    // compare keys a stage ahead; an entry pushed at this edge takes the compare with the pushed key
+    always_ff @(posedge clk) begin
+      key_equal[k] <= push_mask[k] ? probe_equal : (stored == early_probe);
+    end
     assign purge_hit[k] = purge && queued[k] && (stored == purge_key);
   end
 
-  assign probe_queued = |probe_hit;
+  assign probe_equal = (probe == early_probe);
+  assign probe_queued = |(queued & key_equal);
   assign room = !(&queued);
 
   // push into the lowest free entry

@@ -17,7 +17,7 @@ module hte_lane_write_fifo
 
   input  logic        retire,
 
-  input  lookup_key_t probe,
+  input  lookup_key_t early_probe,
   output logic        probe_match
 );
 
@@ -29,6 +29,10 @@ module hte_lane_write_fifo
   logic [DEPTH-1:0] held;
   command_t         entry [DEPTH];
   logic [DEPTH-1:0] entry_match;
+  logic [DEPTH-1:0] key_equal;
+  logic [DEPTH-1:0] fresh;
+  logic             push_key_command;
+  logic             push_equal;
 
   // advance the pointers
   always_ff @(posedge clk) begin
@@ -85,15 +89,34 @@ module hte_lane_write_fifo
 
     assign entry[i] = stored;
 
-    // installs and purges hold back gleans of their key
+    // compare keys a stage ahead; an entry written at the last edge takes the compare with its command
+    always_ff @(posedge clk) begin
+      key_equal[i] <= {stored.vrf, stored.ipv6, stored.key} == early_probe;
+    end
+
     assign key_command = (stored.op == OP_INSTALL4)
                          || (stored.op == OP_INSTALL6)
                          || (stored.op == OP_PURGE);
-    assign entry_match[i] = held[i]
-                            && key_command
-                            && (stored.ipv6 == probe.ipv6)
-                            && (stored.vrf == probe.vrf)
-                            && (stored.key == probe.key);
+    assign entry_match[i] = held[i] && key_command && (fresh[i] ? push_equal : key_equal[i]);
+  end
+
+  // note the entry written at the last edge
+  assign push_key_command = (push_command.op == OP_INSTALL4)
+                            || (push_command.op == OP_INSTALL6)
+                            || (push_command.op == OP_PURGE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        fresh[i] <= push && (tail[2:0] == 3'(i));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_equal <= push_key_command && ({push_command.vrf, push_command.ipv6, push_command.key} == early_probe);
   end
 
   assign probe_match = |entry_match;

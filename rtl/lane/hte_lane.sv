@@ -141,7 +141,7 @@ module hte_lane
   logic [1:0]          decision;
   logic                gnq;
 
-  // L0: request register
+  // L0: register the request
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s0_valid <= 1'b0;
@@ -308,7 +308,7 @@ module hte_lane
     s4_damaged <= compare_damaged;
   end
 
-  // count errors in the words read: all for a lookup, one for a merge read
+  // count errors in every word of a lookup, or in the one word of a merge read
   for (genvar m = 0; m < MACROS; m++) begin : g_scope
     assign ecc_scope[m] = s3_valid || (s3_merge && (s3_macro == MACRO_W'(m)));
   end
@@ -349,7 +349,7 @@ module hte_lane
     end
   end
 
-  // L5: result select and glean decision
+  // L5: select the result and decide the glean
   assign suppressed = fifo_match;
 
   always_comb begin
@@ -388,7 +388,7 @@ module hte_lane
     s5_nh <= s4_hit ? s4_nh : '0;
   end
 
-  // L6: result register
+  // L6: register the result
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
@@ -402,7 +402,7 @@ module hte_lane
     res_nh <= s5_nh;
   end
 
-  // write command input register
+  // register the write command
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_q_valid <= 1'b0;

@@ -48,7 +48,7 @@ module hte_lane_compare
     end
   end
 
-  // lowest-numbered hit wins
+  // select the lowest-numbered hit
   always_comb begin
     hit_nh = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin

@@ -84,7 +84,7 @@ module hte_lane_glean_queue
 
     assign entry[k] = stored;
 
-    // compare keys a stage ahead; an entry pushed at this edge takes the compare with the pushed key
+    // compare keys a stage ahead. An entry pushed at this edge takes the compare with the pushed key.
     always_ff @(posedge clk) begin
       key_equal[k] <= push_mask[k] ? probe_equal : (stored == early_probe);
     end
@@ -120,7 +120,7 @@ module hte_lane_glean_queue
     end
   end
 
-  // entries leaving the queue this cycle
+  // find the entries leaving the queue
   for (genvar k = 0; k < ENTRIES; k++) begin : g_leaving
     assign leaving[k] = purge_hit[k] || (taken_glean && (port_slot == 2'(k)));
   end

@@ -100,14 +100,14 @@ module hte_lane_write_engine
   assign r_raw = (r_command.op == OP_WRITE_RAW);
   assign r_other = !r_merge && !r_whole && !r_read;
 
-  // offers for an idle slot
+  // offer work for an idle slot
   assign write_offer = w_valid && w_ready;
   assign write_free_offer = !w_valid || w_ready;
   assign conflict = w_valid && ((r_macro == w_macro) || (w_pair && (r_macro == w_macro + MACRO_W'(1))));
   assign merge_offer = ready && r_valid && r_merge && write_free_offer && !conflict;
   assign read_offer = ready && r_valid && r_read && write_free_offer && !conflict && !read_busy;
 
-  // actions taken this cycle
+  // take the actions of this cycle
   assign write_go = write_offer && !lookup_slot;
   assign write_free = !w_valid || write_go;
   assign merge_go = merge_offer && !lookup_slot;

@@ -89,7 +89,7 @@ module hte_lane_write_fifo
 
     assign entry[i] = stored;
 
-    // compare keys a stage ahead; an entry written at the last edge takes the compare with its command
+    // compare keys a stage ahead. An entry written at the last edge takes the compare with its command.
     always_ff @(posedge clk) begin
       key_equal[i] <= {stored.vrf, stored.ipv6, stored.key} == early_probe;
     end
@@ -121,7 +121,7 @@ module hte_lane_write_fifo
 
   assign probe_match = |entry_match;
 
-  // oldest command not yet taken by the engine
+  // show the oldest command not yet taken by the engine
   assign head_valid = (issue != tail);
   assign head_command = entry[issue[2:0]];
 

@@ -1,0 +1,28 @@
+# Tool commands
+
+comma := ,
+space := $(subst ,, )
+
+THREADS := 4
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(foreach group,INVBUF_$(vt)_SS_nldm_220122 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120,\
+  $(NLDM)/asap7sc7p5t_$(group).lib.gz)) $(NLDM)/fakeram_256x128.lib
+
+# Synthesis: $(call synthesize,TOP,OUT_DIR,SDC,SOURCES)
+synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) 2>&1 | tee $(2)/logs/1_synth.log
+
+# Layout stage: $(call layout,SCRIPT,LOG)
+layout = laypnr -threads $(THREADS) -no_splash -exit $(1) 2>&1 | tee $(2)
+
+# Equivalence of a placed netlist with the RTL: $(call equivalence,TOP,NETLIST,STAGES,JOB_DIR,SOURCES)
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with
+# its inputs one folder below. The scan outputs come off the reference and off a copy of the netlist, and
+# scan_en is held 0 by the job.
+equivalence = rm -rf $(4) && mkdir -p $(4)/in && \
+  gatesyn ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+    --findings $(4)/in/findings.txt -o $(4)/in/ref.v $(5) && \
+  sed -e '/^ *scan_out,$$/d' -e 's/^ output \(\[[0-9:]*\] \)\{0,1\}scan_out;/ wire \1scan_out;/' $(2) > $(4)/in/net.v && \
+  cp -r $(3) $(4)/in/stages && \
+  sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))|" tools/eqcheck/$(1:hte_%=%).yaml > $(4)/job.yaml && \
+  cd $(realpath $(dir $(4)))/$(notdir $(4)) && eqcheck --config job.yaml 2>&1 | tee eqcheck.log

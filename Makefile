@@ -1,0 +1,124 @@
+# Host table engine build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := lane-place
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+include tools/flow.mk
+
+# Sources
+PACKAGE_RTL := rtl/hte_pkg.sv
+COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
+LANE_RTL := rtl/lane/hte_lane_pkg.sv $(filter-out rtl/lane/hte_lane_pkg.sv,$(sort $(wildcard rtl/lane/*.sv)))
+TOP_RTL := $(wildcard rtl/top/hte_top_pkg.sv) $(filter-out rtl/top/hte_top_pkg.sv,$(sort $(wildcard rtl/top/*.sv)))
+LANE_SOURCES := $(PACKAGE_RTL) $(COMMON_RTL) $(LANE_RTL)
+TOP_SOURCES := $(LANE_SOURCES) $(TOP_RTL)
+
+LANE := build/hte_lane
+TOP := build/hte
+COMMON_FLOW := flow/platform.tcl flow/checks.tcl
+SCAN_SWAP := $(wildcard flow/scan/swap.tcl)
+SCAN_STITCH := $(wildcard flow/scan/stitch.tcl)
+
+# Content stamps
+# $(call stage,OUTPUT,INPUTS,COMMAND) runs COMMAND unless OUTPUT exists and OUTPUT.sha256 holds the digest of
+# the inputs' content and of the command line. Dates are never looked at.
+define stage
+	@mkdir -p $(dir $(1))logs $(dir $(1))reports
+	@digest=$$( { sha256sum $(2) | cut -d' ' -f1; echo "$(3)"; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(1) ] && [ -f $(1).sha256 ] && [ "$$(cat $(1).sha256)" = "$$digest" ]; then \
+	  echo "$(1) is up to date"; \
+	else \
+	  rm -f $(1).sha256; echo "making $(1)"; \
+	  $(3); \
+	  test -f $(1); echo "$$digest" > $(1).sha256; \
+	fi
+endef
+
+# Layout stage environment
+layout_env = LEVEL=$(1) RESULTS_DIR=$(2) LOG_DIR=$(2)/logs REPORTS_DIR=$(2)/reports
+
+.PHONY: lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-abstract lane-picture
+.PHONY: top-synth top-floorplan top-pdn top-place top-picture
+.PHONY: eqcheck-lane early model clean ci
+
+# Lane
+lane-synth:
+	$(call stage,$(LANE)/1_synth.v,$(LANE_SOURCES) constraints/hte_lane.sdc constraints/hte_lane_func.sdc tools/synth.tcl,\
+	  $(call synthesize,hte_lane,$(LANE),constraints/hte_lane_func.sdc,$(LANE_SOURCES)))
+
+lane-floorplan: lane-synth
+	$(call stage,$(LANE)/2_floorplan.odb,$(LANE)/1_synth.v constraints/hte_lane.sdc constraints/hte_lane_func.sdc $(COMMON_FLOW) flow/hte_lane/floorplan.tcl,\
+	  $(call layout_env,hte_lane,$(LANE)) $(call layout,flow/hte_lane/floorplan.tcl,$(LANE)/logs/2_floorplan.log))
+
+lane-pdn: lane-floorplan
+	$(call stage,$(LANE)/3_pdn.odb,$(LANE)/2_floorplan.odb $(COMMON_FLOW) flow/hte_lane/pdn.tcl $(SCAN_SWAP),\
+	  $(call layout_env,hte_lane,$(LANE)) $(call layout,flow/hte_lane/pdn.tcl,$(LANE)/logs/3_pdn.log))
+
+lane-gpl: lane-pdn
+	$(call stage,$(LANE)/4_gpl.odb,$(LANE)/3_pdn.odb constraints/hte_lane.sdc constraints/hte_lane_func.sdc constraints/hte_lane_shift.sdc $(COMMON_FLOW) flow/hte_lane/gpl.tcl $(SCAN_STITCH),\
+	  $(call layout_env,hte_lane,$(LANE)) $(call layout,flow/hte_lane/gpl.tcl,$(LANE)/logs/4_gpl.log))
+
+lane-place: lane-gpl
+	$(call stage,$(LANE)/5_place.odb,$(LANE)/4_gpl.odb constraints/hte_lane.sdc constraints/hte_lane_func.sdc $(COMMON_FLOW) flow/hte_lane/place.tcl,\
+	  $(call layout_env,hte_lane,$(LANE)) $(call layout,flow/hte_lane/place.tcl,$(LANE)/logs/5_place.log))
+
+lane-abstract: lane-place
+	$(call stage,$(LANE)/views/hte_lane_ss.lib,$(LANE)/5_place.odb constraints/hte_lane.sdc constraints/hte_lane_func.sdc $(COMMON_FLOW) flow/hte_lane/abstract.tcl,\
+	  VIEW_CORNER=ss $(call layout_env,hte_lane,$(LANE)) $(call layout,flow/hte_lane/abstract.tcl,$(LANE)/logs/6_abstract_ss.log))
+	$(call stage,$(LANE)/views/hte_lane_tt.lib,$(LANE)/5_place.odb constraints/hte_lane.sdc constraints/hte_lane_func.sdc $(COMMON_FLOW) flow/hte_lane/abstract.tcl,\
+	  VIEW_CORNER=tt $(call layout_env,hte_lane,$(LANE)) $(call layout,flow/hte_lane/abstract.tcl,$(LANE)/logs/6_abstract_tt.log))
+	$(call stage,$(LANE)/views/hte_lane_ff.lib,$(LANE)/5_place.odb constraints/hte_lane.sdc constraints/hte_lane_func.sdc $(COMMON_FLOW) flow/hte_lane/abstract.tcl,\
+	  VIEW_CORNER=ff $(call layout_env,hte_lane,$(LANE)) $(call layout,flow/hte_lane/abstract.tcl,$(LANE)/logs/6_abstract_ff.log))
+
+# Pictures
+picture = PICTURE_DEF=$(1) PICTURE_PNG=$(abspath $(2)) PICTURE_RESOLUTION=$(3) QT_QPA_PLATFORM=offscreen \
+  openroad -no_splash -exit flow/picture.tcl > $(dir $(2))picture.log 2>&1
+
+lane-picture: lane-place
+	$(call picture,$(LANE)/5_place.def,$(LANE)/reports/5_place.png,0.15)
+
+# Equivalence of the lane's last CI netlist
+eqcheck-lane: lane-gpl
+	$(call equivalence,hte_lane,$(LANE)/4_gpl.v,$(LANE)/synth_stages,$(LANE)/eqcheck,$(LANE_SOURCES))
+
+# Top
+top-synth:
+	$(call stage,$(TOP)/1_synth.v,$(TOP_SOURCES) constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan_func.sdc tools/synth.tcl $(wildcard $(LANE)/views/hte_lane_ss.lib),\
+	  $(call synthesize,hte,$(TOP),constraints/hte_func.sdc,$(TOP_SOURCES)))
+
+top-floorplan: top-synth
+	$(call stage,$(TOP)/2_floorplan.odb,$(TOP)/1_synth.v $(LANE)/views/hte_lane.lef $(LANE)/views/hte_lane_ss.lib constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan_func.sdc $(COMMON_FLOW) flow/hte/floorplan.tcl,\
+	  $(call layout_env,hte,$(TOP)) $(call layout,flow/hte/floorplan.tcl,$(TOP)/logs/2_floorplan.log))
+
+top-pdn: top-floorplan
+	$(call stage,$(TOP)/3_pdn.odb,$(TOP)/2_floorplan.odb $(LANE)/views/hte_lane.lef $(COMMON_FLOW) flow/hte/pdn.tcl $(SCAN_SWAP),\
+	  $(call layout_env,hte,$(TOP)) $(call layout,flow/hte/pdn.tcl,$(TOP)/logs/3_pdn.log))
+
+top-place: top-pdn
+	$(call stage,$(TOP)/5_place.odb,$(TOP)/3_pdn.odb $(LANE)/views/hte_lane.lef $(LANE)/views/hte_lane_ss.lib $(LANE)/views/hte_lane_ff.lib constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan_func.sdc constraints/hte_shift.sdc constraints/hte_scan_shift.sdc $(COMMON_FLOW) flow/hte/place.tcl $(SCAN_STITCH),\
+	  $(call layout_env,hte,$(TOP)) $(call layout,flow/hte/place.tcl,$(TOP)/logs/5_place.log))
+
+top-picture: top-place
+	$(call picture,$(TOP)/5_place.def,$(TOP)/reports/5_place.png,0.6)
+
+# Early sign-off of both levels
+# The lane is judged on its latest placed layout, the top on its placed layout once it exists and on its
+# synthesized netlist before that.
+LANE_EARLY = $(firstword $(wildcard $(LANE)/5_place.def) $(LANE)/4_gpl.def)
+TOP_EARLY = $(firstword $(wildcard $(TOP)/5_place.def) $(TOP)/1_synth.v)
+
+early: lane-gpl top-synth
+	signoff run signoff/hte_lane.toml --early $(LANE_EARLY)
+	signoff run signoff/hte.toml --early $(TOP_EARLY)
+
+model:
+	$(MAKE) -C models
+
+ci: lane-gpl eqcheck-lane early
+
+clean:
+	rm -rf $(LANE) $(TOP)

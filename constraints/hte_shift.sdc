@@ -1,0 +1,7 @@
+# Top constraints, scan shift
+
+set clock_period 10000
+set apb_period 10000
+set scan_enable 1
+set scan_mode shift
+source constraints/hte.sdc

@@ -433,7 +433,8 @@ Releases
 ~~~~~~~~
 
 A release is a one-cycle pulse on ``rel_valid`` with no back-pressure. Its
-kind follows from ``rel_flush`` and ``rel_drop``.
+kind follows from ``rel_flush`` and ``rel_drop``, which are 0 while
+``rel_valid`` is 0. The other fields carry no meaning between releases.
 
 .. list-table:: Release kinds
    :header-rows: 1
@@ -450,7 +451,7 @@ kind follows from ``rel_flush`` and ``rel_drop``.
    * - 0
      - 1
      - drop
-     - drop the packets parked for the key (``rel_nh`` carries no meaning)
+     - drop the packets parked for the key (``rel_nh`` is 0)
    * - 0
      - 0
      - forward
@@ -460,15 +461,18 @@ APB
 ~~~
 
 The slave is APB3 (``psel``, ``penable``, ``pready``, ``pslverr``) with
-32-bit registers at word-aligned byte addresses. ``apb_paddr[1:0]`` are not
-decoded. Every access is carried to the core register file in the ``clk``
-domain by a request and acknowledge handshake, so a normal access has wait
-states, and its count is not fixed.
+32-bit registers at word-aligned byte addresses. An address with
+``apb_paddr[1:0]`` not 0 is unmapped. Every access is carried to the core
+register file in the ``clk`` domain by a request and acknowledge handshake,
+so a normal access has wait states (about 6 ``pclk`` cycles from the access
+phase to ``apb_pready``), and their count is not fixed. ``apb_pready`` and
+``apb_pslverr`` are one-cycle pulses. ``apb_prdata`` is 0 for writes and
+refused accesses.
 
 ``apb_pslverr`` is 1 in the cycle that ends an access only when the core is
 in reset or clearing its tables (the core-ready flag, synchronised into the
-``pclk`` domain, is low). Such an access ends at once without reaching the
-core, and a read returns 0. Accesses to unmapped addresses read 0, ignore the
+``pclk`` domain, is low), or falls while the access waits on the core. Such
+an access ends at once and has no effect, and a read returns 0. Accesses to unmapped addresses read 0, ignore the
 write and end without an error.
 
 Scan
@@ -1038,13 +1042,17 @@ Side effects:
 
 - Writing 1 to a bit of ``IRQ_STATUS`` clears it. Clearing bit 0 also
   clears ``ECC_LOCATION``.
-- ``apb_irq`` is the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit by bit,
-  registered in the ``pclk`` domain, so it follows a change a few ``pclk``
-  cycles later.
+- An event that sets an ``IRQ_STATUS`` bit in the same cycle as a write of
+  1 to that bit leaves the bit set.
+- ``apb_irq`` is 1 when a bit is set in both ``IRQ_STATUS`` and
+  ``IRQ_ENABLE``. It is registered in the ``clk`` domain and again in the
+  ``pclk`` domain, so it follows a change a few ``pclk`` cycles later.
 - The counters are 32 bits and wrap. Each adds every event of its cycle, so
   ``CNT_GNQ`` and the ECC counters can grow by up to 8 in one cycle.
-- Writing ``CMD`` starts a command, unless one is busy, in which case the
-  write is ignored.
+- Writing ``CMD`` stores its fields and starts a command. While a command
+  is busy, a write to ``CMD`` is ignored and the fields stay as they were. A
+  write with an op not listed in `CPU commands`_ stores the fields and starts
+  nothing.
 - ``STATUS[0]`` reads 1 whenever a read of ``STATUS`` succeeds, because an
   access while the core is not ready ends with ``apb_pslverr``.
 
@@ -1053,8 +1061,9 @@ CPU commands
 
 A command goes through the same broadcast pipeline and credits as the
 installs, and every lane applies it. Busy clears, and ``IRQ_STATUS[2]`` sets,
-when every lane has reported ``wr_done`` for it (for READ, also when the
-chosen lane's response has arrived). Once busy has cleared, every lookup
+when every lane has reported ``wr_done`` for it (for READ, also when every
+lane's read response has arrived, so that a late response cannot reach the
+next READ). Once busy has cleared, every lookup
 taken after that sees the new content in every lane.
 
 .. list-table:: CPU commands
@@ -1087,7 +1096,7 @@ taken after that sees the new content in every lane.
      - entry, ``CMD_DATA``, ``SUBNET_META``
      - write subnet entry {valid, ipv6, VRF, prefix = value, length}
 
-Other op values must not be written. Because the CPU cannot see which slots
+Because the CPU cannot see which slots
 the install unit is about to use, write table words only while ``STATUS``
 shows no CAM entry in use, or to words you know are not in use.
 
@@ -1101,8 +1110,11 @@ Core reset
 
 ``rst_n`` is asynchronous at the pin. It is synchronised at the west end and
 then pipelined along the strip, so lane ``N`` enters and leaves reset N + 1
-cycles after the top. Hold ``rst_n`` low for at least 16 cycles with ``clk``
-running.
+cycles after the top. The top enters reset 3 cycles after ``rst_n`` falls and
+leaves it about 18 cycles after ``rst_n`` rises, because it holds its reset
+for 16 cycles after the synchroniser. Hold ``rst_n`` low for at least 16
+cycles with ``clk`` running. A lookup taken between the fall of ``rst_n``
+and the moment its lane enters reset may or may not give a result.
 
 While the core is in reset:
 
@@ -1115,14 +1127,15 @@ While the core is in reset:
 - The registers, counters and occupancy map return to their reset values.
 - Every APB access ends at once with ``apb_pslverr`` = 1 and reads 0. An
   access that is waiting on the core when the reset takes effect ends in the
-  same way, and a write it carried may or may not have been done.
+  same way. Whatever it wrote is cleared by the reset.
 
 After ``rst_n`` rises, each lane writes zeros to every word of its table
 (256 cycles, all macros at once) and marks every subnet entry invalid. Lane
 ``N`` raises ``reqN_ready`` when its own clear ends, so the lanes become
-ready one cycle apart, west first, no earlier than 257 cycles after the rise.
-``rpl_ready`` rises, and APB accesses reach the core again, once every lane
-is ready. A request or an APB access in the first cycle after ``rst_n`` rises
+ready one cycle apart, west first, about 276 + N cycles after the rise.
+``rpl_ready`` rises about 10 cycles after the last lane is ready, and APB
+accesses reach the core again once the synchronised core-ready flag is
+high. A request or an APB access in the first cycle after ``rst_n`` rises
 therefore finds ``reqN_ready`` low and ends with ``apb_pslverr``.
 
 Parked packets may belong to keys that the reset forgot. The first release
@@ -1256,11 +1269,12 @@ Latencies
    * - request taken, result on ``resN_*``
      - 6, fixed (taken at edge E, seen after edge E+6)
    * - ``rst_n`` rises, ``reqN_ready`` rises
-     - at least 257
+     - about 276 + N
    * - solicitation request transferred, retry offered
      - at least ``RETRY_TIMEOUT`` + 3
-   * - lane has a glean, its grant
-     - at most 8 while the glean bus is not paused
+   * - grants to one lane on the glean bus
+     - one in 16 cycles with an empty drop queue, fewer while drop releases
+       wait, every lane in turn
    * - install, release
      - after every lane's ``wr_done``, with no fixed bound
 

@@ -154,7 +154,10 @@ and acknowledge handshake through ``hte_sync``, and holds the address and
 data stable while the handshake runs. A core-ready flag crosses the other
 way, so that while the core is in reset or clearing, the slave ends accesses
 at once with ``apb_pslverr`` instead of waiting on a core that cannot answer.
-The interrupt output is registered in the ``pclk`` domain.
+The core side takes an access only while core-ready is high, so nothing is
+written during the table clear. The APB pins are registered first, and a
+normal access takes about 6 ``pclk`` cycles. The interrupt is computed in the
+``clk`` domain, synchronised, and registered again in the ``pclk`` domain.
 
 Pending-key CAM
 ~~~~~~~~~~~~~~~
@@ -236,8 +239,17 @@ is a multiple of 8. Because 3 and 8 are coprime, ``N1 = N2``, and then
 fixed. A grant that skipped idle lanes would break it: with only lanes 5, 6
 and 7 requesting, lane 6 granted in cycle ``c`` and lane 5 granted in cycle
 ``c + 2`` both arrive in cycle ``c + 14 + k``. The top may withhold a grant
-to throttle, but it never changes the rotation. A lane therefore waits at
-most 8 cycles for its slot while the bus is not throttled.
+to throttle, but it never changes the rotation. In the RTL ``k`` is 1: the
+lane sees its grant in cycle ``c + N + 1`` and the item reaches the CAM in
+cycle ``c + 2N + 3``.
+
+A grant is issued only while the drop-release queue has more free entries
+than there are grants in flight, and a grant stays in flight for up to 17
+cycles. With an empty drop queue (7 entries free for gleans) the bus
+therefore carries about one grant every two cycles, and each lane gets one
+in 16 cycles. After a withheld grant, no other lane is granted until the
+withheld lane's slot comes round again and is granted. A rotation that only
+skipped withheld slots can settle into a pattern that starves some lanes.
 
 The bus carries gleans, read responses and ECC reports. Only gleans go to
 the CAM.
@@ -349,9 +361,15 @@ along the band with one register per station, so lane ``N`` leaves reset
 ``presetn`` is synchronised in the ``pclk`` domain and resets only the APB
 slave.
 
+The top holds its own reset for 16 cycles after the synchroniser. The
+westward pipelines (acknowledge, glean, ready and event sums) leave reset one
+station after their source lane, and a short reset could otherwise leave a
+stale word that reaches the freshly reset west end, such as a stale ready
+that raises core-ready for a cycle.
+
 After a core reset every lane clears its table (256 cycles), and the top's
-core-ready flag rises once every lane has finished. The top keeps its credits
-at zero until then. Pending keys are lost in a core reset, so the first
+core-ready flag rises once every lane has finished. The credits reset to 8
+per lane, but nothing is sent to the lanes while core-ready is low. Pending keys are lost in a core reset, so the first
 release after it is a flush (``rel_flush``) that tells the buffer manager to
 drop every packet it parked for this block.
 
@@ -602,26 +620,29 @@ for lane 7 and with the bench answering at once.
    * - Step
      - Cycles
    * - glean waits for its slot and crosses the bus
-     - up to 26
-   * - solicitation out, reply in
-     - about 4
-   * - slot choice and arbitration
-     - about 3
+     - up to 34
+   * - entry opens, solicitation out, reply in and acted on
+     - about 6
+   * - hash, slot choice and arbitration
+     - about 6
    * - broadcast to lane 7
      - 8
    * - first idle slot, read, write in the next idle slot
      - about 15
    * - older lookups leave the lane, ``wr_done``
      - 7
-   * - ``wr_done`` returns west
-     - up to 9
+   * - ``wr_done`` returns west and the install retires
+     - 11
+   * - release loaded, entry FREE
+     - about 2
    * - total without waiting in the write FIFO
-     - about 72
+     - about 89
 
-That leaves about 78 cycles, or about 8 commands at one per 9.3 cycles, for
-waiting in the write FIFO, which matches its 8 entries. The CAM and the FIFO
-are therefore just large enough together. The virus run reports the share of
-idle slots that carried a write, which shows whether this holds.
+That leaves about 60 cycles, about 6 commands at one per 9.3 cycles, for
+waiting in the write FIFO. A queue of one or two commands is enough to keep a
+write in every idle slot, so the CAM is not the limit, though with less
+margin than the plan assumed. The virus run reports the share of idle slots
+that carried a write, which shows whether this holds.
 
 Sizes
 -----

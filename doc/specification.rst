@@ -680,10 +680,12 @@ Verification
 
 The self-checking testbench is written from the *Host table engine
 interface* by an engineer other than the RTL authors, with a reference model.
-Each lane is tested where it stands in the top, with no bench of its own. Every run prints its progress, its figures and a final
+Each lane is tested where it stands in the top, with no bench of its own.
+The runs below are defined, and their results go into ``runs/``. None is
+recorded yet. Every run prints its progress, its figures and a final
 pass or fail line, and has a watchdog.
 
-.. list-table:: Bench runs (status: planned)
+.. list-table:: Bench runs
    :header-rows: 1
    :widths: 30 70
 

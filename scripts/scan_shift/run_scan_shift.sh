@@ -12,16 +12,13 @@ level=${1:?level, hte_lane or hte}
 work=${CHECK_DIR:-build/checks/scan_shift_$level}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
-# take the latest netlist of a level
+# take the placed netlist of a level unless it is older than the chain report
 latest_netlist() {
-  local file
-  for file in build/$1/5_place.v build/$1/4_gpl.v; do
-    if [ -r "$file" ]; then
-      echo "$file"
-      return
-    fi
-  done
-  echo "build/$1/5_place.v"
+  if [ -r "build/$1/5_place.v" ] && ! [ "build/$1/5_place.v" -ot "build/$1/scan_chains.txt" ]; then
+    echo "build/$1/5_place.v"
+  else
+    echo "build/$1/4_gpl.v"
+  fi
 }
 
 fail() {

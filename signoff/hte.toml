@@ -1,0 +1,36 @@
+include = "signoff/hte.limits.toml"
+design = "designs/hte.json"
+
+[files]
+synth = "build/hte/1_synth.v"
+def = "build/hte/6_final.def"
+gds = "build/hte/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hte_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hte_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "hte_lane"
+lef = "build/hte_lane/views/hte_lane.lef"
+gds = "build/hte_lane/6_final.gds"
+lib = { slow = "build/hte_lane/views/hte_lane_ss.lib", typical = "build/hte_lane/views/hte_lane_tt.lib", fast = "build/hte_lane/views/hte_lane_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "asynchronous reset pins, each synchronized at the west end before use"

@@ -472,8 +472,8 @@ refused accesses.
 ``apb_pslverr`` is 1 in the cycle that ends an access only when the core is
 in reset or clearing its tables (the core-ready flag, synchronised into the
 ``pclk`` domain, is low), or falls while the access waits on the core. Such
-an access ends at once and has no effect, and a read returns 0. Accesses to unmapped addresses read 0, ignore the
-write and end without an error.
+an access ends at once and has no effect, and a read returns 0. Accesses to
+unmapped addresses read 0, ignore the write and end without an error.
 
 Scan
 ~~~~
@@ -1063,8 +1063,8 @@ A command goes through the same broadcast pipeline and credits as the
 installs, and every lane applies it. Busy clears, and ``IRQ_STATUS[2]`` sets,
 when every lane has reported ``wr_done`` for it (for READ, also when every
 lane's read response has arrived, so that a late response cannot reach the
-next READ). Once busy has cleared, every lookup
-taken after that sees the new content in every lane.
+next READ). Once busy has cleared, every lookup taken after that sees the
+new content in every lane.
 
 .. list-table:: CPU commands
    :header-rows: 1
@@ -1096,9 +1096,9 @@ taken after that sees the new content in every lane.
      - entry, ``CMD_DATA``, ``SUBNET_META``
      - write subnet entry {valid, ipv6, VRF, prefix = value, length}
 
-Because the CPU cannot see which slots
-the install unit is about to use, write table words only while ``STATUS``
-shows no CAM entry in use, or to words you know are not in use.
+Because the CPU cannot see which slots the install unit is about to use,
+write table words only while ``STATUS`` shows no CAM entry in use, or to
+words you know are not in use.
 
 Reset
 -----
@@ -1161,10 +1161,10 @@ Requests that meet
 ------------------
 
 The table gives the outcome wherever two requests can meet on one key, word
-or resource, or states that their order is free. "CAM" means the cycle in
-which a glean or reply reaches the pending-key CAM. The glean bus delay
-depends on the lane and the grant, so you cannot choose that cycle from the
-pins, and a testbench must accept every outcome listed.
+or resource, or states that their order is free. Some outcomes depend on the
+cycle in which a glean or reply reaches the pending-key CAM. The glean bus
+delay depends on the lane and the grant, so you cannot choose that cycle from
+the pins, and a testbench must accept every outcome listed.
 
 .. list-table::
    :header-rows: 1
@@ -1173,11 +1173,11 @@ pins, and a testbench must accept every outcome listed.
    * - Case
      - Outcome
    * - Reply and glean for one key
-     - Order free. If both reach the CAM in one cycle, the new entry goes
-       straight to INSTALL, no solicitation request is sent, and a forward
-       release follows. If the reply is first, it is dropped and counted,
-       and the glean then opens an entry in REQUEST. If the glean is first,
-       the reply moves the entry to INSTALL as below.
+     - Order free. If the reply reaches the CAM first, it is dropped and
+       counted, and the glean then opens an entry in REQUEST. If the glean
+       is first, or both arrive in one cycle (the glean takes effect first),
+       the reply moves the entry to INSTALL. When the reply follows at once,
+       no solicitation request is sent. A forward release follows.
    * - Reply while the key's install is in flight
      - The reply is dropped and counted in ``CNT_REPLY_DROP``. The install
        and the release carry the first reply's next hop.
@@ -1562,8 +1562,8 @@ Glean port
 that ends a cycle with ``gl_grant`` = 1 and ``gl_valid`` = 1. Because the lane
 registers ``gl_grant``, ``gl_valid`` still shows the taken item during the
 next cycle, and the next item appears one cycle after that. Grants to one
-lane must therefore be at least 2 cycles apart, and the fixed rotation makes
-them 8 apart.
+lane must therefore be at least 2 cycles apart, and the fixed rotation keeps
+them at least 8 apart.
 
 An item waits on the port until it is taken, with one exception. A glean
 whose key an INSTALL4, INSTALL6 or PURGE removes from the queue is withdrawn

@@ -110,18 +110,18 @@ Writes use idle slots only, cycles in which no lookup reaches L1. At the
 packet rate a lane looks up 893 times in 1,000 cycles, so 107 cycles in
 1,000 (10.7%) are idle slots. A lookup never waits for a write.
 
-The write engine takes commands from an 8-entry write FIFO. An IPv6 install,
-a whole-word write and a read each take one idle slot. An IPv4 install or
-delete is a read-modify-write, because the check bits cover both halves: its
-read takes one idle slot and its merged write a later one. The engine
-overlaps the write of one command with the read of the next when the two use
-different macros. The merged word of a read-modify-write is ready 5 cycles
-after its read, so when idle slots are at least 5 cycles apart (at 893 Mpps
-they are 9 to 10 apart), a steady stream of commands puts a write and the
-next read into nearly every idle slot. A read is never overlapped with a write to its own macro,
-so a read always sees the words that earlier commands wrote. The install unit
-places consecutive installs in different macros where the bucket allows, to
-keep that overlap possible.
+The write engine takes commands from an 8-entry write FIFO. An IPv6 install, a
+whole-word write and a read each take one idle slot. An IPv4 install or delete
+is a read-modify-write, because the check bits cover both halves: its read
+takes one idle slot and its merged write a later one. The engine overlaps the
+write of one command with the read of the next when the two use different
+macros. The merged word of a read-modify-write is ready 5 cycles after its
+read, so when idle slots are at least 5 cycles apart (at 893 Mpps they are 9
+to 10 apart), a steady stream of commands puts a write and the next read into
+nearly every idle slot. A read is never overlapped with a write to its own
+macro, so a read always sees the words that earlier commands wrote. The
+install unit places consecutive installs in different macros where the bucket
+allows, to keep that overlap possible.
 
 A lane reports ``wr_done`` for a command once its write is in the macro and
 every lookup that read the old word has left the result register. On taking
@@ -135,15 +135,14 @@ glean queue and the FIFO. ``req_ready`` stays low until the clear ends.
 Top
 ---
 
-The west block holds the APB slave and its crossing, the reply input
-register, the pending-key CAM with its timers, the solicitation output
-register, the drop-release queue and the install unit with its occupancy map.
-The band under the lanes holds one register station per lane for the
-broadcast pipeline, the acknowledge path and the glean bus, along with the
-reset pipeline and the clock trunk. The east block holds the release output
-register. The RTL splits it into ``hte_learn`` (reply, CAM,
-solicitation, drop-release queue, install unit) and ``hte`` (everything
-else).
+The west block holds the APB slave and its crossing, the reply input register,
+the pending-key CAM with its timers, the solicitation output register, the
+drop-release queue and the install unit with its occupancy map. The band under
+the lanes holds one register station per lane for the broadcast pipeline, the
+acknowledge path and the glean bus, along with the reset pipeline and the
+clock trunk. The east block holds the release output register. The RTL splits
+the top into ``hte_learn`` (reply, CAM, solicitation, drop-release queue,
+install unit) and ``hte`` (everything else).
 
 APB and crossing
 ~~~~~~~~~~~~~~~~
@@ -193,33 +192,32 @@ Inside the RTL, INSTALL has three sub-states: waiting for the install unit,
 command issued, and release pending. The entry becomes FREE when its forward
 release is loaded into the release register at the west end. Gleans and
 replies take effect one at a time in the order they reach the CAM, a glean
-before a reply of the same cycle, because the key of the glean being acted
-on is compared with the next cycle's keys as well. A glean that matches any entry is absorbed. A reply that
-matches no entry or an entry in INSTALL is dropped and counted. A glean that
-finds no free entry is dropped, counted, and a drop release is queued for
-its key.
+before a reply of the same cycle, because the key of the glean being acted on
+is compared with the next cycle's keys as well. A glean that matches any entry
+is absorbed. A reply that matches no entry or an entry in INSTALL is dropped
+and counted. A glean that finds no free entry is dropped, counted, and a drop
+release is queued for its key.
 
 Two rules close hazards found in review. A reply moves an entry from REQUEST
 as well as from WAIT, because the CPU can answer before the request has been
-taken from ``sol_*``, and an entry stuck
-in REQUEST would never be installed. A transfer on ``sol_*`` changes the
-entry only if it is still in REQUEST, because the request offered on the pins
-stays there until taken, even after the reply has arrived, and must not pull
-an entry out of INSTALL or act on a reused entry.
+taken from ``sol_*``, and an entry stuck in REQUEST would never be installed.
+A transfer on ``sol_*`` changes the entry only if it is still in REQUEST,
+because the request offered on the pins stays there until taken, even after
+the reply has arrived, and must not pull an entry out of INSTALL or act on a
+reused entry.
 
 Drop-release queue
 ~~~~~~~~~~~~~~~~~~
 
-Drop releases (CAM full and retry limit) go into an 8-entry queue after the CAM and
-ride the broadcast pipeline at the lowest priority, after forward and flush
-releases, installs and CPU commands. A burst of gleans at a full CAM would
-otherwise fill the pipeline with drop releases and stall installs, which are
-the only way out of the full state. The glean bus is throttled by the same
-queue: a grant is issued only while the queue has room for every glean
-already granted and still in flight, so a drop release never has to be
-discarded. One entry is held back for retry drops, and an entry that reaches
-the retry limit while that entry is taken waits in WAIT, where a reply can
-still install it.
+Drop releases (CAM full and retry limit) go into an 8-entry queue after the
+CAM and ride the broadcast pipeline at the lowest priority, after forward and
+flush releases, installs and CPU commands. A burst of gleans at a full CAM
+would otherwise fill the pipeline with drop releases and stall installs, which
+are the only way out of the full state. The glean bus is throttled by the same
+queue: a grant is issued only while the queue has room for every glean already
+granted and still in flight, so a drop release never has to be discarded. One
+entry is held back for retry drops, and an entry that reaches the retry limit
+while that entry is taken waits in WAIT, where a reply can still install it.
 
 Glean bus
 ~~~~~~~~~
@@ -298,15 +296,14 @@ Install unit and occupancy map
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The install unit computes the same two hashes as the lanes and keeps an
-occupancy map, one bit per half-word slot of the table (256 buckets x 2 ways
-x ``2 x BUCKET_WORDS`` bits, 3,072 flops at three words, in clock-gated flop
-rows). From it the unit chooses the slot, by the rule given in the *Host
-table engine interface* (section Install slot choice). An IPv6 entry goes
-only to a way with a free aligned word pair. Choosing the way with more free
-half-words instead can pick a way with six free half-words and no free pair,
-and report the table full while the other way has a pair. An IPv4 entry goes
-first to a word that already holds one entry, which keeps pairs free for
-IPv6.
+occupancy map, one bit per half-word slot of the table (256 buckets x 2 ways x
+``2 x BUCKET_WORDS`` bits, 3,072 flops at three words, in clock-gated flop
+rows). From it the unit chooses the slot, by the rule given in the *Host table
+engine interface* (section Install slot choice). An IPv6 entry goes only to a
+way with a free aligned word pair. Choosing the way with more free half-words
+instead can pick a way with six free half-words and no free pair, and report
+the table full while the other way has a pair. An IPv4 entry goes first to a
+word that already holds one entry, which keeps pairs free for IPv6.
 
 CPU writes go through the same pipeline and update the map from the valid
 bits of the written data, in pipeline order.
@@ -314,7 +311,7 @@ bits of the written data, in pipeline order.
 Neighbour learning
 ------------------
 
-The learning path gives these guarantees, which the testbench checks:
+The learning path gives these guarantees, which the testbench must check:
 
 - Every glean result with a queued or pending key is followed by exactly one
   release that settles it, the first release for its key after the result
@@ -368,10 +365,11 @@ stale word that reaches the freshly reset west end, such as a stale ready
 that raises core-ready for a cycle.
 
 After a core reset every lane clears its table (256 cycles), and the top's
-core-ready flag rises once every lane has finished. The credits reset to 8
-per lane, but nothing is sent to the lanes while core-ready is low. Pending keys are lost in a core reset, so the first
-release after it is a flush (``rel_flush``) that tells the buffer manager to
-drop every packet it parked for this block.
+core-ready flag rises once every lane has finished. The credits reset to 8 per
+lane, but nothing is sent to the lanes while core-ready is low. Pending keys
+are lost in a core reset, so the first release after it is a flush
+(``rel_flush``) that tells the buffer manager to drop every packet it parked
+for this block.
 
 Protocol models
 ---------------
@@ -441,10 +439,10 @@ The SRAM wrapper blocks the enable and the write while ``scan_en`` is 1, so a
 shift neither reads nor corrupts the table.
 
 Chains stay within one clock domain and one level, hold at most about 1,000
-flops each, and start and end at ports of their level. The top has 15
-``clk`` chains, enough for 15,000 flops, and one ``pclk`` chain. Each lane
-has 8 chains, which the top wires through. A scan shift simulation through every chain is planned to
-check them.
+flops each, and start and end at ports of their level. The top has 15 ``clk``
+chains, enough for 15,000 flops, and one ``pclk`` chain. Each lane has 8
+chains, which the top wires through. A scan shift simulation through every
+chain is planned to check them.
 
 Floorplan
 ---------
@@ -490,16 +488,15 @@ below holds the compare, select, result registers, write engine, glean queue
 and subnet table. Way 0 is the west half and way 1 the east half.
 
 The lane height is therefore 14 + 84 + 22 = 120 um (444 rows of 0.27 um,
-119.88 um). A ``fakeram_256x128`` is 16.72 x 84 um, so a pair with its
-channel and a 2 um halo on each outer side is 2 x 16.72 + 20 + 4 = 57.44 um
-wide, and ``BUCKET_WORDS`` pairs make the row. The lane is as wide as the
-macro and cell area at 54% utilisation needs (utilisation counts the macros
-with the cells), and never narrower than the row. The cell areas below are
-the first synthesis counts of the lane at each width (run record *Bucket
-width from the first synthesis*), before scan flops, repair buffers and the
-clock tree. The plan had estimated 3,800 um2 at four words. The strip is
-140 um tall (the lane and the 20 um band) and 70 + 8 x lane + 7 x 12 + 12 um
-long.
+119.88 um). A ``fakeram_256x128`` is 16.72 x 84 um, so a pair with its channel
+and a 2 um halo on each outer side is 2 x 16.72 + 20 + 4 = 57.44 um wide, and
+``BUCKET_WORDS`` pairs make the row. The lane is as wide as the macro and cell
+area at 54% utilisation needs (utilisation counts the macros with the cells),
+and never narrower than the row. The cell areas below are the first synthesis
+counts of the lane at each bucket width (run record *Bucket width from the
+first synthesis*), before scan flops, repair buffers and the clock tree. The
+plan had estimated 3,800 um2 at four words. The strip is 140 um tall (the lane
+and the 20 um band) and 70 + 8 x lane + 7 x 12 + 12 um long.
 
 .. list-table:: Floorplan by ``BUCKET_WORDS``
    :header-rows: 1
@@ -601,12 +598,12 @@ times the standard-cell power of the sustained workload, ``+test=workload``.
 A write in every idle slot means 0.107 table commands a cycle for each lane,
 2,140 in the run. Every command is broadcast, so the whole block needs 0.107
 commands a cycle. APB commands are far too slow for that, so the writes must
-be installs: about 0.107 installs a cycle, 2,140 in the run, about 70% of
-the 3,072 IPv4 slots of a copy. At that fill a few installs may find both of
-their buckets full and become PURGEs, which write nothing, so the share of
-idle slots with a write falls slightly towards the end of the run. The bench renews each lane's key pair with new
-connected-subnet keys about every 67 lookups and answers every solicitation
-request at once.
+be installs: about 0.107 installs a cycle, 2,140 in the run, about 70% of the
+3,072 IPv4 slots of a copy. At that fill a few installs may find both of their
+buckets full and become PURGEs, which write nothing, so the share of idle
+slots with a write falls slightly towards the end of the run. The bench renews
+each lane's key pair with new connected-subnet keys about every 67 lookups and
+answers every solicitation request at once.
 
 Each install holds a CAM entry from its glean to its release. With 16 entries
 and 0.107 installs a cycle, an entry must turn over in under 16 / 0.107 =

@@ -301,7 +301,7 @@ occupancy map, one bit per half-word slot of the table (256 buckets x 2 ways x
 rows). From it the unit chooses the slot, by the rule given in the *Host table
 engine interface* (section Install slot choice). An IPv6 entry goes only to a
 way with a free aligned word pair. Choosing the way with more free half-words
-instead can pick a way with six free half-words and no free pair, and report
+instead can pick a way with many free half-words and no free pair, and report
 the table full while the other way has a pair. An IPv4 entry goes first to a
 word that already holds one entry, which keeps pairs free for IPv6.
 

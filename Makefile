@@ -42,7 +42,7 @@ endef
 layout_env = LEVEL=$(1) RESULTS_DIR=$(2) LOG_DIR=$(2)/logs REPORTS_DIR=$(2)/reports
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-abstract lane-picture
-.PHONY: top-synth top-floorplan top-pdn top-place top-picture
+.PHONY: top-synth top-floorplan top-pdn top-gpl top-place top-picture
 .PHONY: eqcheck-lane early model clean ci
 
 # Lane
@@ -75,7 +75,7 @@ lane-abstract: lane-place
 	  VIEW_CORNER=ff $(call layout_env,hte_lane,$(LANE)) $(call layout,flow/hte_lane/abstract.tcl,$(LANE)/logs/6_abstract_ff.log))
 
 # Pictures
-picture = PICTURE_DEF=$(1) PICTURE_PNG=$(abspath $(2)) PICTURE_RESOLUTION=$(3) QT_QPA_PLATFORM=offscreen \
+picture = PICTURE_DEF=$(1) PICTURE_PNG=$(abspath $(2)) PICTURE_RESOLUTION=$(3) $(4) QT_QPA_PLATFORM=offscreen \
   openroad -no_splash -exit flow/picture.tcl > $(dir $(2))picture.log 2>&1
 
 lane-picture: lane-place
@@ -87,23 +87,28 @@ eqcheck-lane: lane-gpl
 
 # Top
 top-synth:
-	$(call stage,$(TOP)/1_synth.v,$(TOP_SOURCES) constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan_func.sdc tools/synth.tcl $(wildcard $(LANE)/views/hte_lane_ss.lib),\
+	$(call stage,$(TOP)/1_synth.v,$(TOP_SOURCES) constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan.sdc constraints/hte_scan_func.sdc tools/synth.tcl $(wildcard $(LANE)/views/hte_lane_ss.lib),\
 	  $(call synthesize,hte,$(TOP),constraints/hte_func.sdc,$(TOP_SOURCES)))
 
 top-floorplan: top-synth
-	$(call stage,$(TOP)/2_floorplan.odb,$(TOP)/1_synth.v $(LANE)/views/hte_lane.lef $(LANE)/views/hte_lane_ss.lib constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan_func.sdc $(COMMON_FLOW) flow/hte/floorplan.tcl,\
+	$(call stage,$(TOP)/2_floorplan.odb,$(TOP)/1_synth.v $(LANE)/views/hte_lane.lef $(LANE)/views/hte_lane_ss.lib constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan.sdc constraints/hte_scan_func.sdc $(COMMON_FLOW) flow/hte/floorplan.tcl,\
 	  $(call layout_env,hte,$(TOP)) $(call layout,flow/hte/floorplan.tcl,$(TOP)/logs/2_floorplan.log))
 
 top-pdn: top-floorplan
 	$(call stage,$(TOP)/3_pdn.odb,$(TOP)/2_floorplan.odb $(LANE)/views/hte_lane.lef $(COMMON_FLOW) flow/hte/pdn.tcl $(SCAN_SWAP),\
 	  $(call layout_env,hte,$(TOP)) $(call layout,flow/hte/pdn.tcl,$(TOP)/logs/3_pdn.log))
 
-top-place: top-pdn
-	$(call stage,$(TOP)/5_place.odb,$(TOP)/3_pdn.odb $(LANE)/views/hte_lane.lef $(LANE)/views/hte_lane_ss.lib $(LANE)/views/hte_lane_ff.lib constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan_func.sdc constraints/hte_shift.sdc constraints/hte_scan_shift.sdc $(COMMON_FLOW) flow/hte/place.tcl $(SCAN_STITCH),\
+top-gpl: top-pdn
+	$(call stage,$(TOP)/4_gpl.odb,$(TOP)/3_pdn.odb $(LANE)/views/hte_lane.lef $(LANE)/views/hte_lane_ss.lib $(LANE)/views/hte_lane_ff.lib constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan.sdc constraints/hte_scan_func.sdc constraints/hte_shift.sdc $(COMMON_FLOW) flow/hte/gpl.tcl $(SCAN_STITCH),\
+	  $(call layout_env,hte,$(TOP)) $(call layout,flow/hte/gpl.tcl,$(TOP)/logs/4_gpl.log))
+
+top-place: top-gpl
+	$(call stage,$(TOP)/5_place.odb,$(TOP)/4_gpl.odb $(LANE)/views/hte_lane.lef $(LANE)/views/hte_lane_ss.lib $(LANE)/views/hte_lane_ff.lib constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan.sdc constraints/hte_scan_func.sdc $(COMMON_FLOW) flow/hte/place.tcl,\
 	  $(call layout_env,hte,$(TOP)) $(call layout,flow/hte/place.tcl,$(TOP)/logs/5_place.log))
 
 top-picture: top-place
-	$(call picture,$(TOP)/5_place.def,$(TOP)/reports/5_place.png,0.6)
+	$(call picture,$(TOP)/5_place.def,$(TOP)/reports/5_place.png,0.6,PICTURE_LEF=$(LANE)/views/hte_lane.lef)
+	$(call picture,$(TOP)/5_place.def,$(TOP)/reports/5_place_west.png,0.12,PICTURE_LEF=$(LANE)/views/hte_lane.lef PICTURE_AREA="0 0 300 140")
 
 # Early sign-off of both levels
 # The lane is judged on its latest placed layout, the top on its placed layout once it exists and on its

@@ -54,9 +54,11 @@ set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Scan chains
-source constraints/hte_scan_$scan_mode.sdc
+source constraints/hte_scan.sdc
 
 # Resets
+set_input_delay {*}$core_outside 0 [get_ports rst_n]
+set_input_delay {*}$apb_outside 0 [get_ports presetn]
 # rst_n and presetn are asynchronous at the pins and enter two-flop synchronizers at the west end.
 # Bound the wire to the first stage to one core period and leave out its hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]

@@ -3,5 +3,5 @@
 set clock_period 1000
 set apb_period 10000
 set scan_enable 0
-set scan_mode func
 source constraints/hte.sdc
+source constraints/hte_scan_func.sdc

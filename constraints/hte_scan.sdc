@@ -1,4 +1,4 @@
-# Top scan ports, scan shift
+# Top scan ports
 
 # Sort the chains by clock
 # Chain 15 shifts on pclk, and every other chain on clk.

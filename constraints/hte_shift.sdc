@@ -3,5 +3,4 @@
 set clock_period 10000
 set apb_period 10000
 set scan_enable 1
-set scan_mode shift
 source constraints/hte.sdc

@@ -2,11 +2,15 @@
 
 source flow/platform.tcl
 read_platform_lefs
+if {[info exists ::env(PICTURE_LEF)]} {
+  read_lef $::env(PICTURE_LEF)
+}
 read_def $::env(PICTURE_DEF)
 
-# Hide the grid and the rows
-foreach control {Nets/Power Nets/Ground} {
-  gui::set_display_controls $control visible false
+# Draw the cells without the supply grid
+set area {}
+if {[info exists ::env(PICTURE_AREA)]} {
+  set area [list -area $::env(PICTURE_AREA)]
 }
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
-exit
+save_image {*}$area -resolution $::env(PICTURE_RESOLUTION) -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} $::env(PICTURE_PNG)

@@ -1,0 +1,152 @@
+# Top global placement
+
+source flow/platform.tcl
+source flow/checks.tcl
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set views build/hte_lane/views
+
+read_platform_lefs
+read_lef $views/hte_lane.lef
+read_platform_libs {ss ff}
+read_liberty -corner ss $views/hte_lane_ss.lib
+read_liberty -corner ff $views/hte_lane_ff.lib
+read_db $results/3_pdn.odb
+read_constraints constraints/hte_func.sdc
+set_platform_rc
+set_platform_dont_use
+
+# Keep the request wires plain
+# reqN_* pins sit right on the lane pins that they drive, with no room for a cell between.
+foreach port [get_ports req*] {
+  if {[get_property $port direction] eq "input"} {
+    set_dont_touch [get_nets -of_objects $port]
+  }
+}
+
+# Sort the top's own cells by block
+# Registers are known by name: the learning unit, APB slave, register file and pipeline heads belong to the
+# west block, the release register to the east block, and each band station, with its stage of every
+# acknowledge chain, to the band under its lane. Logic has made-up names, so each cell takes the block that
+# most of its neighbours on small nets belong to, pass by pass, until nothing changes.
+set block [ord::get_db_block]
+set owner {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^g_station\\?\[(\d+)\\?\]} $name -> index]} {
+    dict set owner $inst station_$index
+  } elseif {[regexp {^u_acks\..*stage\\?\[(\d+)\\?\]} $name -> index]} {
+    dict set owner $inst station_$index
+  } elseif {[regexp {^(u_learn|u_apb|u_regs|u_reset|u_broadcast|u_grant)\.} $name]} {
+    dict set owner $inst west_block
+  } elseif {[string match u_release_out.* $name]} {
+    dict set owner $inst east_block
+  }
+}
+set logic {}
+foreach inst [$block getInsts] {
+  if {![dict exists $owner $inst] && ![[$inst getMaster] isBlock] && [regexp {^_\d+_$} [$inst getName]]} {
+    lappend logic $inst
+  }
+}
+for {set pass 0} {$pass < 20} {incr pass} {
+  set changed 0
+  foreach inst $logic {
+    set votes {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 16} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour ne $inst && [dict exists $owner $neighbour]} {
+          dict incr votes [dict get $owner $neighbour]
+        }
+      }
+    }
+    if {[dict size $votes] == 0} {
+      continue
+    }
+    set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    if {![dict exists $owner $inst] || [dict get $owner $inst] ne $best} {
+      dict set owner $inst $best
+      incr changed
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+
+# Fence the blocks for global placement
+# The west and east blocks end at the first and last lane and take the band below them too. A station
+# takes the band under the middle of its lane, 20 um short of each end, which leaves room under the
+# channels for cells of no block.
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {round(20 * $dbu)}]
+set boxes {}
+foreach inst [macro_insts] {
+  regexp {(\d+)} [$inst getName] -> index
+  set box [$inst getBBox]
+  dict set boxes station_$index [list [expr {[$box xMin] + $margin}] [$die yMin] [expr {[$box xMax] - $margin}] [$box yMin]]
+  lappend lane_edges [$box xMin] [$box xMax]
+}
+set lane_edges [lsort -integer $lane_edges]
+dict set boxes west_block [list [$die xMin] [$die yMin] [lindex $lane_edges 0] [$die yMax]]
+dict set boxes east_block [list [lindex $lane_edges end] [$die yMin] [$die xMax] [$die yMax]]
+dict for {name box} $boxes {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  dict set groups $name [odb::dbGroup_create $region $name]
+}
+dict for {inst name} $owner {
+  [dict get $groups $name] addInst $inst
+}
+dict for {name group} $groups {
+  puts "gpl: [llength [$group getInsts]] cells fenced into $name"
+}
+
+# Place
+# The netlist is left as it is until the fences are gone, so that no new cell has to find room outside them.
+global_placement -timing_driven -density 0.60 -keep_resize_below_overflow 0
+
+# Take the fences away
+# They only steer global placement. Repair and legalization then move cells freely from where they are.
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+
+# Stitch the scan chains
+set ::scan_chains {15 1}
+set ::scan_clock_nets {clk pclk}
+if {[file exists flow/scan/stitch.tcl]} {
+  source flow/scan/stitch.tcl
+} else {
+  puts "gpl: flow/scan/stitch.tcl not found, scan stitch skipped"
+}
+
+# Report
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+
+# Check the functional constraints
+check_constrained $reports/4_gpl_check_setup_func.txt
+
+# Save
+write_db $results/4_gpl.odb
+write_def $results/4_gpl.def
+write_verilog $results/4_gpl.v
+puts "gpl: saved $results/4_gpl.odb"
+
+# Check the shift constraints
+# They replace the functional ones in this session, after the database is saved. Both clocks are defined
+# anew, which is the one warning allowed.
+read_constraints constraints/hte_shift.sdc {STA-9735}
+check_constrained $reports/4_gpl_check_setup_shift.txt

@@ -86,7 +86,7 @@ eqcheck-lane: lane-gpl
 	$(call equivalence,hte_lane,$(LANE)/4_gpl.v,$(LANE)/synth_stages,$(LANE)/eqcheck,$(LANE_SOURCES))
 
 # Top
-top-synth:
+top-synth: lane-abstract
 	$(call stage,$(TOP)/1_synth.v,$(TOP_SOURCES) constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan.sdc constraints/hte_scan_func.sdc tools/synth.tcl $(wildcard $(LANE)/views/hte_lane_ss.lib),\
 	  $(call synthesize,hte,$(TOP),constraints/hte_func.sdc,$(TOP_SOURCES)))
 

@@ -17,12 +17,8 @@ set_platform_rc
 set_platform_dont_use
 
 # Keep the request wires plain
-# reqN_* pins sit right on the lane pins that they drive, with no room for a cell between.
-foreach port [get_ports req*] {
-  if {[get_property $port direction] eq "input"} {
-    set_dont_touch [get_nets -of_objects $port]
-  }
-}
+# reqN_* pins sit right on the lane pins that they join, with no room for a cell between.
+set_dont_touch [get_nets -of_objects [get_ports req*]]
 
 # Sort the top's own cells by block
 # Registers are known by name: the learning unit, APB slave, register file and pipeline heads belong to the

@@ -17,14 +17,10 @@ set_platform_rc
 set_platform_dont_use
 
 # Keep the request wires plain
-foreach port [get_ports req*] {
-  if {[get_property $port direction] eq "input"} {
-    set_dont_touch [get_nets -of_objects $port]
-  }
-}
+set_dont_touch [get_nets -of_objects [get_ports req*]]
 
 # Buffer the ports
-# The request inputs are skipped, being dont_touch. scan_en is held by case analysis, so repair_design
+# The request ports are skipped, being dont_touch. scan_en is held by case analysis, so repair_design
 # buffers it with -case_ports.
 buffer_ports -inputs -outputs
 estimate_parasitics -placement

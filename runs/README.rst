@@ -1,0 +1,168 @@
+Runs
+====
+
+Every run below was made with ``make`` from the repository root on 2026-12-22, at 4 threads. Timing is the
+flow's own: ideal clocks with the SRAMs clocked early (100 ps at SS, 60 ps at FF), placement parasitics,
+5% derates (10% on the SRAM) and the specification's uncertainty. Setup is at SS and hold at FF. Overflow is
+the global placer's density overflow; nothing was routed, so there is no routing overflow or DRC count yet.
+Area counts standard cells, taps and macros; cells counts standard cells without taps. The RTL commit is
+given where it differs from the flow commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 16 10 8 9 7 8 6 10 8
+
+   * - Run
+     - Date
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - lane-synth-1
+     - 12-22
+     - RTL 86f7a71, 4 words
+     - synthesis
+     - 4 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 15,535
+     - 28,406
+   * - lane-synth-2
+     - 12-22
+     - RTL b488b48, 3 words
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12,585
+     - 27,198
+   * - lane-place-a
+     - 12-22
+     - before 517b63b
+     - placement
+     - 69.9
+     - 0
+     - 1.7
+     - 0.098
+     - not run
+     - 13,708
+     - 
+   * - lane-place-b
+     - 12-22
+     - before 517b63b
+     - placement
+     - 23.0
+     - 0
+     - 1.8
+     - 0.099
+     - not run
+     - 13,714
+     - 
+   * - lane-place-c
+     - 12-22
+     - before 517b63b
+     - placement
+     - -35.7
+     - -35.7
+     - 1.7
+     - 0.098
+     - not run
+     - 13,739
+     - 
+   * - lane-place-d
+     - 12-22
+     - 517b63b, RTL b488b48
+     - placement
+     - 71.9
+     - 0
+     - 1.7
+     - 0.098
+     - not run
+     - 13,682
+     - 31,449
+   * - top-synth-1
+     - 12-22
+     - 517b63b
+     - synthesis
+     - 0 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 6,491 own
+     - 40,325 own
+   * - top-place-a
+     - 12-22
+     - before 5b18bfc
+     - placement
+     - -329.2
+     - -29,520.6
+     - 1.8
+     - 0.099
+     - not run
+     - 193,903
+     - 
+   * - top-place-c
+     - 12-22
+     - before 5b18bfc
+     - placement
+     - -121.4
+     - -531.2
+     - -2.4
+     - 0.099
+     - not run
+     - 193,634
+     - 
+   * - top-place-d
+     - 12-22
+     - 5b18bfc
+     - placement
+     - 57.6
+     - 0
+     - 0.9
+     - 0.099
+     - not run
+     - 193,580
+     - 
+   * - top-place-e
+     - 12-22
+     - 5b18bfc, RTL b488b48
+     - placement
+     - -26.9
+     - -43.4
+     - 1.7
+     - 0.099
+     - not run
+     - 197,760
+     - 
+   * - top-place-f
+     - 12-22
+     - 598486e, RTL b488b48
+     - placement
+     - 45.8
+     - 0
+     - 1.7
+     - 0.099
+     - not run
+     - 197,750
+     - 49,990
+
+Records
+-------
+
+- ``synthesis_counts.rst``: the first synthesis counts of the lane and the top (lane-synth-1 and 2,
+  top-synth-1).
+- ``lane_placement.rst``: the read-register fence and the order of repair and legalization (lane-place-a
+  to d).
+- ``top_placement.rst``: the block fences, the west block width, fresh lane views and plain request nets
+  (top-place-a to f).
+- ``ci_checks.rst``: each stage check and the equivalence check seen to fail on a bad input.

@@ -36,12 +36,11 @@ set step 0.432
 set width [expr {($cell_area + $macro_area) / ($utilization * $height)}]
 
 # Take the macro row's width if it is wider
-# Each quarter of the lane holds one facing pair: two macros, the channel between their pin edges and a
-# 2 um halo on each outer side.
+# Each pair takes an equal share of the width: two macros, the channel between their pin edges and a 2 um
+# halo on each outer side.
 set macros [macro_insts]
 set macro_master [[lindex $macros 0] getMaster]
 set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
-set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
 set channel 20.0
 set halo 2.0
 set pair_width [expr {2 * $macro_width + $channel}]
@@ -56,16 +55,17 @@ initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $w
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Place the macros in facing pairs
-# Macro m holds word m % 4 of way m / 4, and its index is the number in its instance name. Way 0 takes the
-# west half. In each pair the even word is mirrored (MY) so that both pin edges face the channel, and the pair
-# is centred in its quarter. The bottom edge sits on a multiple of 2.16 um, where rows and M4 tracks meet.
+# Macro m holds word m % W of way m / W, with W words a bucket, and its index is the number in its instance
+# name. Way 0 takes the west half. Macros 2p and 2p + 1 form pair p, the first mirrored (MY) so that both pin
+# edges face the channel, and each pair is centred in its share. The bottom edge sits on a multiple of
+# 2.16 um, where rows and M4 tracks meet.
 set words [expr {[llength $macros] / 2}]
 set bottom 21.6
-set quarter [expr {$width / $pairs}]
+set share [expr {$width / $pairs}]
 foreach inst $macros {
   regexp {(\d+)} [$inst getName] -> index
   set pair [expr {$index / 2}]
-  set west [expr {floor(($pair * $quarter + ($quarter - $pair_width) / 2) / $step) * $step}]
+  set west [expr {floor(($pair * $share + ($share - $pair_width) / 2) / $step) * $step}]
   if {$index % 2 == 0} {
     set x $west
     set orientation MY

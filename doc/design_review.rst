@@ -5,9 +5,10 @@ Before any design work, the plan was reviewed against the requirements by
 working concrete cases through it step by step: area and pin counts against
 the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. Only faults shown by a failing
-case were kept. The plan was reviewed twice, and every fault below was fixed
-in the plan before the RTL was written. Any later change to the architecture
-gets the same review, and its rows are added here.
+case were kept. The plan was reviewed twice, which gave rows 1 to 16, and
+each of those faults was fixed in the plan before the RTL was written. A
+later change to the architecture gets the same review. Rows 17 to 19 come
+from the change to three-word buckets and from the glean grant throttle.
 
 Bench runs are named by their plusargs. Placement and timing runs are
 recorded in ``runs/``, and those marked planned have not been made yet.
@@ -39,7 +40,8 @@ recorded in ``runs/``, and those marked planned have not been made yet.
      - high
      - Releases ride the broadcast pipeline as a command of their own, which
        the lanes pass on without acting on it.
-     - placed timing at SS of the band paths (``runs/`` record, planned)
+     - placed setup at SS of the top, top-place-f (``runs/``); routed timing
+       planned
    * - 3
      - Parked packets are never released. After a drop or a full table, the
        HOLD state absorbed further gleans, and a glean lost at a full lane
@@ -90,8 +92,9 @@ recorded in ``runs/``, and those marked planned have not been made yet.
        17,000.
      - medium
      - West block widened to about 70 um, top planned at about 22,000 cells.
-     - first synthesis count of the top and placed utilisation of the west
-       block (``runs/`` record, planned)
+       The first synthesis counted 40,325 cells, so the west block is now
+       sized from its cell area (81.6 um, about 57% after repair).
+     - top-synth-1, top-place-c to top-place-f (``runs/``)
    * - 9
      - Five-word buckets need 10 macros a lane, about 267 um of macro row,
        which makes the strip longer than 16 to 1. Three words leave a 228 um lane
@@ -99,9 +102,9 @@ recorded in ``runs/``, and those marked planned have not been made yet.
      - medium
      - The floorplan is derived for three, four and five words before
        ``BUCKET_WORDS`` is chosen (specification, section Floorplan). The
-       first synthesis count then set it to 3, which gives a strip of about
-       12 to 1.
-     - run record *Bucket width from the first synthesis*
+       first synthesis count then set it to 3.
+     - run record *Bucket width from the first synthesis*; strip as placed
+       in top-place-f
    * - 10
      - A 50 ps macro clock advance sized at SS left -3 to +2 ps of hold at FF
        on about 1,100 register-driven macro pins.
@@ -109,8 +112,8 @@ recorded in ``runs/``, and those marked planned have not been made yet.
      - The advance is sized at FF (about 60 ps there, about 100 ps at SS),
        delay cells in the channels cover the rest, and hold at FF is checked
        at placement.
-     - hold at FF after placement and after the clock tree (``runs/``
-       record, planned)
+     - hold at FF after placement with ideal clocks, lane-place-d
+       (``runs/``); after the clock tree planned
    * - 11
      - An uncorrectable word or a lost half-word in one lane hides an
        installed host, the lane gleans it, and the top installs a second copy
@@ -158,6 +161,31 @@ recorded in ``runs/``, and those marked planned have not been made yet.
      - ``sol_ready`` is exempt from the input-register rule, and
        ``sol_valid`` and the key are held until a cycle with ``sol_ready``.
      - ``+test=learn``
+
+   * - 17
+     - Three-word buckets, chosen at the first synthesis count, give a
+       197.4 um lane at 54% and a strip of 1,754.8 x 139.86 um, 12.5 to 1
+       against the required shape of about 14 to 1.
+     - low
+     - None. The height is fixed by the abutment and the lanes must start at
+       54%. Keeping 14 to 1 would need lanes at about 46%.
+     - top-place-f (``runs/``)
+   * - 18
+     - With grants withheld by the drop-queue throttle, a rotation that
+       simply skips withheld slots settles into a pattern in which some
+       lanes are never granted, so their gleans never reach the CAM.
+     - high
+     - After a withheld grant, no other lane is granted until the withheld
+       lane's slot comes round and is granted. The rotation stays fixed.
+     - ``+test=glean_bus``, ``+test=limits``
+   * - 19
+     - At three words the virus fills about 70% of the 3,072 IPv4 slots of a
+       copy, so some installs can find both buckets full and become PURGEs,
+       which write nothing.
+     - low
+     - None. The share of idle slots with a write falls slightly late in the
+       run, and the virus run reports it.
+     - ``+test=virus``
 
 The protocol models have not been run yet. Their findings will be added as
 rows here, each covered by ``+test=model``.

@@ -458,7 +458,7 @@ APB use the west end, and releases leave at the east end.
 
    * - Region
      - Content
-   * - west block, about 70 um
+   * - west block
      - APB slave, CAM, install unit, occupancy map, reply and solicitation
        registers, drop-release queue
    * - lanes 0 to 7
@@ -466,8 +466,16 @@ APB use the west end, and releases leave at the east end.
    * - band, 20 um tall
      - along the south edge under the lanes: broadcast, acknowledge and
        glean stations, reset pipeline, result feedthroughs, clock trunk
-   * - east block, about 12 um
+   * - east block, 12 um
      - release registers
+
+The plan gave the west block about 70 um. It is now sized from its share of
+the top's cell area at 45% utilisation at synthesis, which gives 81.6 um for
+the present RTL, about 57% full after repair. For global placement the top's
+logic is fenced into its blocks, because an unfenced placer spread the
+occupancy map and the CAM along the band, hundreds of microns from each
+other (run record *Top placement: block fences, west block width and request
+nets*).
 
 The band is on the south side because the widest lane interface, the 143
 request bits, enters from the north, while only 16 result bits per lane cross
@@ -543,10 +551,12 @@ makes it much longer.
 synthesis count. That count gave 26,056 cells at three words, 28,414 at four
 and 30,849 at five, and three words comes nearest the planned 24,000 cells
 of a lane. A copy of the table then holds 3,072 IPv4 hosts, the low end of
-the accepted range. The strip at three words is about 1,700 x 140 um, about
-12 to 1 instead of the planned 14 to 1. The height is fixed by the abutment
-and the lanes start at 54%, so the strip is shorter. Keeping 14 to 1 would
-need lanes about 224 um wide at about 46%.
+the accepted range.
+
+As placed, the lane is 197.4 x 119.88 um (lane-place-d) and the strip
+1,754.8 x 139.86 um (top-place-f), 12.5 to 1 instead of the planned 14 to 1.
+The height is fixed by the abutment and the lanes start at 54%, so the strip
+is shorter. Keeping 14 to 1 would need lanes about 224 um wide at about 46%.
 
 Power
 -----
@@ -641,36 +651,84 @@ write in every idle slot, so the CAM is not the limit, though with less
 margin than the plan assumed. The virus run reports the share of idle slots
 that carried a write, which shows whether this holds.
 
+Targets
+-------
+
+These are the specification's limits. The sign-off configuration of each
+level holds them, and the project's own scripts check the ones that sign-off
+does not measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Target
+     - Lane
+     - Top
+   * - setup at SS, hold at SS and FF, in ``func`` and ``shift``
+     - met
+     - met
+   * - static IR drop per rail at the virus power
+     - 0.4% of 0.7 V
+     - 2.0% of 0.7 V
+   * - lookups per lane (``lane_mpps``)
+     - 
+     - at least 893 per microsecond
+   * - lookup latency (``lookup_latency_cycles``)
+     - 
+     - fixed, at most 8 cycles (6 by design)
+   * - virus standard-cell power
+     - 
+     - at least 1.1 times the workload's
+   * - SLVT cells
+     - at most 32%
+     - at most 32%
+   * - standard cells
+     - at most 48,000
+     - at most 44,000 of its own
+   * - routing layers
+     - M1 to M6
+     - up to M7, M8 and M9 for power
+
+The cell limits are twice the planned counts. SRAM power figures are
+estimates and are marked so wherever they appear.
+
 Sizes
 -----
 
 .. list-table:: Sizes
    :header-rows: 1
-   :widths: 25 25 30 20
+   :widths: 22 18 20 20 20
 
    * - Level
-     - Cells
-     - Flops
-     - SRAMs
-   * - ``hte_lane``
-     - about 26,000 each
-     - about 6,900
-     - 6
+     - Plan, cells
+     - Synthesis, cells
+     - Synthesis, registers
+     - Placed, cells
+   * - ``hte_lane`` (each, 6 SRAMs)
+     - 24,000
+     - 27,198
+     - 7,086
+     - 31,449
    * - ``hte`` own logic
-     - about 22,000
-     - about 8,700 (3,072 in the occupancy map)
-     - 0
-   * - total
-     - about 230,000
-     - about 64,000
-     - 48
+     - 22,000
+     - 40,325
+     - 12,059
+     - 49,990
+   * - total (48 SRAMs)
+     - 214,000
+     - 257,909
+     - 68,747
+     - 301,582
 
-The lane figures are its first synthesis count at three words (26,056 cells,
-6,908 registers), which is above the requirement's estimate of 24,000. The
-requirement estimates 17,000 cells for the top and 209,000 in all. The
-occupancy map, the CAM with its comparators and the install hashes alone
-filled a 48 um west block to 67%, so the top was planned at 22,000 cells and
-the west block at 70 um. The top's own synthesis count is not recorded yet.
+The synthesis figures are lane-synth-2 and top-synth-1 (run record *First
+synthesis counts*), and the placed figures lane-place-d and top-place-f.
+The requirement estimates 24,000 cells a lane, 17,000 for the top and 209,000
+placed cells in all. The placed design is about 44% above that. The lane is
+larger mainly in its registers (the read and corrected words, the write FIFO
+and the subnet table), and the top in the occupancy map, the CAM and the band
+stations. The specification's limit for the top's own cells is 44,000, which
+its synthesis count meets.
 
 Verification
 ------------

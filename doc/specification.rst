@@ -493,7 +493,9 @@ address and controls at the top, write data in the middle and read data at
 the bottom, so data flows from north to south through the lane. A 14 um band
 above the macros holds the request registers and hashes, and a 22 um band
 below holds the compare, select, result registers, write engine, glean queue
-and subnet table. Way 0 is the west half and way 1 the east half.
+and subnet table. Macros ``2p`` and ``2p + 1`` form pair ``p``, so way 0 is
+the west half and way 1 the east half, and at three words the middle pair
+holds word 2 of way 0 and word 0 of way 1.
 
 The lane height is therefore 14 + 84 + 22 = 120 um (444 rows of 0.27 um,
 119.88 um). A ``fakeram_256x128`` is 16.72 x 84 um, so a pair with its channel

@@ -34,3 +34,40 @@ reason = "scan flops are swapped in and stitched by location after placement"
 scheme = "reset"
 from = ["rst_n", "presetn"]
 reason = "asynchronous reset pins, each synchronized at the west end before use"
+
+# Scan ports, both modes
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Shift mode keeps the functional budgets
+[[timing.port]]
+name = ["req*", "res*"]
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["rpl_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["sol_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["rel_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]

@@ -37,7 +37,9 @@ module hte_occupancy
 
   localparam int ROW_W = 2 * HALVES;
 
-  // register the CPU update
+  // take the CPU update as it arrives
+  // The fabric registers cu_* one cycle after the command leaves the broadcast arbiter, so an
+  // install taken in that next cycle is later in broadcast order and its mark must win.
   logic                  update_valid;
   logic                  update_way;
   logic [BUCKET_W-1:0]   update_bucket;
@@ -45,21 +47,12 @@ module hte_occupancy
   logic [1:0]            update_mask;
   logic [1:0]            update_bits;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      update_valid <= 1'b0;
-    end else begin
-      update_valid <= cu_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    update_way <= cu_way;
-    update_bucket <= cu_bucket;
-    update_word <= cu_word;
-    update_mask <= cu_mask;
-    update_bits <= cu_bits;
-  end
+  assign update_valid = cu_valid;
+  assign update_way = cu_way;
+  assign update_bucket = cu_bucket;
+  assign update_word = cu_word;
+  assign update_mask = cu_mask;
+  assign update_bits = cu_bits;
 
   // expand both writers to row columns
   logic [ROW_W-1:0] update_columns;
@@ -84,7 +77,8 @@ module hte_occupancy
   assign mark_columns = mark_way ? {mark_halves, {HALVES{1'b0}}} : {{HALVES{1'b0}}, mark_halves};
 
   // A CPU update takes the write port first. A mark for another row waits a cycle, and
-  // one for the same row is merged, with the CPU value winning on a shared half.
+  // one for the same row is merged, with the mark winning on a shared half because its
+  // install entered the broadcast pipeline after the CPU command.
   assign mark_taken = mark_valid && (!update_valid || update_bucket == mark_bucket);
   assign write_valid = update_valid || mark_valid;
   assign write_row = update_valid ? update_bucket : mark_bucket;
@@ -92,13 +86,13 @@ module hte_occupancy
   always_comb begin
     write_enable = '0;
     write_value = '0;
-    if (mark_taken) begin
-      write_enable = mark_columns;
-      write_value = mark_columns;
-    end
     if (update_valid) begin
-      write_enable = write_enable | update_columns;
-      write_value = (write_value & ~update_columns) | update_values;
+      write_enable = update_columns;
+      write_value = update_values;
+    end
+    if (mark_taken) begin
+      write_enable = write_enable | mark_columns;
+      write_value = write_value | mark_columns;
     end
   end
 

@@ -153,7 +153,7 @@ module hte_broadcast
       cmd_nh = fr_nh;
       cmd_flush = fr_flush;
       cmd_drop = 1'b0;
-    end else if (ic_valid) begin
+    end else if (ic_valid && lane_ok) begin
       cmd_op = ic_op;
       cmd_way = ic_way;
       cmd_bucket = ic_bucket;
@@ -177,6 +177,9 @@ module hte_broadcast
       cmd_drop = 1'b0;
     end
   end
+
+  release_op : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cmd_release |-> cmd_op == OP_RELEASE);
+  lane_op : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cmd_lane |-> cmd_op != OP_RELEASE);
 
   // count credits and acknowledges per lane
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane

@@ -44,6 +44,7 @@ layout_env = LEVEL=$(1) RESULTS_DIR=$(2) LOG_DIR=$(2)/logs REPORTS_DIR=$(2)/repo
 .PHONY: lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-abstract lane-picture
 .PHONY: top-synth top-floorplan top-pdn top-gpl top-place top-picture
 .PHONY: eqcheck-lane early model clean ci
+.PHONY: xcheck xcheck-bad check-floorplan-lane check-floorplan-bad scan-shift-lane scan-shift-bad scan-shift-top
 
 # Lane
 lane-synth:
@@ -59,7 +60,7 @@ lane-pdn: lane-floorplan
 	  $(call layout_env,hte_lane,$(LANE)) $(call layout,flow/hte_lane/pdn.tcl,$(LANE)/logs/3_pdn.log))
 
 lane-gpl: lane-pdn
-	$(call stage,$(LANE)/4_gpl.odb,$(LANE)/3_pdn.odb constraints/hte_lane.sdc constraints/hte_lane_func.sdc constraints/hte_lane_shift.sdc $(COMMON_FLOW) flow/hte_lane/gpl.tcl $(SCAN_STITCH),\
+	$(call stage,$(LANE)/4_gpl.odb,$(LANE)/3_pdn.odb flow/hte_lane/settings.tcl constraints/hte_lane.sdc constraints/hte_lane_func.sdc constraints/hte_lane_shift.sdc $(COMMON_FLOW) flow/hte_lane/gpl.tcl $(SCAN_STITCH),\
 	  $(call layout_env,hte_lane,$(LANE)) $(call layout,flow/hte_lane/gpl.tcl,$(LANE)/logs/4_gpl.log))
 
 lane-place: lane-gpl
@@ -99,7 +100,7 @@ top-pdn: top-floorplan
 	  $(call layout_env,hte,$(TOP)) $(call layout,flow/hte/pdn.tcl,$(TOP)/logs/3_pdn.log))
 
 top-gpl: top-pdn
-	$(call stage,$(TOP)/4_gpl.odb,$(TOP)/3_pdn.odb $(LANE)/views/hte_lane.lef $(LANE)/views/hte_lane_ss.lib $(LANE)/views/hte_lane_ff.lib constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan.sdc constraints/hte_scan_func.sdc constraints/hte_shift.sdc $(COMMON_FLOW) flow/hte/gpl.tcl $(SCAN_STITCH),\
+	$(call stage,$(TOP)/4_gpl.odb,$(TOP)/3_pdn.odb flow/hte/settings.tcl $(LANE)/views/hte_lane.lef $(LANE)/views/hte_lane_ss.lib $(LANE)/views/hte_lane_ff.lib constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan.sdc constraints/hte_scan_func.sdc constraints/hte_shift.sdc $(COMMON_FLOW) flow/hte/gpl.tcl $(SCAN_STITCH),\
 	  $(call layout_env,hte,$(TOP)) $(call layout,flow/hte/gpl.tcl,$(TOP)/logs/4_gpl.log))
 
 top-place: top-gpl
@@ -123,7 +124,34 @@ early: lane-gpl top-synth
 model:
 	$(MAKE) -C models
 
-ci: lane-gpl eqcheck-lane early
+# Own checks
+BUCKET_WORDS := $(shell sed -n 's/.*parameter int BUCKET_WORDS = \([0-9]*\);.*/\1/p' rtl/hte_pkg.sv)
+
+xcheck:
+	scripts/xcheck/run_xcheck.sh hte_lane hte
+
+xcheck-bad:
+	tests/xcheck_bad.sh
+
+check-floorplan-lane: lane-gpl
+	CHECK_MACROS=$$((2 * $(BUCKET_WORDS))) CHECK_DESIGN=$(LANE)/4_gpl.def CHECK_SETTINGS=flow/hte_lane/settings.tcl CHECK_SCAN_REPORT=$(LANE)/scan_chains.txt \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan-bad: lane-gpl
+	CHECK_MACROS=$$((2 * $(BUCKET_WORDS))) tests/check_floorplan_bad.sh $(LANE)/4_gpl.def flow/hte_lane/settings.tcl $(LANE)/scan_chains.txt
+
+scan-shift-lane: lane-gpl
+	scripts/scan_shift/run_scan_shift.sh hte_lane
+
+scan-shift-bad: lane-gpl
+	tests/scan_shift_bad.sh
+
+scan-shift-top: top-place
+	scripts/scan_shift/run_scan_shift.sh hte
+
+# Continuous integration
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(LANE) $(TOP)

@@ -14,6 +14,7 @@ read_liberty -corner ff $views/hte_lane_ff.lib
 read_db $results/3_pdn.odb
 read_constraints constraints/hte_func.sdc
 set_platform_rc
+source flow/hte/settings.tcl
 set_platform_dont_use
 
 # Keep the request wires plain

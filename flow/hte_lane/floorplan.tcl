@@ -12,12 +12,17 @@ link_design hte_lane
 read_constraints constraints/hte_lane_func.sdc
 
 # Sum the areas
+# A plain flip-flop counts at the area of the scan flop that replaces it after the floorplan, so the
+# lane starts at its utilization with scan in.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^DFF([HL])QNx(\d+)_ASAP7_75t_(\w+)$} [$master getName] -> edge drive vt]} {
+    set master [[ord::get_db] findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

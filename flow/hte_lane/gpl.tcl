@@ -10,6 +10,7 @@ read_platform_libs {ss ff}
 read_db $results/3_pdn.odb
 read_constraints constraints/hte_lane_func.sdc
 set_platform_rc
+source flow/hte_lane/settings.tcl
 set_platform_dont_use
 
 # Clock the macros early

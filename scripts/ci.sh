@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+#
+# Runs every step even after a failure, then prints one summary line and exits non-zero if any step failed.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# run one step and count it
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# check the function at both levels
+step signoff-lane signoff run signoff/hte_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_hte_lane
+step signoff-top signoff run signoff/hte.toml --only lock,design,bench,mutants --out build/signoff/ci_hte
+
+# reset from unknown state, with its bad-input test
+step xcheck scripts/xcheck/run_xcheck.sh hte_lane hte
+step xcheck-bad tests/xcheck_bad.sh
+
+# lane flow through global placement, with the stage checks
+step lane-gpl make lane-gpl
+
+# equivalence of the lane's placed netlist
+step eqcheck-lane make eqcheck-lane
+
+# floorplan and scan targets on the lane, with the bad-input test
+step floorplan-lane make check-floorplan-lane
+step floorplan-bad make check-floorplan-bad
+
+# scan shift through every lane chain, with the bad-input test
+step scan-shift-lane make scan-shift-lane
+step scan-shift-bad make scan-shift-bad
+
+# early sign-off of both levels
+step early make early
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -81,16 +81,25 @@ package hte_pkg;
     return position;
   endfunction
 
+  // data bits that feed each Hamming check
+  function automatic logic [6:0][DATA_W-1:0] hamming_masks();
+    logic [6:0][DATA_W-1:0] masks;
+    masks = '0;
+    for (int j = 0; j < DATA_W; j++) begin
+      for (int i = 0; i < 7; i++) begin
+        masks[i][j] = ((data_position(j) >> i) & 1) != 0;
+      end
+    end
+    return masks;
+  endfunction
+
+  parameter logic [6:0][DATA_W-1:0] HAMMING_MASKS = hamming_masks();
+
   // compute Hamming checks of a data word
   function automatic logic [6:0] hamming_checks(input logic [DATA_W-1:0] data);
     logic [6:0] checks;
-    checks = '0;
-    for (int j = 0; j < DATA_W; j++) begin
-      for (int i = 0; i < 7; i++) begin
-        if (((data_position(j) >> i) & 1) != 0) begin
-          checks[i] = checks[i] ^ data[j];
-        end
-      end
+    for (int i = 0; i < 7; i++) begin
+      checks[i] = ^(data & HAMMING_MASKS[i]);
     end
     return checks;
   endfunction

@@ -15,14 +15,19 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) 2>&1 | tee $(2)/logs/1_
 # Layout stage: $(call layout,SCRIPT,LOG)
 layout = laypnr -threads $(THREADS) -no_splash -exit $(1) 2>&1 | tee $(2)
 
-# Equivalence of a placed netlist with the RTL: $(call equivalence,TOP,NETLIST,STAGES,JOB_DIR,SOURCES)
+# Equivalence of a placed netlist with the RTL: $(call equivalence,TOP,NETLIST,STAGES,JOB_DIR,SOURCES,BOXES,BOX_LIBS)
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with
 # its inputs one folder below. The scan outputs come off the reference and off a copy of the netlist, and
-# scan_en is held 0 by the job.
+# scan_en is held 0 by the job. The job template is eqcheck/lane.yaml for hte_lane and eqcheck/top.yaml for hte.
+# The modules in BOXES are compared at their pins alone. Their Liberty views (BOX_LIBS) define them for both
+# designs, because the synthesis stages name them without a definition and the checker leaves the stages
+# out otherwise; the reference's own box file must then stay out of the job, which refuses a module that
+# shadows a library cell.
 equivalence = rm -rf $(4) && mkdir -p $(4)/in && \
-  gatesyn ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+  gatesyn ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --blackbox ,$(6)) --remove-port scan_out \
     --findings $(4)/in/findings.txt -o $(4)/in/ref.v $(5) && \
   sed -e '/^ *scan_out,$$/d' -e 's/^ output \(\[[0-9:]*\] \)\{0,1\}scan_out;/ wire \1scan_out;/' $(2) > $(4)/in/net.v && \
   cp -r $(3) $(4)/in/stages && \
-  sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))|" tools/eqcheck/$(1:hte_%=%).yaml > $(4)/job.yaml && \
+  $(if $(7),cp $(7) $(4)/in/ &&) \
+  sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach lib,$(addprefix in/,$(notdir $(7))) $(SLOW_LIBS),'$(lib)'))|" tools/eqcheck/$(patsubst hte,top,$(1:hte_%=%)).yaml > $(4)/job.yaml && \
   cd $(realpath $(dir $(4)))/$(notdir $(4)) && eqcheck --config job.yaml 2>&1 | tee eqcheck.log

@@ -43,7 +43,7 @@ layout_env = LEVEL=$(1) RESULTS_DIR=$(2) LOG_DIR=$(2)/logs REPORTS_DIR=$(2)/repo
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-abstract lane-picture
 .PHONY: top-synth top-floorplan top-pdn top-gpl top-place top-picture
-.PHONY: eqcheck-lane early model clean ci
+.PHONY: eqcheck-lane eqcheck-top early model clean ci
 .PHONY: xcheck xcheck-bad check-floorplan-lane check-floorplan-bad scan-shift-lane scan-shift-bad scan-shift-top
 
 # Lane
@@ -85,6 +85,13 @@ lane-picture: lane-place
 # Equivalence of the lane's last CI netlist
 eqcheck-lane: lane-gpl
 	$(call equivalence,hte_lane,$(LANE)/4_gpl.v,$(LANE)/synth_stages,$(LANE)/eqcheck,$(LANE_SOURCES))
+
+# Equivalence of the top's stitched netlist, the lanes compared at their pins
+# tests/eqcheck_top_bad.sh points both variables at a damaged copy and a folder of its own.
+EQCHECK_TOP_NETLIST = $(TOP)/4_gpl.v
+EQCHECK_TOP_DIR = $(TOP)/eqcheck
+eqcheck-top: top-gpl
+	$(call equivalence,hte,$(EQCHECK_TOP_NETLIST),$(TOP)/synth_stages,$(EQCHECK_TOP_DIR),$(TOP_SOURCES),hte_lane,$(LANE)/views/hte_lane_ss.lib)
 
 # Top
 top-synth: lane-abstract

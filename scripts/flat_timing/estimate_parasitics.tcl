@@ -9,10 +9,15 @@ read_platform_lefs
 if {$level eq "hte"} {
   read_lef $::env(FLAT_LANE_LEF)
 }
-read_platform_libs {ss ff}
+set corners ss
+if {[info exists ::env(FLAT_CORNERS)]} {
+  set corners $::env(FLAT_CORNERS)
+}
+read_platform_libs $corners
 if {$level eq "hte"} {
-  read_liberty -corner ss $::env(FLAT_LANE_LIB_SS)
-  read_liberty -corner ff $::env(FLAT_LANE_LIB_FF)
+  foreach corner $corners {
+    read_liberty -corner $corner $::env(FLAT_LANE_LIB_[string toupper $corner])
+  }
 }
 read_db $database
 set_platform_rc

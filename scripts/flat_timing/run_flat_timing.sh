@@ -43,7 +43,7 @@ case $stage in
       echo "note: the lane was placed again after its views were written, so the top was placed against an older lane"
     for level in hte_lane hte; do
       echo "estimating the parasitics of $level from build/$level/5_place.odb"
-      FLAT_LEVEL=$level FLAT_DATABASE=build/$level/5_place.odb FLAT_SPEF=$work/$level.spef \
+      FLAT_CORNERS="ss ff" FLAT_LEVEL=$level FLAT_DATABASE=build/$level/5_place.odb FLAT_SPEF=$work/$level.spef \
         FLAT_LANE_LEF=$views/hte_lane.lef FLAT_LANE_LIB_SS=$views/hte_lane_ss.lib FLAT_LANE_LIB_FF=$views/hte_lane_ff.lib \
         timeout 600 tools/layout.sh scripts/flat_timing/estimate_parasitics.tcl "$work/parasitics_$level.log" ||
         fail "the estimate of $level failed (log $work/parasitics_$level.log)"
@@ -76,6 +76,10 @@ for mode in func shift; do
   FLAT_MODE=$mode FLAT_SDC=$sdc FLAT_REPORTS=$work/reports timeout 900 tools/layout.sh scripts/flat_timing/flat_timing.tcl "$log"
   status=$?
   grep '^flat: ' "$log" | sed 's/^flat: /  /'
+  if grep -q -E 'STA-1650|STA-3366' "$log"; then
+    grep -m 3 -E 'STA-1650|STA-3366' "$log" | sed 's/^/  /'
+    fail "the parasitics do not match the netlists"
+  fi
   echo "  $(( $(date +%s) - start )) s, exit $status"
   case $status in
     0) ;;

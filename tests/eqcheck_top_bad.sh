@@ -47,23 +47,20 @@ PYTHON
 [ $? -eq 0 ] || exit 1
 expect_failure inverted_output "$work/inverted_output.v"
 
-echo "case scan_selected: the first flop of chain 0 with SE tied high, so it takes scan_in in function"
-python3 - "$netlist" build/hte/scan_chains.txt "$work/scan_selected.v" <<'PYTHON'
+echo "case scan_selected: SE of the flop behind rel_ipv6 tied high, so it takes its chain neighbour in function"
+python3 - "$netlist" "$work/scan_selected.v" <<'PYTHON'
 import re, sys
-netlist, report, output = sys.argv[1:]
-lines = open(report).read().splitlines()
-start = next(i for i, line in enumerate(lines) if line.startswith("chain 0 "))
-flop = lines[start + 1].replace("\\", "")
-text = open(netlist).read()
-name = "\\" + flop if re.search(r"[^\w]", flop) else flop
-match = re.search(r"\s" + re.escape(name) + r"\s+\((.*?)\);", text, re.S)
-if not match:
-    sys.exit(f"no instance {flop} in {netlist}")
-pins, count = re.subn(r"\.SE\([^)]+\)", ".SE(1'b1)", match.group(1), count=1)
-if count != 1:
-    sys.exit(f"{flop} has no SE pin")
-open(output, "w").write(text[:match.start(1)] + pins + text[match.end(1):])
-print(f"  SE of {flop} now 1'b1")
+text = open(sys.argv[1]).read()
+driver = re.search(r"\.A\(([^)]+)\),\s*\.Y\(rel_ipv6\)\);", text)
+if not driver:
+    sys.exit("no cell drives rel_ipv6")
+net = re.escape(driver.group(1))
+match = re.search(r"^ \w+ (\S+)\s+\(([^;]*?\.QN?\(" + net + r"\)[^;]*?)\);", text, re.M)
+if not match or ".SE(" not in match.group(2):
+    sys.exit(f"no scan flop drives {driver.group(1)}")
+pins = re.sub(r"\.SE\([^)]+\)", ".SE(1'b1)", match.group(2), count=1)
+open(sys.argv[2], "w").write(text[:match.start(2)] + pins + text[match.end(2):])
+print(f"  SE of {match.group(1)} now 1'b1")
 PYTHON
 [ $? -eq 0 ] || exit 1
 expect_failure scan_selected "$work/scan_selected.v"

@@ -481,6 +481,8 @@ Scan
 In functional mode ``scan_en`` is 0. In scan shift ``scan_en`` is 1 and
 both clocks run at 100 MHz. Chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]`` and stays within one clock domain and one level.
+``scan_out`` is defined only while ``scan_en`` is 1. In functional mode it
+carries no function, and you must not use its value.
 
 .. list-table:: Scan chains
    :header-rows: 1

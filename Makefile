@@ -41,7 +41,16 @@ endef
 # Layout stage environment
 layout_env = LEVEL=$(1) RESULTS_DIR=$(2) LOG_DIR=$(2)/logs REPORTS_DIR=$(2)/reports
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-abstract lane-picture
+# GDS merge: $(call stream,DEF,TOP,GDS,LOG)
+# The kit's cell layouts are merged in; the SRAM has no layout in the kit and stays a black box.
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+STREAM_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+stream = klayout -zz -r flow/gds.py -rd def=$(1) -rd top=$(2) -rd out=$(3) -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+  -rd lefs=$(subst $(space),$(comma),$(STREAM_LEFS)) -rd cells=$(subst $(space),$(comma),$(STREAM_CELLS)) \
+  -rd black_boxes=fakeram_.* 2>&1 | tee $(4)
+
+.PHONY: lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-cts lane-route lane-final lane-abstract lane-picture lane-signoff
 .PHONY: top-synth top-floorplan top-pdn top-gpl top-place top-picture
 .PHONY: eqcheck-lane eqcheck-top early model clean ci
 .PHONY: xcheck xcheck-bad check-floorplan-lane check-floorplan-bad scan-shift-lane scan-shift-bad scan-shift-top
@@ -67,13 +76,32 @@ lane-place: lane-gpl
 	$(call stage,$(LANE)/5_place.odb,$(LANE)/4_gpl.odb constraints/hte_lane.sdc constraints/hte_lane_func.sdc $(COMMON_FLOW) flow/hte_lane/place.tcl,\
 	  $(call layout_env,hte_lane,$(LANE)) $(call layout,flow/hte_lane/place.tcl,$(LANE)/logs/5_place.log))
 
-lane-abstract: lane-place
-	$(call stage,$(LANE)/views/hte_lane_ss.lib,$(LANE)/5_place.odb constraints/hte_lane.sdc constraints/hte_lane_func.sdc $(COMMON_FLOW) flow/hte_lane/abstract.tcl,\
+lane-abstract: lane-final
+	$(call stage,$(LANE)/views/hte_lane_ss.lib,$(LANE)/6_final.odb constraints/hte_lane.sdc constraints/hte_lane_func.sdc $(COMMON_FLOW) flow/hte_lane/abstract.tcl,\
 	  VIEW_CORNER=ss $(call layout_env,hte_lane,$(LANE)) $(call layout,flow/hte_lane/abstract.tcl,$(LANE)/logs/6_abstract_ss.log))
-	$(call stage,$(LANE)/views/hte_lane_tt.lib,$(LANE)/5_place.odb constraints/hte_lane.sdc constraints/hte_lane_func.sdc $(COMMON_FLOW) flow/hte_lane/abstract.tcl,\
+	$(call stage,$(LANE)/views/hte_lane_tt.lib,$(LANE)/6_final.odb constraints/hte_lane.sdc constraints/hte_lane_func.sdc $(COMMON_FLOW) flow/hte_lane/abstract.tcl,\
 	  VIEW_CORNER=tt $(call layout_env,hte_lane,$(LANE)) $(call layout,flow/hte_lane/abstract.tcl,$(LANE)/logs/6_abstract_tt.log))
-	$(call stage,$(LANE)/views/hte_lane_ff.lib,$(LANE)/5_place.odb constraints/hte_lane.sdc constraints/hte_lane_func.sdc $(COMMON_FLOW) flow/hte_lane/abstract.tcl,\
+	$(call stage,$(LANE)/views/hte_lane_ff.lib,$(LANE)/6_final.odb constraints/hte_lane.sdc constraints/hte_lane_func.sdc $(COMMON_FLOW) flow/hte_lane/abstract.tcl,\
 	  VIEW_CORNER=ff $(call layout_env,hte_lane,$(LANE)) $(call layout,flow/hte_lane/abstract.tcl,$(LANE)/logs/6_abstract_ff.log))
+
+lane-cts: lane-place
+	$(call stage,$(LANE)/5_1_cts.odb,$(LANE)/5_place.odb flow/hte_lane/settings.tcl constraints/hte_lane.sdc constraints/hte_lane_func.sdc constraints/hte_lane_shift.sdc $(COMMON_FLOW) flow/hte_lane/cts.tcl,\
+	  $(call layout_env,hte_lane,$(LANE)) $(call layout,flow/hte_lane/cts.tcl,$(LANE)/logs/5_1_cts.log))
+
+lane-route: lane-cts
+	$(call stage,$(LANE)/5_3_route.odb,$(LANE)/5_1_cts.odb flow/hte_lane/settings.tcl constraints/hte_lane.sdc constraints/hte_lane_func.sdc constraints/hte_lane_shift.sdc $(COMMON_FLOW) flow/hte_lane/route.tcl,\
+	  $(call layout_env,hte_lane,$(LANE)) $(call layout,flow/hte_lane/route.tcl,$(LANE)/logs/5_3_route.log))
+
+lane-final: lane-route
+	$(call stage,$(LANE)/6_final.odb,$(LANE)/5_3_route.odb flow/hte_lane/settings.tcl constraints/hte_lane.sdc constraints/hte_lane_func.sdc constraints/hte_lane_shift.sdc $(COMMON_FLOW) flow/hte_lane/finish.tcl,\
+	  $(call layout_env,hte_lane,$(LANE)) $(call layout,flow/hte_lane/finish.tcl,$(LANE)/logs/6_final.log))
+	$(call stage,$(LANE)/6_final.gds,$(LANE)/6_final.def flow/gds.py,\
+	  $(call stream,$(LANE)/6_final.def,hte_lane,$(LANE)/6_final.gds,$(LANE)/logs/6_final_gds.log))
+	$(call picture,$(LANE)/6_final.def,$(LANE)/reports/6_final.png,0.15)
+
+# Sign-off of the routed lane, the whole run
+lane-signoff: lane-final lane-abstract
+	signoff run signoff/hte_lane.toml --out build/signoff/hte_lane
 
 # Pictures
 picture = PICTURE_DEF=$(1) PICTURE_PNG=$(abspath $(2)) PICTURE_RESOLUTION=$(3) $(4) QT_QPA_PLATFORM=offscreen \

@@ -11,14 +11,17 @@ file mkdir $results/views
 # the slow clock-to-output.
 read_platform_lefs
 read_platform_libs [list $corner]
-read_db $results/5_place.odb
+read_db $results/6_final.odb
 
 # Read the constraints without port drivers
-# The timing model would count the clock port's driver into every arc.
+# The timing model would count the clock port's driver into every arc. The port budgets follow the tree,
+# and the timing that they need brings the FF library's notes on the XOR cells (STA-1122).
 set ::port_drivers 0
-read_constraints constraints/hte_lane_func.sdc
+set ::clock_tree_built 1
+read_constraints constraints/hte_lane_func.sdc {STA-1122}
+set_propagated_clock [all_clocks]
 set_platform_rc
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 # Write the views
 write_timing_model -corner $corner -library_name hte_lane_$corner -cell_name hte_lane $results/views/hte_lane_$corner.lib

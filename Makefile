@@ -152,6 +152,19 @@ top-picture: top-place
 LANE_EARLY = $(firstword $(wildcard $(LANE)/5_place.def) $(LANE)/4_gpl.def)
 TOP_EARLY = $(firstword $(wildcard $(TOP)/5_place.def) $(TOP)/1_synth.v)
 
+# Early sign-off for CI
+# CI places the lane only to global placement, so the top is synthesized here without waiting for the
+# lane's routed views, and the lane is judged on its globally placed layout.
+TOP_CI := build/hte_ci
+
+top-synth-ci:
+	$(call stage,$(TOP_CI)/1_synth.v,$(TOP_SOURCES) constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan.sdc constraints/hte_scan_func.sdc tools/synth.tcl,\
+	  $(call synthesize,hte,$(TOP_CI),constraints/hte_func.sdc,$(TOP_SOURCES)))
+
+early-ci: lane-gpl top-synth-ci
+	signoff run signoff/hte_lane.toml --early $(LANE)/4_gpl.def --out build/signoff/early_ci_hte_lane
+	signoff run signoff/hte.toml --early $(TOP_CI)/1_synth.v --out build/signoff/early_ci_hte
+
 early: lane-gpl top-synth
 	signoff run signoff/hte_lane.toml --early $(LANE_EARLY)
 	signoff run signoff/hte.toml --early $(TOP_EARLY)

@@ -48,7 +48,7 @@ step scan-shift-lane make scan-shift-lane
 step scan-shift-bad make scan-shift-bad
 
 # early sign-off of both levels
-step early make early
+step early make early-ci
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

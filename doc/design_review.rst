@@ -8,7 +8,8 @@ power plans, and the design's own hazards. Only faults shown by a failing
 case were kept. The plan was reviewed twice, which gave rows 1 to 16, and
 each of those faults was fixed in the plan before the RTL was written. A
 later change to the architecture gets the same review. Rows 17 to 19 come
-from the change to three-word buckets and from the glean grant throttle.
+from the change to three-word buckets and from the glean grant throttle, and
+rows 20 and 21 from the protocol models.
 
 Bench runs are named by their plusargs. Placement and timing runs are
 recorded in ``runs/``, and those marked planned have not been made yet.
@@ -187,5 +188,27 @@ recorded in ``runs/``, and those marked planned have not been made yet.
        run, and the virus run reports it.
      - ``+test=virus``
 
-The protocol models have not been run yet. Their findings will be added as
-rows here, each covered by ``+test=model``.
+   * - 20
+     - Protocol model of the messages: with grants allowed while the drop
+       queue has room for the gleans in flight, retry-limit drops take queue
+       slots that nothing reserved. After four retry-limit drops of one key
+       with the drop stream starved, a drop release is lost and the key's
+       packets stay parked.
+     - high
+     - The drop queue holds back room for retry-limit drops, and an entry at
+       its retry limit waits in WAIT until the queue has room. The model
+       reserves one slot for every entry in use, which gives the same
+       guarantee, but the RTL's scheme itself is not modelled.
+     - ``+test=model`` (case F1), ``make model``
+   * - 21
+     - Protocol model of the CAM pipeline: if an install's occupancy mark is
+       written when the install is taken and the next slot choice reads the
+       map in that cycle, two back-to-back installs choose the same half, and
+       the first key disappears from every lane after its forward release.
+     - high
+     - The install unit starts the next choice only after the previous mark
+       is written (one install every three cycles).
+     - ``+test=model`` (case F2), ``make model``
+
+Rows 20 and 21 come from the protocol models (see the *Protocol models*), which also confirmed fourteen scenarios that the bench
+run ``+test=model`` replays.

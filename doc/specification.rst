@@ -380,7 +380,16 @@ two keys, two CAM entries) and one of the CAM pipeline, cycle by cycle.
 ``make model`` runs them outside CI. Their findings, the decisions their
 writer had to make, and what each model leaves out are recorded here when
 the models have run, and each counterexample becomes a case of the bench run
-``+test=model``. No model result is recorded yet.
+``+test=model``. The *Protocol models* give their sizes,
+state counts and run times. They found two faults in the rules as first
+written. Retry-limit drops need room in the drop queue that the glean grant
+rule does not reserve, so the queue holds room back for them and an entry at
+its retry limit waits until there is room. The slot choice of an install must
+see the occupancy marks of every earlier install, so the install unit starts
+a choice only after the previous mark is written. The models also settled
+that a drop release may leave after a newer entry for its key has opened,
+because the buffer manager applies a release to whatever is parked for the
+key when it arrives.
 
 Clocking
 --------

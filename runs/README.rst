@@ -5,6 +5,8 @@ Every run below was made with ``make`` from the repository root on 2026-12-22, a
 flow's own: ideal clocks with the SRAMs clocked early (100 ps at SS, 60 ps at FF), placement parasitics,
 5% derates (10% on the SRAM) and the specification's uncertainty. Setup is at SS and hold at FF. Overflow is
 the global placer's density overflow; nothing was routed, so there is no routing overflow or DRC count yet.
+The lane-route runs are timed with the built clock tree, on global routes for a run that stopped there and
+on extracted wires once routed; their overflow is the global router's and their DRC count the router's.
 Area counts standard cells, taps and macros; cells counts standard cells without taps. The RTL commit is
 given where it differs from the flow commit.
 
@@ -155,6 +157,61 @@ given where it differs from the flow commit.
      - not run
      - 197,750
      - 49,990
+   * - lane-route-a
+     - 12-22
+     - RTL before 575d24c
+     - global route
+     - -193.8
+     - -26,245.5
+     - 5.1
+     - 0
+     - not run
+     - 
+     - 
+   * - lane-route-b
+     - 12-22
+     - RTL 575d24c
+     - routed
+     - 3.0
+     - 0
+     - 5.1
+     - 0
+     - 0
+     - 14,142
+     - 38,329
+   * - lane-route-c
+     - 12-22
+     - RTL 575d24c
+     - detailed route
+     - -11.0
+     - -19.3
+     - 3.4
+     - 0
+     - 88,676
+     - 
+     - 
+   * - lane-route-d
+     - 12-22
+     - RTL 575d24c
+     - routed, stopped
+     - 1.8
+     - 0
+     - -0.4
+     - 0
+     - 
+     - 
+     - 
+   * - lane-route-e
+     - 12-22
+     - RTL 575d24c
+     - filled
+     - 3.5
+     - 0
+     - 4.6
+     - 0
+     - 0
+     - 14,142
+     - 
 
 Records
 -------
@@ -166,3 +223,6 @@ Records
 - ``top_placement.rst``: the block fences, the west block width, fresh lane views and plain request nets
   (top-place-a to f).
 - ``ci_checks.rst``: each stage check and the equivalence check seen to fail on a bad input.
+- ``lane_route.rst``: wire estimates, crowding at the macro corners, the SRAM clock taps and the scan_en
+  slews (lane-route-a to e).
+- ``lane_signoff_1.rst``: the first sign-off runs of the routed lane.

@@ -1,0 +1,141 @@
+Lane clock tree and routing
+===========================
+
+The placed lane (204.8 x 119.88 um, RTL 575d24c from lane-route-b on, six SRAMs in three facing pairs) was
+taken through the clock tree, global and detailed routing. The SRAMs' clock pins are taken off the clock
+before the tree is built, the register tree is built on its own, and each pair is then hung on its own
+buffer in the channel, fed from the tree net whose arrival gives the planned advance at SS.
+
+Estimates
+---------
+
+The first tree (lane-route-a) repaired setup on the platform's wire values and met with 38.8 ps to spare,
+but the first global route read -297 ps. The same database read -76 ps on the extraction rules and -160
+ps on the global routes, so the placement estimate was about 115 ps too kind and detours around the macro
+corners cost the rest. Repair on the global routes reached only -194 ps, and that run was stopped before
+detailed routing. From the tree on, every estimate now uses the extraction rules. The worst paths are long
+ones across the lane, for example the compare from ``s3_key`` to ``u_fifo.key_equal`` (140 um, 226 ps of
+wire) and the write command from ``u_fifo.issue`` to ``u_engine.r_command`` (128 um).
+
+Routing
+-------
+
+With the rules (lane-route-b) global routing read -100 ps, and two rounds of repair on incremental routes
+left -106 ps. Detailed routing closed with no violation in 8.5 minutes, and repair on the extracted wires
+took the routed lane from -74.4 ps to +3.0 ps in two rounds:
+
+::
+
+   [INFO RCX-0910] Routed: setup slack -74.419, total -491.747, hold slack 1.209
+   [INFO RCX-0911] Round 1 kept: setup slack -0.947, total -0.947, hold slack 1.176
+   [INFO RCX-0911] Round 2 kept: setup slack 3.040, total 0.000, hold slack 5.086
+
+The lane is crowded. In lane-route-b about a fifth of the die asks for more than detailed routing fills
+with ease, worst at the upper corners of the channels (SRAM address and write-data pins) and under the
+write-port pins on the south edge. In lane-route-c the second round of repair on incremental routes
+raised the tracks over 115% of that measure from 15,279 to 34,049, and detailed routing stopped with
+88,687 violations. lane-route-d made one round and then routed every net afresh. Its detailed route
+closed, but routed repair left hold at -0.4 ps at FF after ten rounds, each changing only a few cells in
+the crowded rows, and the run was stopped. The flow keeps the steps of lane-route-b, which repeat exactly
+at four threads, and adds one round for the scan_en tree (lane-route-e).
+
+The sign-off run on lane-route-b failed only on slew: 77 pins of the scan_en tree (buffer inputs, SE pins
+of ``s2_word`` and clock gates) at up to 377 ps against the 320 ps limit at SS. scan_en is held constant
+in both modes, and the layout tool neither reports nor repairs slews on such nets. For one last routed
+repair the case analysis is lifted and the port's paths are left untimed, so that only the limits count:
+
+::
+
+   [INFO RCX-0910] Routed: setup slack 3.042, total 0.000, hold slack 5.088, pins at or over limits 79.
+   [INFO RCX-0911] Round 1 kept: setup slack 3.515, total 0.000, hold slack 4.566, pins at or over limits 0.
+
+Clock tree
+----------
+
+The register tree uses BUFx4f to BUFx12f (LVT) with sink clusters of 20 within 10 um. Larger clusters put
+leaf buffers at the mouths of the channels, which drove read registers 40 um up the channel with clock
+slews near 90 ps at SS. The hold cells HB1xp67 to HB4xp67, which the platform's bar on ``*xp*`` names
+takes out, are freed for hold repair: the hold cells fell from 4,100 to about 2,500 to 2,900.
+
+.. list-table:: SRAM clock advance over the registers' mean arrival (ps)
+   :header-rows: 1
+
+   * - Run
+     - Pair 0 at SS
+     - Pair 1 at SS
+     - Pair 2 at SS
+     - Pair 0 at FF
+     - Pair 1 at FF
+     - Pair 2 at FF
+   * - lane-route-b
+     - 76.6
+     - 117.6
+     - 75.2
+     - 41.0
+     - 65.6
+     - 39.4
+   * - lane-route-c, d (sized buffers)
+     - 97.7
+     - 95.4
+     - 95.7
+     - 49.2
+     - 55.9
+     - 47.2
+
+In lane-route-c and d the buffer of each pair was sized for the advance as well as its tap chosen. That
+step went with the flow of lane-route-b, so the final lane (lane-route-e) has the advance of lane-route-b.
+Hold into the SRAMs is met at both corners all the same.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree, setup at SS (ps)
+     - Global route (ps)
+     - Routed, setup at SS (ps)
+     - Hold at FF (ps)
+     - Router violations
+     - Hold cells
+   * - lane-route-a
+     - 38.8
+     - -193.8
+     - not routed
+     - 
+     - 
+     - 2,987
+   * - lane-route-b
+     - 38.4
+     - -106.2
+     - 3.0
+     - 5.1
+     - 0
+     - 2,600
+   * - lane-route-c
+     - 29.8
+     - -39.2
+     - -11.0
+     - 3.4
+     - 88,676
+     - 2,891
+   * - lane-route-d
+     - 29.8
+     - -68.3
+     - 1.8
+     - -0.4
+     - stopped
+     - 2,891
+   * - lane-route-e
+     - 38.4
+     - -106.2
+     - 3.5
+     - 4.6
+     - 0
+     - 2,600
+
+The final lane (lane-route-e, filled) times at +3.5 ps setup at SS and +4.6 ps hold at FF (+16.2 ps at SS)
+in the functional mode. In the shift mode hold is the same and setup has 7.47 ns to spare. The design area
+is 14,142 um2 (58% of the core).
+

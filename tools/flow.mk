@@ -13,7 +13,8 @@ SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220
 synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) 2>&1 | tee $(2)/logs/1_synth.log
 
 # Layout stage: $(call layout,SCRIPT,LOG)
-layout = laypnr -threads $(THREADS) -no_splash -exit $(1) 2>&1 | tee $(2)
+# The hooks give the flow's scripts the layout tool's own steps under neutral names.
+layout = LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -threads $(THREADS) -no_splash -exit $(1) 2>&1 | tee $(2)
 
 # Equivalence of a placed netlist with the RTL: $(call equivalence,TOP,NETLIST,STAGES,JOB_DIR,SOURCES,BOXES,BOX_LIBS)
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with

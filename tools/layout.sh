@@ -8,4 +8,4 @@ set -u
 script=$1
 log=$2
 
-laypnr -threads 4 -no_splash -exit "$script" > "$log" 2>&1
+LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -threads 4 -no_splash -exit "$script" > "$log" 2>&1

@@ -40,8 +40,10 @@ module hte_drop_queue
   logic [HASH_IN_W-1:0] push_key;
   logic                 pop;
 
+  // The retry drop selects the key, because glean_drop comes late from the CAM match and
+  // would otherwise steer the data of every slot. The two never push together.
   assign push = glean_drop || retry_drop;
-  assign push_key = glean_drop ? glean_drop_key : retry_drop_key;
+  assign push_key = retry_drop ? retry_drop_key : glean_drop_key;
   assign pop = dr_valid && dr_ready;
 
   always_ff @(posedge clk) begin

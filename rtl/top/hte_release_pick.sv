@@ -37,28 +37,33 @@ module hte_release_pick
   logic flush_pending;
 
   // choose a forward release first, else a retry drop
-  logic               forward;
-  logic [ENTRIES-1:0] candidates;
-  logic [ENTRIES-1:0] pick;
+  // Each kind has its own pick, so the drop queue's key does not wait for fr_valid, which
+  // only decides which of the two leaves the CAM.
+  logic                 forward;
+  logic [ENTRIES-1:0]   forward_pick;
+  logic [ENTRIES-1:0]   drop_pick;
   logic [HASH_IN_W-1:0] pick_key;
-  logic [NH_W-1:0]    pick_nh;
+  logic [NH_W-1:0]      pick_nh;
+  logic [HASH_IN_W-1:0] drop_key;
 
   assign forward = !fr_valid && release_ready != '0;
   assign retry_drop = !forward && drop_reserve && !drop_port_busy && drop_ready != '0;
-  assign candidates = forward ? release_ready : drop_ready;
-  assign pick = candidates & (~candidates + 1'b1);
-  assign leave = (forward || retry_drop) ? pick : '0;
+  assign forward_pick = release_ready & (~release_ready + 1'b1);
+  assign drop_pick = drop_ready & (~drop_ready + 1'b1);
+  assign leave = forward ? forward_pick : (retry_drop ? drop_pick : '0);
 
   always_comb begin
     pick_key = '0;
     pick_nh = '0;
+    drop_key = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      pick_key = pick_key | (pick[e] ? entry_key[e] : '0);
-      pick_nh = pick_nh | (pick[e] ? entry_nh[e] : '0);
+      pick_key = pick_key | (forward_pick[e] ? entry_key[e] : '0);
+      pick_nh = pick_nh | (forward_pick[e] ? entry_nh[e] : '0);
+      drop_key = drop_key | (drop_pick[e] ? entry_key[e] : '0);
     end
   end
 
-  assign retry_drop_key = pick_key;
+  assign retry_drop_key = drop_key;
 
   // send the flush before any other release
   logic flush_load;

@@ -16,3 +16,10 @@ proc repair_routed {args} {
 proc count_wiring_faults {} {
   check_wiring
 }
+
+# Weigh slack against area in repair
+# Ratio of area to period that timing repair may spend: at 10, one percent of the period is worth ten
+# percent of the cell area.
+proc weigh_timing_against_area {ratio} {
+  set_opt_config -area_per_period $ratio
+}

@@ -41,17 +41,17 @@ endef
 # Layout stage environment
 layout_env = LEVEL=$(1) RESULTS_DIR=$(2) LOG_DIR=$(2)/logs REPORTS_DIR=$(2)/reports
 
-# GDS merge: $(call stream,DEF,TOP,GDS,LOG)
+# GDS merge: $(call stream,DEF,TOP,GDS,LOG[,BLOCK_LEFS,BLOCK_GDS])
 # The kit's cell layouts are merged in; the SRAM has no layout in the kit and stays a black box.
 STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 STREAM_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 stream = klayout -zz -r flow/gds.py -rd def=$(1) -rd top=$(2) -rd out=$(3) -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-  -rd lefs=$(subst $(space),$(comma),$(STREAM_LEFS)) -rd cells=$(subst $(space),$(comma),$(STREAM_CELLS)) \
-  -rd black_boxes=fakeram_.* 2>&1 | tee $(4)
+  -rd lefs=$(subst $(space),$(comma),$(strip $(STREAM_LEFS) $(5))) -rd cells=$(subst $(space),$(comma),$(STREAM_CELLS)) \
+  $(if $(6),-rd blocks=$(subst $(space),$(comma),$(6))) -rd black_boxes=fakeram_.* 2>&1 | tee $(4)
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-cts lane-route lane-final lane-abstract lane-picture lane-signoff
-.PHONY: top-synth top-floorplan top-pdn top-gpl top-place top-picture
+.PHONY: top-synth top-floorplan top-pdn top-gpl top-place top-picture top-cts top-route top-final top-signoff
 .PHONY: eqcheck-lane eqcheck-top early model clean ci
 .PHONY: xcheck xcheck-bad check-floorplan-lane check-floorplan-bad scan-shift-lane scan-shift-bad scan-shift-top
 
@@ -133,18 +133,40 @@ top-floorplan: top-synth
 top-pdn: top-floorplan
 	$(call stage,$(TOP)/3_pdn.odb,$(TOP)/2_floorplan.odb $(LANE)/views/hte_lane.lef $(COMMON_FLOW) flow/hte/pdn.tcl $(SCAN_SWAP),\
 	  $(call layout_env,hte,$(TOP)) $(call layout,flow/hte/pdn.tcl,$(TOP)/logs/3_pdn.log))
+	@cmp -s $(TOP)/power_sources.toml signoff/hte_power_sources.toml || \
+	  { cp $(TOP)/power_sources.toml signoff/hte_power_sources.toml; echo "signoff/hte_power_sources.toml regenerated: commit it"; }
 
 top-gpl: top-pdn
-	$(call stage,$(TOP)/4_gpl.odb,$(TOP)/3_pdn.odb flow/hte/settings.tcl $(LANE)/views/hte_lane.lef $(LANE)/views/hte_lane_ss.lib $(LANE)/views/hte_lane_ff.lib constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan.sdc constraints/hte_scan_func.sdc constraints/hte_shift.sdc $(COMMON_FLOW) flow/hte/gpl.tcl $(SCAN_STITCH),\
+	$(call stage,$(TOP)/4_gpl.odb,$(TOP)/3_pdn.odb flow/hte/settings.tcl $(LANE)/views/hte_lane.lef $(LANE)/views/hte_lane_ss.lib $(LANE)/views/hte_lane_ff.lib constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan.sdc constraints/hte_scan_func.sdc constraints/hte_shift.sdc $(COMMON_FLOW) flow/hte/gpl.tcl flow/hte/lane_clocks.tcl $(LANE)/views/hte_lane_ss.arrival $(LANE)/views/hte_lane_ff.arrival $(SCAN_STITCH),\
 	  $(call layout_env,hte,$(TOP)) $(call layout,flow/hte/gpl.tcl,$(TOP)/logs/4_gpl.log))
 
 top-place: top-gpl
-	$(call stage,$(TOP)/5_place.odb,$(TOP)/4_gpl.odb $(LANE)/views/hte_lane.lef $(LANE)/views/hte_lane_ss.lib $(LANE)/views/hte_lane_ff.lib constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan.sdc constraints/hte_scan_func.sdc $(COMMON_FLOW) flow/hte/place.tcl,\
+	$(call stage,$(TOP)/5_place.odb,$(TOP)/4_gpl.odb $(LANE)/views/hte_lane.lef $(LANE)/views/hte_lane_ss.lib $(LANE)/views/hte_lane_ff.lib constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan.sdc constraints/hte_scan_func.sdc $(COMMON_FLOW) flow/hte/place.tcl flow/hte/lane_clocks.tcl $(LANE)/views/hte_lane_ss.arrival $(LANE)/views/hte_lane_ff.arrival,\
 	  $(call layout_env,hte,$(TOP)) $(call layout,flow/hte/place.tcl,$(TOP)/logs/5_place.log))
 
 top-picture: top-place
 	$(call picture,$(TOP)/5_place.def,$(TOP)/reports/5_place.png,0.6,PICTURE_LEF=$(LANE)/views/hte_lane.lef)
 	$(call picture,$(TOP)/5_place.def,$(TOP)/reports/5_place_west.png,0.12,PICTURE_LEF=$(LANE)/views/hte_lane.lef PICTURE_AREA="0 0 300 140")
+
+top-cts: top-place
+	$(call stage,$(TOP)/5_1_cts.odb,$(TOP)/5_place.odb flow/hte/settings.tcl $(LANE)/views/hte_lane.lef $(LANE)/views/hte_lane_ss.lib $(LANE)/views/hte_lane_ff.lib $(LANE)/views/hte_lane_ss.arrival $(LANE)/views/hte_lane_ff.arrival constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan.sdc constraints/hte_scan_func.sdc constraints/hte_shift.sdc $(COMMON_FLOW) flow/hte/cts.tcl,\
+	  $(call layout_env,hte,$(TOP)) $(call layout,flow/hte/cts.tcl,$(TOP)/logs/5_1_cts.log))
+
+top-route: top-cts
+	$(call stage,$(TOP)/5_3_route.odb,$(TOP)/5_1_cts.odb flow/hte/settings.tcl $(LANE)/views/hte_lane.lef $(LANE)/views/hte_lane_ss.lib $(LANE)/views/hte_lane_ff.lib constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan.sdc constraints/hte_scan_func.sdc constraints/hte_shift.sdc $(COMMON_FLOW) flow/hte/route.tcl,\
+	  $(call layout_env,hte,$(TOP)) $(call layout,flow/hte/route.tcl,$(TOP)/logs/5_3_route.log))
+
+# The lanes' routed GDS goes into the top's.
+top-final: top-route
+	$(call stage,$(TOP)/6_final.odb,$(TOP)/5_3_route.odb flow/hte/settings.tcl $(LANE)/views/hte_lane.lef $(LANE)/views/hte_lane_ss.lib $(LANE)/views/hte_lane_ff.lib constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan.sdc constraints/hte_scan_func.sdc constraints/hte_shift.sdc $(COMMON_FLOW) flow/hte/finish.tcl,\
+	  $(call layout_env,hte,$(TOP)) $(call layout,flow/hte/finish.tcl,$(TOP)/logs/6_final.log))
+	$(call stage,$(TOP)/6_final.gds,$(TOP)/6_final.def $(LANE)/6_final.gds $(LANE)/views/hte_lane.lef flow/gds.py,\
+	  $(call stream,$(TOP)/6_final.def,hte,$(TOP)/6_final.gds,$(TOP)/logs/6_final_gds.log,$(LANE)/views/hte_lane.lef,$(LANE)/6_final.gds))
+	$(call picture,$(TOP)/6_final.def,$(TOP)/reports/6_final.png,0.6,PICTURE_LEF=$(LANE)/views/hte_lane.lef)
+
+# Sign-off of the routed top, the whole run, after the lane's
+top-signoff: top-final
+	signoff run signoff/hte.toml --out build/signoff/hte
 
 # Early sign-off of both levels
 # The lane is judged on its latest placed layout, the top on its placed layout once it exists and on its
@@ -203,3 +225,31 @@ ci:
 
 clean:
 	rm -rf $(LANE) $(TOP)
+
+# Own checks of the routed levels
+# Flat timing and the power ratio read the netlists and parasitics of the whole sign-off runs, so those
+# come first, and ir-drop reads the virus power that power-ratio leaves.
+.PHONY: check-floorplan-top check-floorplan-top-bad flat-timing power-ratio ir-drop vt-share signoff
+
+check-floorplan-top: top-place
+	scripts/check_strip/run_check_strip.sh
+
+check-floorplan-top-bad: top-place
+	tests/check_strip_bad.sh
+
+flat-timing: lane-final top-final
+	scripts/flat_timing/run_flat_timing.sh final
+
+power-ratio: lane-final top-final
+	scripts/power_ratio/run_power_ratio.sh final
+
+ir-drop: lane-final top-final
+	scripts/ir_drop/run_ir_drop.sh final
+
+vt-share: lane-final top-final
+	scripts/vt_share/run_vt_share.sh final
+
+# Sign-off from a clean checkout
+# Both levels are built to GDS first, then scripts/signoff.sh runs each step even after a failure.
+signoff: lane-final lane-abstract top-final
+	scripts/signoff.sh

@@ -2,6 +2,7 @@
 #
 # Run as: klayout -zz -r flow/gds.py -rd def=IN.def -rd top=NAME -rd out=OUT.gds
 #   -rd tech=PLATFORM.lyt -rd lefs=TECH.lef,CELLS.lef,... -rd cells=CELLS.gds,... -rd black_boxes=REGEXP
+#   [-rd blocks=BLOCK.gds,...]
 
 import re
 import sys
@@ -29,6 +30,17 @@ for cell in layout.each_cell():
 for path in cells.split(","):
     layout.read(path)
     print(f"gds: read {path}")
+
+# Read the hardened blocks
+# A block's GDS holds its own copies of the kit's cells and the vias of its own routing. Its cells replace
+# those of the same name, so the block's empty outline from its LEF takes the routed layout.
+blocks = globals().get("blocks", "")
+if blocks:
+    block_options = pya.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    for path in blocks.split(","):
+        layout.read(path, block_options)
+        print(f"gds: read block {path}")
 
 # Keep the design's own tree
 merged = pya.Layout()

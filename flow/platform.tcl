@@ -1,6 +1,17 @@
 # ASAP7 libraries and layers
 
 set platform_dir $::env(PLATFORM_DIR)
+
+# Load the layout tool's own steps
+# The routed repair, the wiring check and the extraction rules for estimates are tool steps, which the
+# build gives through LAYOUT_HOOKS. Without them those stages stop.
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+} else {
+  foreach step {use_extraction_rules repair_routed count_wiring_faults} {
+    proc $step {args} "puts {FAIL: $step needs the layout tool's hooks (LAYOUT_HOOKS)}; exit 1"
+  }
+}
 set nldm $platform_dir/lib/NLDM
 set vt_tags {L R SL}
 

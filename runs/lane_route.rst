@@ -139,3 +139,47 @@ The final lane (lane-route-e, filled) times at +3.5 ps setup at SS and +4.6 ps h
 in the functional mode. In the shift mode hold is the same and setup has 7.47 ns to spare. The design area
 is 14,142 um2 (58% of the core).
 
+
+Two later tries
+---------------
+
+The first top clock tree run showed each ``reqN_ready`` port 60 to 100 ps late at SS: the band station's
+ready register hangs on the lane's north request pin through a 120 um wire, and the request nets are left
+plain, so the lane's small output cell drives that wire. lane-route-f added a copy of ``req_ready`` on
+the south edge for the station (``stat_ready``). One more pin and its register copy changed the placement
+enough that detailed routing ended at 92,490 violations (shorts on M2 to M6, most in the bottom band
+between 100 and 150 um), after a global route with no overflow:
+
+::
+
+   [WARNING DRT-9910] 92498 violations are left after 3 rounds; this layout does not close.
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6
+   Short            10432      0   1841      0   5897      0   9509      0 335156   (round 1)
+
+lane-route-g kept a quarter of every layer's tracks back from the global router, as the platform's own
+flow does. The first round of repair on global routes then left an overflow of 21,609, the second
+47,398, and setup fell from -71 to -294 ps, so that run was stopped. Both tries confirm what lane-route-c
+showed: the lane is routed with little room, and small changes of the netlist decide whether detailed
+routing closes. The RTL and the flow went back to lane-route-e, which repeats exactly (the rebuild on
+this session's machine gave +3.5 ps setup, +4.6 ps hold and no violation again), and the request ready
+timing is left open at the top (signoff/pending). A lane with more routing room, from a lower start
+utilization or wider channels, is the fix to make before the lane is changed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Global route (ps)
+     - Routed, setup at SS (ps)
+     - Router violations
+   * - lane-route-f
+     - ``stat_ready`` on the south edge
+     - -16.9
+     - -6.0
+     - 92,490
+   * - lane-route-g
+     - as f, a quarter of the tracks kept back
+     - -293.5 after round 1
+     - stopped
+     - 

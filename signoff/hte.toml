@@ -1,4 +1,4 @@
-include = "signoff/hte.limits.toml"
+include = ["signoff/hte.limits.toml", "signoff/hte_power_sources.toml"]
 design = "designs/hte.json"
 
 [files]

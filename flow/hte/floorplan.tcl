@@ -17,8 +17,9 @@ read_constraints constraints/hte_func.sdc
 # Size the west block
 # The west block holds the learning unit, the APB slave, the register file and the head of the broadcast
 # pipeline. Its share of the cell area is taken as the share of its named registers among all named
-# registers, since the logic between registers has made-up names. It is sized for 45% of its 136 um of row
-# height at synthesis, which buffering and repair raise to about 57%, and never narrower than 70 um.
+# registers, since the logic between registers has made-up names. It is sized for 35% of its row height at
+# synthesis, and never narrower than 70 um. At 45% the clock tree and hold repair took it to 70%, and
+# global routing detoured its CAM and retry-limit paths by up to 200 ps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set west_pattern {^(u_learn|u_apb|u_regs|u_reset|u_broadcast|u_grant|u_acks)\.}
@@ -41,19 +42,21 @@ foreach inst [$block getInsts] {
 }
 set west_area [expr {$west_area / $named_area * $cell_area}]
 set step 0.432
-set west_block [expr {max(70.0, $west_area / (0.45 * 136.0))}]
+set west_block [expr {max(70.0, $west_area / (0.35 * 146.0))}]
 set west_block [expr {ceil($west_block / $step) * $step}]
 puts [format "floorplan: cells %.1f um2, west block share %.1f um2, %.3f um wide" $cell_area $west_area $west_block]
 
 # Size the strip
-# The lanes stand against the north edge on a 20 um band (74 rows), with 12 um channels between them and a
+# The lanes stand against the north edge on a 30 um band (111 rows), with 12 um channels between them and a
 # 12 um east block. Every length is a multiple of 0.432 um, so lanes, sites and M5 tracks line up from
-# the west edge.
+# the west edge. Every signal along the strip runs in the band on M2, M4 and M6, since the lanes leave only
+# M7 above them. A 20 um band gave 917 tracks where 974 nets leave the west block, and global routing
+# overflowed there.
 set lanes [macro_insts]
 set lane_master [[lindex $lanes 0] getMaster]
 set lane_width [expr {double([$lane_master getWidth]) / $dbu}]
 set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
-set band [expr {74 * 0.27}]
+set band [expr {111 * 0.27}]
 set channel [expr {27 * $step}]
 set east_block [expr {28 * $step}]
 set width [expr {$west_block + [llength $lanes] * $lane_width + ([llength $lanes] - 1) * $channel + $east_block}]

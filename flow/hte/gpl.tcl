@@ -13,6 +13,8 @@ read_liberty -corner ss $views/hte_lane_ss.lib
 read_liberty -corner ff $views/hte_lane_ff.lib
 read_db $results/3_pdn.odb
 read_constraints constraints/hte_func.sdc
+source flow/hte/lane_clocks.tcl
+offset_lane_clocks $views
 set_platform_rc
 source flow/hte/settings.tcl
 set_platform_dont_use

@@ -13,8 +13,16 @@ read_liberty -corner ss $views/hte_lane_ss.lib
 read_liberty -corner ff $views/hte_lane_ff.lib
 read_db $results/4_gpl.odb
 read_constraints constraints/hte_func.sdc
+source flow/hte/lane_clocks.tcl
+offset_lane_clocks $views
 set_platform_rc
 set_platform_dont_use
+
+# Spend area on slack
+# At the repair's own weighing, one percent of the period was worth barely more than one percent of area, so
+# it stopped with the CAM compares and drop-queue loads of the west block short by 150 ps, while the block
+# was 56% full.
+weigh_timing_against_area 10
 
 # Keep the request wires plain
 set_dont_touch [get_nets -of_objects [get_ports req*]]

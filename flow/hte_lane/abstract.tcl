@@ -23,6 +23,15 @@ set_propagated_clock [all_clocks]
 set_platform_rc
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
+# Write the registers' clock arrival
+# The top clocks its band stations to match the lane's registers, whose arrival behind the clock pin the
+# timing model hides inside its arcs.
+set arrival [mean_clock_arrival clk $corner]
+set channel [open $results/views/hte_lane_$corner.arrival w]
+puts $channel [format "%.1f" $arrival]
+close $channel
+puts [format "abstract: registers' mean clock arrival %.1f ps at %s" $arrival $corner]
+
 # Write the views
 write_timing_model -corner $corner -library_name hte_lane_$corner -cell_name hte_lane $results/views/hte_lane_$corner.lib
 puts "abstract: wrote $results/views/hte_lane_$corner.lib"

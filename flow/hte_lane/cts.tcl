@@ -36,7 +36,7 @@ set_wire_rc -clock -layer M5
 # The platform's wire values read setup about 115 ps better than the rules do on this lane, and global
 # routes read worse again, so every repair from here on works on the rules' estimate. The rules are read
 # after the clock wire setting, which would otherwise take the estimates back to wire values.
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+use_extraction_rules $platform_dir/rcx_patterns.rules
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew 30 -max_slew 45 -max_sink_slew 55 -sink_clustering_size 20 -sink_clustering_max_diameter 10

@@ -22,7 +22,7 @@ check_placement -verbose
 check_supplies {VDD VSS}
 
 # Check the wiring
-set wiring_faults [check_wiring]
+set wiring_faults [count_wiring_faults]
 detailed_route -check_only -output_drc $reports/6_final_drc.rpt
 set channel [open $reports/6_final_drc.rpt]
 set violations [regexp -all -line {^violation type} [read $channel]]

@@ -24,7 +24,7 @@ set_platform_dont_use
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set block [ord::get_db_block]
 set rules $platform_dir/rcx_patterns.rules
-set_extraction_rules_file $rules
+use_extraction_rules $rules
 
 # Read the timing in one mode
 proc use_mode {mode} {
@@ -72,9 +72,9 @@ detailed_route -output_drc $reports/5_3_route_drc.rpt -verbose 1
 
 # Repair on extracted parasitics
 # Each mode repairs in turn, hold at both corners, and the router mends the wires after each round.
-repair_routed_timing -setup_margin 0 -hold_margin 4 -extract_args [list -ext_model_file $rules]
+repair_routed -setup_margin 0 -hold_margin 4 -extract_args [list -ext_model_file $rules]
 use_mode shift
-repair_routed_timing -skip_design -hold_margin 4 -extract_args [list -ext_model_file $rules]
+repair_routed -skip_design -hold_margin 4 -extract_args [list -ext_model_file $rules]
 use_mode func
 
 # Repair the slews of the scan_en tree
@@ -83,7 +83,7 @@ use_mode func
 # own paths are left untimed, so that only the limits are repaired.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-repair_routed_timing -skip_hold -design_args {-slew_margin 10} -extract_args [list -ext_model_file $rules]
+repair_routed -skip_hold -design_args {-slew_margin 10} -extract_args [list -ext_model_file $rules]
 use_mode func
 
 # Report routed timing

@@ -12,6 +12,10 @@ module hte_tb;
   localparam int APB_WAIT_LIMIT = 400;
   localparam longint PRESSURE_WINDOW = 3000;
 
+  // Lane 0 raises req_ready after the synchronizer (2), the top's reset hold (16), one station (1) and the
+  // lane's clear (257); the bench allows one cycle either way for the asynchronous edge
+  localparam longint READY_AFTER_RESET = 276;
+
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_RETRY_TIMEOUT = 12'h004;
@@ -83,6 +87,18 @@ module hte_tb;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
+
+  // Hold the design's assertions and the output monitors off until the first core reset ends
+  // Until both resets have reached every register, the design's state is whatever the simulator
+  // started it with, and the assertions and monitors would judge that state.
+  bit first_reset_done = 0;
+
+  initial begin
+    $assertoff;
+    @(posedge rst_n);
+    first_reset_done = 1;
+    $asserton;
+  end
 
   // lane ports
   logic         req_valid [LANES];
@@ -1084,7 +1100,7 @@ module hte_tb;
   // per-cycle process: sample the outputs of the last edge, then drive the next
 
   always @(negedge clk) begin
-    if (bench_active) begin
+    if (bench_active && first_reset_done) begin
       monitor_ready();
       for (int lane = 0; lane < LANES; lane++) begin
         if (res_valid[lane] === 1'b1) begin
@@ -1679,15 +1695,19 @@ module hte_tb;
                        lane_ready_rise[lane] - lane_ready_rise[lane - 1], lane - 1));
       end
     end
-    if (lane_ready_rise[0] - rst_rise_cycle < 256) begin
-      fail($sformatf("lane 0 ready %0d cycles after rst_n rose", lane_ready_rise[0] - rst_rise_cycle));
+    if (lane_ready_rise[0] - rst_rise_cycle < READY_AFTER_RESET - 1 ||
+        lane_ready_rise[0] - rst_rise_cycle > READY_AFTER_RESET + 1) begin
+      fail($sformatf("lane 0 ready %0d cycles after rst_n rose, expected %0d", lane_ready_rise[0] - rst_rise_cycle,
+                     READY_AFTER_RESET));
     end
     note($sformatf("lanes ready %0d cycles after rst_n rose", lane_ready_rise[0] - rst_rise_cycle));
   endtask
 
-  // Drain, check the counters and report the run
+  // Look up every installed host again, drain, check the counters and report the run
   task automatic finish_run();
     set_sources(SOURCE_OFF, 0);
+    note($sformatf("looking up all %0d installed hosts once more", hosts.size()));
+    foreach (hosts[i]) queue_lookup(i % LANES, hosts[i], 0, 0);
     settle(6000, "drain");
     if (!learning.flush_due && learning.flushes_seen == 0) begin
       fail("no flush release after reset");
@@ -1901,7 +1921,27 @@ module hte_tb;
     end
     settle(1500, "sol_ready toggling");
     foreach (keys[i]) expect_once(keys[i], "sol_ready toggling");
+
+    note("sol_ready toggling with more than eight keys pending");
+    answer_delay_min = 60;
+    answer_delay_max = 200;
+    for (int round = 0; round < 2; round++) begin
+      keys.delete();
+      for (int i = 0; i < 14; i++) begin
+        keys.push_back(new_subnet_key(i % 3));
+        queue_lookup(i % LANES, keys[i], 0, cycle + 2 + i);
+      end
+      settle(2000, "sol_ready toggling, CAM over half full");
+      foreach (keys[i]) expect_once(keys[i], "sol_ready toggling, CAM over half full");
+    end
+    answer_delay_min = 0;
+    answer_delay_max = 0;
     sol_ready_pct = 100;
+
+    note("an IPv6 install held back by one busy lane, with a SUBNET command behind it");
+    program_subnet(1, bench_subnet[1].ipv6, bench_subnet[1].vrf, bench_subnet[1].prefix, bench_subnet[1].length);
+    for (int lane = 0; lane < LANES; lane++) busy_lane_install(lane);
+    settle(1000, "busy lane");
 
     note("IPv4 keys with garbage in bits 127:32");
     garbage_pct = 100;
@@ -1913,6 +1953,26 @@ module hte_tb;
     set_sources(SOURCE_OFF, 0);
     garbage_pct = 0;
     finish_run();
+  endtask
+
+  // Lane looks up a new IPv6 key in every cycle for 400 cycles, so its INSTALL6 waits in the write stage for an
+  // idle slot while a SUBNET command, which needs none, queues behind it. The release must wait for this lane, and
+  // every lookup taken after it must hit.
+  task automatic busy_lane_install(input int lane);
+    hkey_t key;
+    longint start;
+    key = new_subnet_key(1);
+    start = cycle + 2;
+    for (int i = 0; i < 400; i++) queue_lookup(lane, key, 0, start + i);
+    while (!reply_cycle.exists(key) && cycle < start + 300) @(posedge clk);
+    if (!reply_cycle.exists(key)) fail($sformatf("busy lane %0d: no reply sent for %s", lane, key_text(key)));
+    wait_cycles(20);
+    program_subnet(1, bench_subnet[1].ipv6, bench_subnet[1].vrf, bench_subnet[1].prefix, bench_subnet[1].length);
+    wait_release(key, 1000);
+    if (learning.releases_total.exists(key) && cycle < start + 400) begin
+      fail($sformatf("busy lane %0d: release at cycle %0d, before the lane had an idle slot", lane, cycle));
+    end
+    for (int other = 0; other < LANES; other++) queue_lookup(other, key, 0, 0);
   endtask
 
   // One solicitation and one forward release for the key
@@ -2020,6 +2080,9 @@ module hte_tb;
     foreach (fill[i]) queue_lookup(i % LANES, fill[i], 0, 0);
     settle(800, "table full again");
 
+    note("eight purges in a row, then each purged key gleaned again by lane 0 alone");
+    purge_round();
+
     note("retry expiry and retry limit");
     write_register(REG_RETRY_TIMEOUT, 60);
     write_register(REG_RETRY_LIMIT, 2);
@@ -2035,6 +2098,22 @@ module hte_tb;
                               nh: 13'h0777, not_before: cycle + 2, keep_nh: 1});
     settle(400, "retry limit");
     check_register(REG_CNT_RETRY_DROP, 1, '1, "CNT_RETRY_DROP");
+
+    note("sixteen unanswered keys at RETRY_LIMIT 2, one in every CAM entry");
+    keys.delete();
+    for (int i = 0; i < CAM_ENTRIES; i++) begin
+      keys.push_back(new_subnet_key(i % 3));
+      ignore_key[keys[i]] = 1;
+      queue_lookup(i % LANES, keys[i], 0, cycle + 2 + i);
+    end
+    settle(1500, "sixteen unanswered keys");
+    foreach (keys[i]) begin
+      if (!learning.offers_total.exists(keys[i]) || learning.offers_total[keys[i]] != 2) begin
+        fail($sformatf("%s had %0d solicitation requests at RETRY_LIMIT 2", key_text(keys[i]),
+                       learning.offers_total.exists(keys[i]) ? learning.offers_total[keys[i]] : 0));
+      end
+    end
+    check_register(REG_CNT_RETRY_DROP, 1 + CAM_ENTRIES, '1, "CNT_RETRY_DROP");
 
     note("reply against the retry timer's expiry at the limit");
     write_register(REG_RETRY_LIMIT, 1);
@@ -2091,6 +2170,63 @@ module hte_tb;
     finish_run();
   endtask
 
+  // Lookups of one key in the lanes of mask, lane 7 first and lane 0 last, so that their event pulses meet in
+  // the westward sums; repeated every 8 cycles
+  task automatic staggered_lookups(input hkey_t key, input logic [7:0] mask, input int batches);
+    longint start;
+    start = cycle + 4;
+    for (int batch = 0; batch < batches; batch++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (mask[lane]) queue_lookup(lane, key, 0, start + 8 * batch + (LANES - 1 - lane));
+      end
+    end
+    wait_cycles(8 * batches + 20);
+  endtask
+
+  // Eight consecutive PURGEs take every entry of the write FIFOs. After its release, a purged key must be queued
+  // again in lane 0, even though its old PURGE still sits in the FIFO entry.
+  task automatic purge_round();
+    hkey_t keys [$];
+    hkey_t key;
+    logic [119:0] full;
+    int bucket0;
+    int bucket1;
+    int purges;
+    bucket0 = fresh_bucket(0);
+    bucket1 = fresh_bucket(1);
+    for (int upper = 16'h0A00; keys.size() < 8 && upper < 16'h0B00; upper++) begin
+      for (int choice = 0; choice < 2 && keys.size() < 8; choice++) begin
+        key = key_in_buckets(12'h012, 16'(upper), bucket0, bucket1, choice);
+        if (key != '1 && !used_key.exists(key)) begin
+          claim_key(key);
+          keys.push_back(key);
+        end
+      end
+    end
+    if (keys.size() < 8) begin
+      fail($sformatf("found only %0d keys for buckets %02h and %02h", keys.size(), bucket0, bucket1));
+      return;
+    end
+    for (int word = 0; word < BUCKET_WORDS; word++) begin
+      full = {half_ipv4(make_key(VRF_FILLER, 1'b0, 128'(16'h4100 + 2 * word)), 13'h41),
+              half_ipv4(make_key(VRF_FILLER, 1'b0, 128'(16'h4101 + 2 * word)), 13'h42)};
+      table_write(OP_WRITE, 0, bucket0, word, {8'b0, full});
+      table_write(OP_WRITE, 1, bucket1, word, {8'b0, full});
+    end
+    purges = table_full_expected;
+    for (int round = 0; round < 2; round++) begin
+      foreach (keys[i]) begin
+        queue_lookup(0, keys[i], 0, 0);
+        wait_cycles(LOOKUP_LATENCY + 4);
+        wait_release(keys[i], 800);
+      end
+    end
+    settle(800, "purge round");
+    if (table_full_expected - purges != 16) begin
+      fail($sformatf("the model predicts %0d table-full installs, not 16", table_full_expected - purges));
+    end
+  endtask
+
   task automatic test_ecc();
     hkey_t host;
     hkey_t other;
@@ -2121,10 +2257,12 @@ module hte_tb;
       position = (flip == 0) ? 13 : (flip == 1) ? 108 : (flip == 2) ? 2 : 7;
       raw = secded_encode(data) ^ (128'b1 << position);
       table_write(OP_WRITE_RAW, 0, bucket, 1, raw);
-      for (int lane = 0; lane < LANES; lane++) queue_lookup(lane, host, 0, 0);
+      staggered_lookups(host, (flip == 0) ? 8'hFF : (flip == 1) ? 8'hCC : (flip == 2) ? 8'h6C : 8'hF3, 4);
       wait_cycles(20);
       table_read(flip * 2, 0, bucket, 1);
     end
+    note("enough corrected reads to carry into the upper bits of CNT_ECC_SINGLE");
+    staggered_lookups(host, 8'hFF, 36);
     wait_cycles(50);
     check_register(REG_CNT_ECC_SINGLE, ecc_single_min, '1, "CNT_ECC_SINGLE after lookups");
 
@@ -2236,8 +2374,159 @@ module hte_tb;
     if (location[31] !== 1'b1 || location[16] !== 1'b1 || location[15:8] !== 8'(bucket) || location[2:0] !== 3'd2) begin
       fail($sformatf("ECC_LOCATION %08h after DELETE4 into way 1 bucket %02h word 2", location, bucket));
     end
+    write_register(REG_IRQ_STATUS, 32'h1);
+
+    note("single and double errors in every macro, looked up from every lane");
+    for (int macro = 0; macro < WAYS * BUCKET_WORDS; macro++) ecc_macro(macro);
     finish_run();
   endtask
+
+  // subnet keys whose buckets hold the double errors of the earlier macros, latest first
+  hkey_t damaged_probe [$];
+  logic [11:0] damaged_location [$];
+
+  // One macro: a lost half and a single error, corrected in lookups and under DELETE4; then a double error that no
+  // lookup can hit, that turns a subnet miss into GNQ and that each lane reports once; then subnet keys in the
+  // buckets one address bit away, which must not see the damaged word
+  task automatic ecc_macro(input int macro);
+    const int single_bit [6] = '{40, 77, 11, 97, 121, 66};
+    const int lost_half [6] = '{0, 1, 1, 0, 1, 0};
+    const int double_low [6] = '{20, 70, 100, 9, 1, 0};
+    const int double_high [6] = '{50, 100, 127, 60, 2, 7};
+    const logic [7:0] mask [6] = '{8'hFF, 8'hCC, 8'h6C, 8'hF3, 8'h3E, 8'hB5};
+    hkey_t avoid [$];
+    hkey_t probe;
+    hkey_t host;
+    hkey_t key;
+    hkey_t nearby [$];
+    int way;
+    int word;
+    int bucket;
+    logic [59:0] entry;
+    logic [119:0] data;
+    logic [127:0] clean;
+    logic [31:0] location;
+    way = macro / BUCKET_WORDS;
+    word = macro % BUCKET_WORDS;
+
+    // keys of one fresh bucket pair
+    probe = quiet_subnet_key(0, avoid);
+    cpu_bucket[0][int'(bucket_hash(0, probe))] = 1;
+    cpu_bucket[1][int'(bucket_hash(1, probe))] = 1;
+    bucket = int'(bucket_hash(way, probe));
+    host = '1;
+    for (int upper = 16'h0b40; upper < 16'h0c40 && host == '1; upper++) begin
+      for (int choice = 0; choice < 2 && host == '1; choice++) begin
+        key = key_in_buckets(12'h031, 16'(upper), int'(bucket_hash(0, probe)), int'(bucket_hash(1, probe)), choice);
+        if (key != '1 && !used_key.exists(key)) begin
+          claim_key(key);
+          host = key;
+        end
+      end
+    end
+    if (host == '1) begin
+      fail($sformatf("no host key for macro %0d", macro));
+      return;
+    end
+    entry = half_ipv4(host, 13'(16'h0100 + macro));
+    data = lost_half[macro] ? {60'd1, entry} : {entry, 60'd1};
+    clean = secded_encode(data);
+
+    // lost half and single error: the host hits, the subnet key gives GNQ, DELETE4 writes the word back clean
+    table_write(OP_WRITE_RAW, way, bucket, word, clean ^ (128'b1 << single_bit[macro]));
+    for (int lane = 0; lane < LANES; lane++) begin
+      queue_lookup(lane, host, 0, 0);
+      queue_lookup(lane, probe, 0, 0);
+    end
+    wait_cycles(20);
+    table_delete(way, bucket, word, lost_half[macro]);
+    table_read(0, way, bucket, word);
+
+    // double error away from the host's half: no hit, GNQ for the subnet key, one report per lane
+    data = lost_half[macro] ? {60'd0, entry} : {entry, 60'd0};
+    clean = secded_encode(data);
+    clean = clean ^ (128'b1 << double_low[macro]) ^ (128'b1 << double_high[macro]);
+    table_write(OP_WRITE_RAW, way, bucket, word, clean);
+    // lane 0 and one or two other lanes alone first, so that each report is checked with its lane
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane == 0 || lane == macro + 1 || (lane == LANES - 1 && macro == WAYS * BUCKET_WORDS - 1)) begin
+        queue_lookup(lane, host, 0, 0);
+        wait_cycles(60);
+        expect_report(lane, {1'(way), 8'(bucket), 3'(word)});
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) queue_lookup(lane, host, 0, 0);
+    staggered_lookups(probe, mask[macro], 2);
+    wait_cycles(80);
+    read_register(REG_ECC_LOCATION, location);
+    if (location[31] !== 1'b1 || location[16] !== 1'(way) || location[15:8] !== 8'(bucket) ||
+        location[2:0] !== 3'(word)) begin
+      fail($sformatf("ECC_LOCATION %08h after a double error in way %0d bucket %02h word %0d", location, way,
+                     bucket, word));
+    end
+    write_register(REG_IRQ_STATUS, 32'h1);
+    note($sformatf("macro %0d: the lanes read the double error again with no table write between", macro));
+    for (int lane = 0; lane < LANES; lane++) queue_lookup(lane, probe, 0, 0);
+    wait_cycles(100);
+    check_register(REG_ECC_LOCATION, 0, '1, "ECC_LOCATION after a repeated double error");
+    // A report found while another waits is dropped and does not count as the last one sent
+    if (macro == 1) begin
+      note("lane 0 alone reads the double error of the previous macro");
+      queue_lookup(0, damaged_probe[0], 0, 0);
+      wait_cycles(60);
+      expect_report(0, damaged_location[0]);
+    end else if (macro > 1) begin
+      note("lane 0 alone reads the two previous double errors in consecutive cycles, then the second again");
+      queue_lookup(0, damaged_probe[0], 0, 0);
+      queue_lookup(0, damaged_probe[1], 0, 0);
+      wait_cycles(60);
+      expect_report(0, damaged_location[0]);
+      queue_lookup(0, damaged_probe[1], 0, 0);
+      wait_cycles(60);
+      expect_report(0, damaged_location[1]);
+    end
+    damaged_probe.push_front(probe);
+    damaged_location.push_front({1'(way), 8'(bucket), 3'(word)});
+
+    // one address bit away from the damaged word
+    for (int b = 0; b < 8; b++) begin
+      key = subnet_key_in(way, bucket ^ (1 << b));
+      if (key != '1) nearby.push_back(key);
+    end
+    foreach (nearby[i]) begin
+      for (int lane = 0; lane < LANES; lane++) queue_lookup(lane, nearby[i], 0, 0);
+    end
+    settle(1500, $sformatf("keys next to the damaged word of macro %0d", macro));
+  endtask
+
+  // ECC_LOCATION holds the report of the lane at {way, bucket, word}; then clear it
+  task automatic expect_report(input int lane, input logic [11:0] place);
+    logic [31:0] location;
+    read_register(REG_ECC_LOCATION, location);
+    if (location !== {1'b1, 4'b0, 3'(lane), 7'b0, place[11], place[10:3], 5'b0, place[2:0]}) begin
+      fail($sformatf("ECC_LOCATION %08h, expected lane %0d way %0d bucket %02h word %0d", location, lane, place[11],
+                     place[10:3], place[2:0]));
+    end
+    write_register(REG_IRQ_STATUS, 32'h1);
+  endtask
+
+  // Key of subnet 0 in the given bucket of one way, with an unused bucket in the other way; '1 when none is found
+  function automatic hkey_t subnet_key_in(int way, int bucket);
+    hkey_t key;
+    int other;
+    for (int attempt = 0; attempt < 6000; attempt++) begin
+      key = make_key(bench_subnet[0].vrf, bench_subnet[0].ipv6, address_in_subnet(bench_subnet[0]));
+      if (int'(bucket_hash(way, key)) == bucket && key_allowed(key)) begin
+        other = int'(bucket_hash(1 - way, key));
+        if (model.pending.free_halves(1 - way, other) == HALVES && claim4[1 - way][other] == 0 &&
+            claim6[1 - way][other] == 0) begin
+          claim_key(key);
+          return key;
+        end
+      end
+    end
+    return '1;
+  endfunction
 
   function automatic logic [12:0] learning_nh(hkey_t key);
     logic [59:0] half;
@@ -2381,6 +2670,34 @@ module hte_tb;
     queue_lookup(0, u_key, 0, 0);
     wait_cycles(30);
 
+    note("IPv6 install: way 1 has more free halves but no free pair");
+    ipv6_bucket_pair(v_key, bucket_a, bucket_b);
+    word = {half_ipv4(make_key(VRF_FILLER, 1'b0, 128'h14), 13'h14),
+            half_ipv4(make_key(VRF_FILLER, 1'b0, 128'h15), 13'h15)};
+    table_write(OP_WRITE, 0, bucket_a, 2, {8'b0, word});
+    word = {60'b0, half_ipv4(make_key(VRF_FILLER, 1'b0, 128'h16), 13'h16)};
+    table_write(OP_WRITE, 1, bucket_b, 0, {8'b0, word});
+    queue_lookup(6, v_key, 0, 0);
+    wait_release(v_key, 800);
+    settle(400, "IPv6 into way 0 with fewer free halves");
+    table_read(0, 0, bucket_a, 0);
+    table_read(0, 1, bucket_b, 0);
+    for (int lane = 0; lane < LANES; lane++) queue_lookup(lane, v_key, 0, 0);
+
+    note("IPv6 install with no free pair in either way");
+    ipv6_bucket_pair(v_key, bucket_a, bucket_b);
+    word = {60'b0, half_ipv4(make_key(VRF_FILLER, 1'b0, 128'h17), 13'h17)};
+    table_write(OP_WRITE, 0, bucket_a, 0, {8'b0, word});
+    word = {half_ipv4(make_key(VRF_FILLER, 1'b0, 128'h18), 13'h18), 60'b0};
+    table_write(OP_WRITE, 1, bucket_b, 1, {8'b0, word});
+    queue_lookup(5, v_key, 0, 0);
+    wait_release(v_key, 800);
+    settle(400, "IPv6 with no free pair");
+    if (table_full_expected != 1) fail("model: the IPv6 key with no free pair was not a table-full install");
+    table_read(0, 0, bucket_a, 0);
+    table_read(0, 1, bucket_b, 0);
+    table_read(0, 1, bucket_b, 1);
+
     note("CMD written while busy is ignored");
     busy_command_test();
 
@@ -2408,7 +2725,93 @@ module hte_tb;
     check_register(REG_CNT_RETRY_DROP, 1, '1, "CNT_RETRY_DROP");
     write_register(REG_RETRY_TIMEOUT, 1024);
     write_register(REG_RETRY_LIMIT, 3);
+
+    note("every subnet entry, IPv6 then IPv4, one prefix or VRF bit wrong at a time");
+    subnet_sweep(1'b1);
+    subnet_sweep(1'b0);
     finish_run();
+  endtask
+
+  // Entry e of a sweep: the VRFs of the two families are complements, so every VRF bit is stored both ways
+  function automatic logic [11:0] sweep_vrf(int index, bit ipv6);
+    return ipv6 ? {4'(index), 8'hA5} : ~{4'(index), 8'hA5};
+  endfunction
+
+  // Lengths 42 to 56 for IPv6 and odd 3 to 31 for IPv4, with one clamped length in each family
+  function automatic int sweep_length(int index, bit ipv6);
+    if (ipv6) return (index == 15) ? 100 : 56 - index;
+    return (index == 0) ? 200 : 2 * index + 1;
+  endfunction
+
+  // Program all 16 entries of one family, then probe each from lane 0 and one other lane. A probe with one
+  // bit wrong inside the prefix, in the VRF or in the family must miss; the prefix with every bit below the
+  // length inverted must match.
+  task automatic subnet_sweep(input bit ipv6);
+    logic [127:0] prefix [SUBNETS];
+    logic [127:0] base;
+    logic [127:0] address;
+    hkey_t key;
+    int length;
+    int width;
+    int probes;
+    base = random128();
+    for (int index = 0; index < SUBNETS; index++) begin
+      prefix[index] = ipv6 ? {32'($urandom()), base[95:0]} : {96'b0, 32'($urandom())};
+      program_subnet(index, ipv6, sweep_vrf(index, ipv6), prefix[index], sweep_length(index, ipv6));
+    end
+    width = ipv6 ? 64 : 32;
+    probes = 0;
+    for (int index = 0; index < SUBNETS; index++) begin
+      length = sweep_length(index, ipv6);
+      if (length > width) length = width;
+      address = prefix[index];
+      if (ipv6) address[63:0] = {$urandom(), $urandom()};
+
+      // one prefix bit wrong
+      for (int b = 0; b < length; b++) begin
+        key = make_key(sweep_vrf(index, ipv6), ipv6, address ^ (128'b1 << (ipv6 ? 127 - b : 31 - b)));
+        sweep_probe(key, index, probes);
+      end
+
+      // one VRF bit wrong, and the other family
+      for (int k = 0; k < 12; k++) begin
+        sweep_probe(make_key(sweep_vrf(index, ipv6) ^ 12'(1 << k), ipv6, address), index, probes);
+      end
+      if (!ipv6) begin
+        sweep_probe(make_key(sweep_vrf(index, ipv6), 1'b1, (random128() & ~128'hFFFF_FFFF) | address), index, probes);
+      end
+
+      // every bit below the length inverted
+      for (int b = length; b < width; b++) begin
+        address[ipv6 ? 127 - b : 31 - b] = ~address[ipv6 ? 127 - b : 31 - b];
+      end
+      key = make_key(sweep_vrf(index, ipv6), ipv6, address);
+      if (key_allowed(key)) begin
+        claim_key(key);
+        sweep_probe(key, index, probes);
+      end
+    end
+    note($sformatf("%0d probes", probes));
+    settle(3000, ipv6 ? "IPv6 subnet sweep" : "IPv4 subnet sweep");
+  endtask
+
+  function automatic void sweep_probe(hkey_t key, int index, ref int probes);
+    queue_lookup(0, key, 0, 0);
+    queue_lookup(1 + index % (LANES - 1), key, 0, 0);
+    probes++;
+  endfunction
+
+  // New IPv6 key of subnet 1 whose two buckets hold nothing, both reserved for CPU words
+  task automatic ipv6_bucket_pair(output hkey_t key, output int bucket0, output int bucket1);
+    hkey_t avoid [$];
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      key = quiet_subnet_key(1, avoid);
+      bucket0 = int'(bucket_hash(0, key));
+      bucket1 = int'(bucket_hash(1, key));
+      if (!cpu_bucket[0][bucket0] && !cpu_bucket[1][bucket1]) break;
+    end
+    cpu_bucket[0][bucket0] = 1;
+    cpu_bucket[1][bucket1] = 1;
   endtask
 
   // Keys just inside and just outside each programmed subnet
@@ -2487,8 +2890,19 @@ module hte_tb;
     set_sources(SOURCE_MIX, PACKET_RATE);
     wait_cycles(1200 + $urandom_range(0, 50));
 
-    note("core reset in mid-traffic");
-    assert_core_reset();
+    note("core reset in mid-traffic, while an APB read waits on the core");
+    fork
+      apb_read(REG_ID, data, error);
+      begin
+        for (int i = 0; i < 400 && apb_penable !== 1'b1; i++) #(1.0);
+        #(5.0);
+        assert_core_reset();
+      end
+    join
+    if (!(error === 1'b1 && data === '0) && !(error === 1'b0 && data === ID_VALUE)) begin
+      fail($sformatf("APB read of ID cut by the core reset gave %08h with pslverr %0b", data, error));
+    end
+    note($sformatf("the read cut by the core reset ended %s", error ? "with pslverr" : "normally"));
     fall = cycle;
     apb_write(REG_RETRY_LIMIT, 9, error);
     wait_cycles(20);
@@ -2521,8 +2935,10 @@ module hte_tb;
                        lane_ready_rise[lane] - lane_ready_rise[lane - 1], lane - 1));
       end
     end
-    if (lane_ready_rise[0] - rst_rise_cycle < 256) begin
-      fail($sformatf("lane 0 ready %0d cycles after rst_n rose", lane_ready_rise[0] - rst_rise_cycle));
+    if (lane_ready_rise[0] - rst_rise_cycle < READY_AFTER_RESET - 1 ||
+        lane_ready_rise[0] - rst_rise_cycle > READY_AFTER_RESET + 1) begin
+      fail($sformatf("lane 0 ready %0d cycles after rst_n rose, expected %0d", lane_ready_rise[0] - rst_rise_cycle,
+                     READY_AFTER_RESET));
     end
     note("registers after the core reset");
     check_register(REG_ID, ID_VALUE, '1, "ID after core reset");
@@ -2537,7 +2953,75 @@ module hte_tb;
     note("learning again");
     setup_mix_subnets();
     wait_cycles(1200);
+    set_sources(SOURCE_OFF, 0);
+    settle(3000, "learning again");
+
+    note("quiet core reset, then a PURGE before the first install");
+    reset_then_purge();
     finish_run();
+  endtask
+
+  // A PURGE is no install, so the first install after a core reset must still find no previous macro to avoid.
+  // The last install before the reset sets the macro that a stale previous install would avoid.
+  task automatic reset_then_purge();
+    hkey_t avoid [$];
+    hkey_t key;
+    hkey_t key6;
+    int macro;
+    int way;
+    int word;
+    int bucket [WAYS];
+    int low;
+    int high;
+    logic [119:0] full;
+    key = quiet_subnet_key(0, avoid);
+    queue_lookup(2, key, 0, 0);
+    wait_release(key, 800);
+    macro = model.previous_macro;
+    settle(400, "install before the quiet reset");
+    if (macro < 0 || macro % BUCKET_WORDS == BUCKET_WORDS - 1) begin
+      fail($sformatf("model: the install before the reset went to macro %0d", macro));
+      return;
+    end
+
+    assert_core_reset();
+    wait_cycles(20);
+    forget_core();
+    release_core_reset();
+    wait_core_ready(800);
+    setup_mix_subnets();
+
+    // an IPv6 key with no free pair in either way
+    ipv6_bucket_pair(key6, low, high);
+    table_write(OP_WRITE, 0, low, 0, {8'b0, 60'b0, half_ipv4(make_key(VRF_FILLER, 1'b0, 128'h51), 13'h51)});
+    table_write(OP_WRITE, 1, high, 1, {8'b0, half_ipv4(make_key(VRF_FILLER, 1'b0, 128'h52), 13'h52), 60'b0});
+    queue_lookup(0, key6, 0, 0);
+    wait_release(key6, 800);
+    settle(400, "PURGE after the reset");
+    if (table_full_expected != 1) fail("model: the IPv6 key after the reset was not a table-full install");
+
+    // the first install goes to the macro of the last install before the reset
+    key = quiet_subnet_key(0, avoid);
+    way = macro / BUCKET_WORDS;
+    word = macro % BUCKET_WORDS;
+    for (int w = 0; w < WAYS; w++) begin
+      bucket[w] = int'(bucket_hash(w, key));
+      cpu_bucket[w][bucket[w]] = 1;
+    end
+    for (int k = 0; k < BUCKET_WORDS; k++) begin
+      full = {half_ipv4(make_key(VRF_FILLER, 1'b0, 128'(16'h5300 + 2 * k)), 13'h53),
+              half_ipv4(make_key(VRF_FILLER, 1'b0, 128'(16'h5301 + 2 * k)), 13'h54)};
+      if (k < word) table_write(OP_WRITE, way, bucket[way], k, {8'b0, full});
+      if (k < word + way) table_write(OP_WRITE, 1 - way, bucket[1 - way], k, {8'b0, full});
+    end
+    queue_lookup(1, key, 0, 0);
+    wait_release(key, 800);
+    settle(400, "first install after the reset");
+    if (model.previous_macro != macro) begin
+      fail($sformatf("model: the first install after the reset went to macro %0d, not %0d", model.previous_macro,
+                     macro));
+    end
+    table_read(0, way, bucket[way], word);
   endtask
 
   task automatic test_reset_apb();
@@ -2843,7 +3327,8 @@ module hte_tb;
     self_check_model();
     case (test_name)
       "virus": watchdog_cycles = 32000;
-      "workload", "reset_core", "reset_apb", "glean_bus", "model": watchdog_cycles = 14000;
+      "cpu", "ecc": watchdog_cycles = 48000;
+      "workload", "reset_apb", "glean_bus", "model": watchdog_cycles = 14000;
       default: watchdog_cycles = 24000;
     endcase
     bench_active = 1;

@@ -8,8 +8,10 @@ power plans, and the design's own hazards. Only faults shown by a failing
 case were kept. The plan was reviewed twice, which gave rows 1 to 16, and
 each of those faults was fixed in the plan before the RTL was written. A
 later change to the architecture gets the same review. Rows 17 to 19 come
-from the change to three-word buckets and from the glean grant throttle, and
-rows 20 and 21 from the protocol models.
+from the change to three-word buckets and from the glean grant throttle,
+rows 20 and 21 from the protocol models, and rows 22 to 24 from the top's
+first clock tree and routing runs and the review of the band change that
+followed them.
 
 Bench runs are named by their plusargs. Placement and timing runs are
 recorded in ``runs/``, and those marked planned have not been made yet.
@@ -209,6 +211,40 @@ recorded in ``runs/``, and those marked planned have not been made yet.
      - The install unit starts the next choice only after the previous mark
        is written (one install every three cycles).
      - ``+test=model`` (case F2), ``make model``
+   * - 22
+     - The 20 um band is short of tracks where it leaves the west block: the
+       lanes block M1 to M6 and M7 above them runs north and south only, so
+       every signal along the strip crosses the west block's east edge in
+       the band on M2, M4 and M6, 974 nets on 917 tracks. Global routing
+       overflowed on 134 gcell edges there.
+     - high
+     - The band was widened to 30 um (111 rows) and the west block sized at
+       35% instead of 45%, which left 2 congested edges. That makes the
+       strip 149.85 um tall, which breaks the height that the abutment with
+       the next-hop block fixes (row 23).
+     - top global route in *Top clock tree and routing*
+   * - 23
+     - A 30 um band moves the south abutment by 9.99 um, and the ratio falls
+       to 12.2 to 1. Even with the wider band, repair on global routes left
+       overflows of 11,166 and 9,396 and detailed routing ended at 27,099
+       violations, 46% of them in the band under lane 0.
+     - high
+     - Open. The height is to go back to 139.86 um, with the tracks found by
+       fewer nets across the west edge (1,046 after the clock tree) and by
+       taking the band's M4 and M6 tracks back from the supply grid (388 of
+       them in a 30 um band). Listed in signoff/pending.
+     - planned: top floorplan check of the die height; top detailed route
+   * - 24
+     - The west block's registers hang on lane 0's tap through trees built
+       one clock gate at a time, and the registers behind one gate were
+       clocked up to 236 ps after those behind another, which set the CAM's
+       worst paths (``sol_entry`` to ``asked``, -264 ps on global routes).
+     - medium
+     - Open. The layout tool's tree repair changed nothing (it keeps trees
+       built on their own), so the early gates are to get delay buffers
+       ahead of their clock pins, as the band stations do. Listed in
+       signoff/pending.
+     - top clock tree in *Top clock tree and routing*
 
 Rows 20 and 21 come from the protocol models (see the *Protocol models*), which also confirmed fourteen scenarios that the bench
 run ``+test=model`` replays.

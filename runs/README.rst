@@ -4,9 +4,10 @@ Runs
 Every run below was made with ``make`` from the repository root on 2026-12-22, at 4 threads. Timing is the
 flow's own: ideal clocks with the SRAMs clocked early (100 ps at SS, 60 ps at FF), placement parasitics,
 5% derates (10% on the SRAM) and the specification's uncertainty. Setup is at SS and hold at FF. Overflow is
-the global placer's density overflow; nothing was routed, so there is no routing overflow or DRC count yet.
-The lane-route runs are timed with the built clock tree, on global routes for a run that stopped there and
-on extracted wires once routed; their overflow is the global router's and their DRC count the router's.
+the global placer's density overflow for the placement runs. The lane-route and top-route runs are timed
+with the built clock tree, on global routes for a run that stopped there and on extracted wires once
+routed; their overflow is the global router's (congested gcell edges for the top) and their DRC count
+the router's. The whole sign-off runs are in ``signoff_runs.rst``.
 Area counts standard cells, taps and macros; cells counts standard cells without taps. The RTL commit is
 given where it differs from the flow commit.
 
@@ -212,6 +213,94 @@ given where it differs from the flow commit.
      - 0
      - 14,142
      - 
+   * - lane-route-f
+     - 12-22
+     - RTL 7181527 with a south ready pin
+     - routed
+     - -6.0
+     - -11.8
+     - 8.9
+     - 0
+     - 92,490
+     - 
+     - 
+   * - lane-route-g
+     - 12-22
+     - as f, a quarter of tracks held back
+     - global route
+     - -293.5
+     - -47,823.7
+     - -7.4
+     - 21,609
+     - stopped
+     - 
+     - 
+   * - lane-route-e (again)
+     - 12-22
+     - f90bf49
+     - filled
+     - 3.5
+     - 0
+     - 4.6
+     - 0
+     - 0
+     - 14,142
+     - 
+   * - top-place-g
+     - 12-22
+     - 7181527, routed lane views
+     - placement
+     - -224.0
+     - -252,482.0
+     - 1.8
+     - 0.099
+     - not run
+     - 
+     - 
+   * - top-place-h
+     - 12-22
+     - lane pins offset, RTL a7c00ff
+     - placement
+     - 43.6
+     - 0
+     - 
+     - 0.099
+     - not run
+     - 
+     - 
+   * - top-route-0
+     - 12-22
+     - e70a680
+     - global route
+     - -225.9
+     - -80,940.4
+     - -7.5
+     - 134 edges
+     - 113,582 (stopped)
+     - 
+     - 
+   * - top-band-a
+     - 12-22
+     - 30 um band, trial
+     - global route
+     - -292.6
+     - -131,075.0
+     - -8.0
+     - 3 edges
+     - stopped
+     - 
+     - 
+   * - top-route-a
+     - 12-22
+     - f90bf49
+     - filled
+     - -239.5
+     - -47,688.6
+     - -1.5
+     - 2 edges
+     - 27,099
+     - 
+     - 
 
 Records
 -------
@@ -225,4 +314,6 @@ Records
 - ``ci_checks.rst``: each stage check and the equivalence check seen to fail on a bad input.
 - ``lane_route.rst``: wire estimates, crowding at the macro corners, the SRAM clock taps and the scan_en
   slews (lane-route-a to e).
-- ``lane_signoff_1.rst``: the first sign-off runs of the routed lane.
+- ``top_route.rst``: the lane clock offset before the tree, the drop queue's key, the top's trunk and
+  station matching, the band's tracks and the west block's gated trees (top-place-g to top-route-a).
+- ``signoff_runs.rst``: the whole sign-off of each level at commit ``de73109``.

@@ -25,9 +25,9 @@ step() {
   fi
 }
 
-# check the function at both levels
-step signoff-lane signoff run signoff/hte_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_hte_lane
-step signoff-top signoff run signoff/hte.toml --only lock,design,bench,mutants --out build/signoff/ci_hte
+# check the function at both levels, with coverage from RTL freeze on
+step signoff-lane signoff run signoff/hte_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_hte_lane
+step signoff-top signoff run signoff/hte.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_hte
 
 # reset from unknown state, with its bad-input test
 step xcheck scripts/xcheck/run_xcheck.sh hte_lane hte

@@ -3,9 +3,10 @@
 #
 # Usage: scripts/flat_timing/run_flat_timing.sh [place|final]
 # The placed stage times both levels' placed netlists with placement estimates and ideal clocks, the final
-# stage the routed netlists with the sign-off's extracted parasitics and propagated clocks. By default the
-# final stage is taken once both routed netlists exist. FLAT_SDC_FUNC and FLAT_SDC_SHIFT replace a mode's
-# constraints, and CHECK_DIR the build folder.
+# stage the final netlists and extracted parasitics that both levels' whole sign-off runs leave, with
+# propagated clocks. By default the final stage is taken once both routed netlists exist. FLAT_SDC_FUNC and
+# FLAT_SDC_SHIFT replace a mode's constraints, FLAT_TOP_RUN and FLAT_LANE_RUN the sign-off runs' folders,
+# and CHECK_DIR the build folder.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
@@ -52,10 +53,13 @@ case $stage in
     export FLAT_LANE_SPEF_SS=$work/hte_lane_ss.spef FLAT_LANE_SPEF_FF=$work/hte_lane_ff.spef
     ;;
   final)
-    export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-build/hte/6_final.v} FLAT_LANE_NETLIST=${FLAT_LANE_NETLIST:-build/hte_lane/6_final.v}
+    # Take the netlist that the sign-off run wrote beside its parasitics, so that both come from one layout.
+    top_run=${FLAT_TOP_RUN:-build/signoff/hte}
+    lane_run=${FLAT_LANE_RUN:-build/signoff/hte_lane}
+    export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-$top_run/layout/final.v} FLAT_LANE_NETLIST=${FLAT_LANE_NETLIST:-$lane_run/layout/final.v}
     export FLAT_CLOCKS=propagated
-    top_parasitics=${FLAT_TOP_PARASITICS:-build/signoff/hte/parasitics}
-    lane_parasitics=${FLAT_LANE_PARASITICS:-build/signoff/hte_lane/parasitics}
+    top_parasitics=${FLAT_TOP_PARASITICS:-$top_run/parasitics}
+    lane_parasitics=${FLAT_LANE_PARASITICS:-$lane_run/parasitics}
     export FLAT_TOP_SPEF_SS=$top_parasitics/SS.spef FLAT_TOP_SPEF_FF=$top_parasitics/FF.spef
     export FLAT_LANE_SPEF_SS=$lane_parasitics/SS.spef FLAT_LANE_SPEF_FF=$lane_parasitics/FF.spef
     ;;

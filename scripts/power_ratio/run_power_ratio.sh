@@ -40,17 +40,18 @@ if [ "${POWER_JUDGE_ONLY:-0}" != 1 ]; then
   rm -f "$work"/*_cells.txt "$work"/*_bench.txt "$work"/*_window.txt "$work"/virus_levels.tsv
 
   # Take a copy of the netlists
-  # The copies keep the simulation, the parasitics and the power on one netlist while the flow runs on.
+  # The copies keep the simulation, the parasitics and the power on one netlist while the flow runs on. The
+  # final stage takes the netlists that the sign-off runs wrote beside their parasitics.
   case $stage in
-    place) file=5_place.v ;;
-    final) file=6_final.v ;;
+    place) top_netlist=build/hte/5_place.v; lane_netlist=build/hte_lane/5_place.v ;;
+    final) top_netlist=build/signoff/hte/layout/final.v; lane_netlist=build/signoff/hte_lane/layout/final.v ;;
     *) fail "unknown stage $stage" ;;
   esac
   testbench=${POWER_TESTBENCH:-tb/hte_tb.sv}
   reference=${POWER_REFERENCE:-tb/hte_ref_pkg.sv}
-  need build/hte/$file build/hte_lane/$file rtl/hte_pkg.sv "$reference" "$testbench" tb/models/fakeram_256x128.sv
-  cp build/hte/$file "$work/hte.v" && cp build/hte_lane/$file "$work/hte_lane.v" || fail "cannot copy the netlists"
-  echo "power ratio, $stage: top build/hte/$file, lane build/hte_lane/$file, testbench $testbench"
+  need "$top_netlist" "$lane_netlist" rtl/hte_pkg.sv "$reference" "$testbench" tb/models/fakeram_256x128.sv
+  cp "$top_netlist" "$work/hte.v" && cp "$lane_netlist" "$work/hte_lane.v" || fail "cannot copy the netlists"
+  echo "power ratio, $stage: top $top_netlist, lane $lane_netlist, testbench $testbench"
 
   # Find the parasitics
   if [ "$stage" = place ]; then

@@ -433,7 +433,7 @@ the lane's pins there are up to 50 ps of top wire and port buffer, so the
 lane's ``req_*`` inputs get 450 ps of input delay, and its ``res_*`` and
 ``req_ready`` outputs 450 ps of output delay. Every other lane port (``wr_*``,
 ``gl_*``, ``wr_done``, ``stat_*``, ``rst_n``, ``scan_en``) connects to a
-register in a band station about 15 to 40 um away. A budget of 300 ps on each
+register in a band station about 15 to 50 um away. A budget of 300 ps on each
 side covers the station's clock-to-output, the short wire and a buffer, and
 leaves the lane about 670 ps for its own side after the setup uncertainty.
 
@@ -472,15 +472,16 @@ APB use the west end, and releases leave at the east end.
        registers, drop-release queue
    * - lanes 0 to 7
      - against the north edge, all R0, with 12 um channels between them
-   * - band, 20 um tall
+   * - band, 30 um tall
      - along the south edge under the lanes: broadcast, acknowledge and
        glean stations, reset pipeline, result feedthroughs, clock trunk
    * - east block, 12 um
      - release registers
 
 The plan gave the west block about 70 um. It is now sized from its share of
-the top's cell area at 45% utilisation at synthesis, which gives 81.6 um for
-the present RTL, about 57% full after repair. For global placement the top's
+the top's cell area at 35% utilisation at synthesis, which gives 99.4 um for
+the present RTL. At 45% (83 um) the clock tree and hold repair took it to
+70%, and global routing detoured its CAM paths by up to 200 ps. For global placement the top's
 logic is fenced into its blocks, because an unfenced placer spread the
 occupancy map and the CAM along the band, hundreds of microns from each
 other (run record *Top placement: block fences, west block width and request
@@ -489,7 +490,15 @@ nets*).
 The band is on the south side because the widest lane interface, the 143
 request bits, enters from the north, while only 16 result bits per lane cross
 the band. The band routes horizontally on M2, M4 and M6, and the results
-cross it vertically on M5 and M7. Lanes route on M1 to M6 and the top up to
+cross it vertically on M5 and M7. Because the lanes block M1 to M6 and M7
+runs north and south, every signal along the strip runs in the band. The
+plan's 20 um band offered 917 tracks where 974 nets leave the west block,
+and global routing overflowed there, so the band is now 30 um (111 rows).
+That makes the strip 149.85 um tall instead of 139.86 um, which the abutment
+with the next-hop block does not allow. This is an open fault (design review
+row 23): the height is to go back to 139.86 um once fewer nets cross the
+west edge and the band's M4 and M6 tracks are taken back from the supply
+grid. Lanes route on M1 to M6 and the top up to
 M7.
 
 Lane outline
@@ -514,8 +523,8 @@ area at 54% utilisation needs (utilisation counts the macros with the cells),
 and never narrower than the row. The cell areas below are the first synthesis
 counts of the lane at each bucket width (run record *Bucket width from the
 first synthesis*), before scan flops, repair buffers and the clock tree. The
-plan had estimated 3,800 um2 at four words. The strip is 140 um tall (the lane
-and the 20 um band) and 70 + 8 x lane + 7 x 12 + 12 um long.
+plan had estimated 3,800 um2 at four words. In the table the strip is 140 um
+tall (the lane and a 20 um band) and 70 + 8 x lane + 7 x 12 + 12 um long.
 
 .. list-table:: Floorplan by ``BUCKET_WORDS``
    :header-rows: 1
@@ -564,10 +573,12 @@ and 30,849 at five, and three words comes nearest the planned 24,000 cells
 of a lane. A copy of the table then holds 3,072 IPv4 hosts, the low end of
 the accepted range.
 
-As placed, the lane is 197.4 x 119.88 um (lane-place-d) and the strip
-1,754.8 x 139.86 um (top-place-f), 12.5 to 1 instead of the planned 14 to 1.
-The height is fixed by the abutment and the lanes start at 54%, so the strip
-is shorter. Keeping 14 to 1 would need lanes about 224 um wide at about 46%.
+As routed, the lane is 204.768 x 119.88 um (lane-route-e, 57.6% with the
+SRAMs) and the strip 1,831.248 x 149.85 um (top-route-a, 274,413 um2), 12.2
+to 1 instead of the planned 14 to 1. With the 20 um band the strip is
+1,814.8 x 139.86 um, 13.0 to 1. The height is fixed by the abutment and the
+lanes start at 54%, so the strip is shorter. Keeping 14 to 1 would need lanes
+about 224 um wide at about 46%.
 
 Power
 -----

@@ -35,6 +35,23 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 reason = "asynchronous reset pins, each synchronized at the west end before use"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ready", "u_apb.request", "u_regs.apb_ack", "u_regs.irq"]
+reason = "single-bit levels of the APB handshake, the core-ready flag and the interrupt, each through a two-flop hte_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_write", "u_apb.request_wdata", "u_apb.request_addr"]
+to = ["u_regs.access_write", "u_regs.access_wdata", "u_regs.access_addr"]
+reason = "held stable by the APB slave until the acknowledge returns, and taken by the core only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.apb_rdata"]
+to = ["u_apb.apb_prdata"]
+reason = "held stable by the register file until the request falls, and taken by the slave only on the synchronized acknowledge"
+
 # Scan ports, both modes
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

@@ -65,3 +65,76 @@ gate-level run from a random or all-ones start failed in its first cycle, for ex
 
 The assertion judged the random state that the top's registers hold before the synchronized reset
 reaches them, and the bench's ready monitor then did the same with ``rpl_ready``.
+
+Top (hte)
+---------
+
+The top does not sign off. Its checks of function and structure pass, and its layout checks fail on the
+unfinished routing of top-route-a (27,099 router violations):
+
+::
+
+   PASS  design       14 of 14 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       7 of 7 items passed
+   ERROR slack        0 of 1 items passed
+           error run: openroad exited with 1: [ERROR ODB-0420] tmg_conn::detachTilePins: tilepin inside iterm.
+   FAIL  crossings    2 of 3 items passed
+           fail unlisted/func: 81 crossings with no [[crossing]] entry: core_ready (clk) to
+           u_apb.u_core_sync.first_stage[1] (pclk), u_apb.request (pclk) to u_regs.u_request_sync.first_stage ...
+   FAIL  lvs          6 of 7 items passed
+           fail shorts: 1396 shorts: _01092_ to _01197_ to _01198_ to _01200_, ...
+   FAIL  routing      4 of 43 items passed
+           fail rules/Corner_Spacing/M4: 867 in .../routing/violations.txt: VDD and _08278_ at 94.191 22.929 um, ...
+
+The extraction of the routed DEF stops on the unfinished routing, so slack, corners, clocks,
+electrical, sdc, constrained, exceptions and ir could not run; the flow's own timing of the same
+database is -239.5 ps setup at SS and -1.5 ps hold at FF (*Top clock tree and routing*). Coverage is
+99.84% of lines (1,247 of 1,249) and 98.6% of branches (493 of 500), and 30 of 30 mutants and 17 of 20
+in control logic are caught. The APB crossings are a four-phase handshake through ``hte_sync`` with
+the address and data held; they were not yet listed. With the three entries now in
+``signoff/hte.toml``, ``--only crossings`` passes 6 of 6 items on the same netlist. Every open item is a
+row of ``signoff/pending``.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Check
+     - Result
+     - Data
+   * - power ratio (``scripts/power_ratio place``)
+     - PASS, 1.304: virus 89.2 mW, workload 68.4 mW of standard-cell power at TT, 2,000-cycle windows
+     - placed netlists of both levels, lane in every lane instance
+   * - IR drop at 1.25 times the virus power (``scripts/ir_drop place``)
+     - FAIL: lane 0.199% and 0.166%, top 0.633% and 0.536% (VDD, VSS), sum 0.83% against 3%, but the
+       analysis takes the lanes' supply pins as not joined by the top's grid, although the top's DEF
+       holds V6 vias on them; maps ``ir_place_hte_VDD.png`` and ``ir_place_hte_lane_VDD.png``
+     - placed databases with their grids (estimate, typical SRAM power)
+   * - SLVT share (``scripts/vt_share``)
+     - PASS: 6.3% lane, 16.7% top, 8.7% over the design
+     - routed levels
+   * - scan shift (``scripts/scan_shift``)
+     - PASS: 8 lane chains; 16 top chains and 64 lane chains
+     - routed netlists
+   * - top floorplan (``scripts/check_strip``)
+     - FAIL on the band only (29.97 um against 20 um); 12 other items pass: lane 57.3%, channels
+       11.664 um with no cells, ratio 12.22, pins on their edges, clock pin at the middle
+     - routed top
+   * - flat timing (``scripts/flat_timing``)
+     - not run: it reads the top's sign-off parasitics, which were not written
+     - 
+
+The lane's sign-off IR drop (0.329% at the virus power, routed) is higher than the own script's
+0.199% at 1.25 times that power on the placed lane, which has no routing and takes the flat virus run's
+cell power; the sign-off figure is the one that counts.

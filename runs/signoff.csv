@@ -1,4 +1,12 @@
 name,figure,value
+hte,bench_idle_write_share_pct,87
+hte,bench_lane_mpps,893
+hte,bench_lookup_latency_cycles,6
+hte,cell_area_um2,11902
+hte,core_area_um2,274413
+hte,die_area_um2,274413
+hte,synth_cells,41197
+hte,wire_length_um,1.47529e+06
 hte_lane,bench_idle_write_share_pct,87
 hte_lane,bench_lane_mpps,893
 hte_lane,bench_lookup_latency_cycles,6

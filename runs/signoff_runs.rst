@@ -93,9 +93,16 @@ unfinished routing of top-route-a (27,099 router violations):
            fail shorts: 1396 shorts: _01092_ to _01197_ to _01198_ to _01200_, ...
    FAIL  routing      4 of 43 items passed
            fail rules/Corner_Spacing/M4: 867 in .../routing/violations.txt: VDD and _08278_ at 94.191 22.929 um, ...
+   FAIL  drc          3 of 12 items passed
+           fail rule/M4.S.2: 3852 of 'Min. horizontal spacing between M4 : 40nm' at (45.42, 57.23) in hte, ...
+           fail rule/M6.AUX.3: 426 of 'M6 may not bend' at (298.74, 30.03) in hte, ...
+   PASS  levels       1 of 1 items passed
+   SIGNOFF FAIL hte (not signed off): 15 passed; failed: crossings, routing, power, ir, drc, lvs, corners,
+   parasitics, slack, clocks, electrical, sdc, constrained, exceptions
 
-The extraction of the routed DEF stops on the unfinished routing, so slack, corners, clocks,
-electrical, sdc, constrained, exceptions and ir could not run; the flow's own timing of the same
+The extraction of the routed DEF stops on the unfinished routing, so parasitics, slack, corners,
+clocks, electrical, sdc, constrained, exceptions, power and ir could not run; the deck check took 102
+minutes of the run's 105; the flow's own timing of the same
 database is -239.5 ps setup at SS and -1.5 ps hold at FF (*Top clock tree and routing*). Coverage is
 99.84% of lines (1,247 of 1,249) and 98.6% of branches (493 of 500), and 30 of 30 mutants and 17 of 20
 in control logic are caught. The APB crossings are a four-phase handshake through ``hte_sync`` with

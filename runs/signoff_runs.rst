@@ -101,8 +101,8 @@ unfinished routing of top-route-a (27,099 router violations):
    parasitics, slack, clocks, electrical, sdc, constrained, exceptions
 
 The extraction of the routed DEF stops on the unfinished routing, so parasitics, slack, corners,
-clocks, electrical, sdc, constrained, exceptions, power and ir could not run; the deck check took 102
-minutes of the run's 105; the flow's own timing of the same
+clocks, electrical, sdc, constrained, exceptions, power and ir could not run; the deck check ran for 102
+minutes; the flow's own timing of the same
 database is -239.5 ps setup at SS and -1.5 ps hold at FF (*Top clock tree and routing*). Coverage is
 99.84% of lines (1,247 of 1,249) and 98.6% of branches (493 of 500), and 30 of 30 mutants and 17 of 20
 in control logic are caught. The APB crossings are a four-phase handshake through ``hte_sync`` with

@@ -79,3 +79,9 @@ min = 893
 [[goal]]
 figure = "bench_max_lookup_latency_cycles"
 max = 8
+
+# Outline at RTL freeze: lanes at 54% utilization, 12 um channels, the 139.86 um height
+# that the abutment fixes (1,814.832 x 139.860 um)
+[[goal]]
+figure = "die_area_um2"
+max = 254000

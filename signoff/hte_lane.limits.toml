@@ -24,3 +24,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze, sized for 54% utilization with the SRAMs counted (204.768 x 119.880 um)
+[[goal]]
+figure = "die_area_um2"
+max = 24550

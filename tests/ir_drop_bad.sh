@@ -7,13 +7,19 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 stage=${1:-}
+if [ -z "$stage" ]; then
+  if [ -r build/hte/6_final.odb ] && [ -r build/hte_lane/6_final.odb ]; then stage=final; else stage=place; fi
+fi
+database=$([ "$stage" = final ] && echo 6_final.odb || echo 5_place.odb)
 work=build/own_checks/ir_drop_bad
 failed=0
 mkdir -p "$work"
-if [ ! -r build/hte/power_sources.toml ]; then
-  echo "FAIL cannot read build/hte/power_sources.toml"
-  exit 1
-fi
+for input in build/hte/power_sources.toml build/hte/$database; do
+  if [ ! -r "$input" ]; then
+    echo "FAIL cannot read $input"
+    exit 1
+  fi
+done
 
 # run the analysis and expect it to fail with the given line
 expect_failure() {
@@ -33,6 +39,48 @@ expect_failure() {
     echo "  ok, exit $status"
   fi
 }
+
+# write a copy of the top's database with some of a lane's supply vias removed
+cut_vias() {
+  local name=$1
+  shift
+  env "$@" CUT_INPUT=build/hte/$database CUT_OUTPUT=$work/$name.odb \
+    timeout 600 tools/layout.sh tests/ir_drop_cut_vias.tcl "$work/${name}_cut.log"
+  local status=$?
+  grep '^cut: ' "$work/${name}_cut.log" | sed 's/^/  /'
+  if [ $status -ne 0 ] || [ ! -r "$work/$name.odb" ]; then
+    echo "  FAIL cannot write $work/$name.odb (log $work/${name}_cut.log)"
+    exit 1
+  fi
+}
+
+echo "case as_built: the top as built, every lane supply pin joined"
+log=$work/as_built.log
+CHECK_DIR=$work/as_built scripts/ir_drop/run_ir_drop.sh $stage > "$log" 2>&1
+status=$?
+if grep -q -E "^ir: [1-9][0-9]* supply pin shapes of blocks, 0 not joined by the top's grid$" "$work/as_built/hte.log" \
+  && ! grep -q "not joined by the top's grid:" "$work/as_built/hte.log"; then
+  grep -E "lane supply pins|IR DROP" "$log" | sed 's/^/  /'
+  echo "  ok, exit $status"
+else
+  echo "  FAIL the undamaged top is reported open or was not checked (log $log)"
+  failed=1
+fi
+
+echo "case open_lane: every supply via over u_lane3 removed"
+rm -f "$work/open_lane.odb"
+cut_vias open_lane CUT_LANE=u_lane3 "CUT_NETS=VDD VSS"
+expect_failure open_lane "u_lane3 VDD M6 pins: 0 of [0-9]+ shapes reached by 0 vias, not joined by the top's grid" \
+  IR_TOP_DATABASE=$work/open_lane.odb
+rm -f "$work/open_lane.odb"
+
+echo "case open_strap: the VDD vias over the top M6 strap of u_lane5 removed"
+rm -f "$work/open_strap.odb"
+cut_vias open_strap CUT_LANE=u_lane5 CUT_NETS=VDD CUT_STRAP=27
+bottom=$(sed -n -E 's/^cut: .* between y ([0-9.]+) and .*/\1/p' "$work/open_strap_cut.log")
+expect_failure open_strap "u_lane5 VDD M6 pins: [0-9]+ of [0-9]+ shapes .*not joined by the top's grid: \([0-9.]+, $bottom\)" \
+  IR_TOP_DATABASE=$work/open_strap.odb
+rm -f "$work/open_strap.odb"
 
 echo "case one_bump: every VDD bump of the top but the west one taken away"
 python3 - build/hte/power_sources.toml "$work/one_bump.toml" <<'PYTHON'

@@ -158,6 +158,122 @@ foreach net {VDD VSS} {
   puts "ir: $net fed at [llength $points] points"
 }
 
+# Check the vias on the blocks' supply pins
+# A block's abstract also lists the ends of its M1 and M2 rails at its edges, which only the block's own
+# grid joins and which no wire of the top reaches. Only the pin shapes on the block's highest supply
+# layer are checked, each for at least one via of its net from the layer above. This is done before the
+# analysis, which stops on a block that is cut off whole.
+if {$level eq "hte"} {
+  foreach net {VDD VSS} {
+    set vias($net) {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        dict lappend vias($net) [[$via getBottomLayer] getName] [$box getViaXY]
+      }
+    }
+  }
+  set checked 0
+  set open 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    foreach net {VDD VSS} {
+
+      # Take the pin shapes on the highest layer
+      set mterm [[$inst getMaster] findMTerm $net]
+      if {$mterm eq "NULL"} {
+        puts "ir: [$inst getName] $net has no pin, not joined by the top's grid"
+        incr open
+        continue
+      }
+      set layer ""
+      set shapes {}
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set boxlayer [$box getTechLayer]
+          if {$layer eq "" || [$boxlayer getRoutingLevel] > [$layer getRoutingLevel]} {
+            set layer $boxlayer
+            set shapes {}
+          }
+          if {$boxlayer eq $layer} {
+            set rect [$box getBox]
+            [$inst getTransform] apply $rect
+            lappend shapes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+          }
+        }
+      }
+
+      # Drop shapes that lie inside another
+      set straps {}
+      foreach shape $shapes {
+        lassign $shape x0 y0 x1 y1
+        set inside 0
+        foreach other $shapes {
+          lassign $other u0 v0 u1 v1
+          if {$other ne $shape && $u0 <= $x0 && $v0 <= $y0 && $u1 >= $x1 && $v1 >= $y1} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          lappend straps $shape
+        }
+      }
+      set straps [lsort -integer -index 1 [lsort -unique $straps]]
+
+      # Count the vias landing on each shape
+      set landed [lrepeat [llength $straps] 0]
+      set total 0
+      set layer_vias [expr {[dict exists $vias($net) [$layer getName]] ? [dict get $vias($net) [$layer getName]] : {}}]
+      foreach point $layer_vias {
+        lassign $point x y
+        if {$x < [$bbox xMin] || $x > [$bbox xMax] || $y < [$bbox yMin] || $y > [$bbox yMax]} {
+          continue
+        }
+        set index 0
+        foreach strap $straps {
+          lassign $strap x0 y0 x1 y1
+          if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            lset landed $index [expr {[lindex $landed $index] + 1}]
+            incr total
+            break
+          }
+          incr index
+        }
+      }
+      set missing {}
+      foreach strap $straps count $landed {
+        if {$count == 0} {
+          lassign $strap x0 y0 x1 y1
+          lappend missing [format "(%.3f, %.3f) - (%.3f, %.3f)" \
+            [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+        }
+      }
+      set line [format "ir: %s %s %s pins: %d of %d shapes reached by %d vias" [$inst getName] $net [$layer getName] \
+        [expr {[llength $straps] - [llength $missing]}] [llength $straps] $total]
+      if {[llength $missing] > 0} {
+        append line ", not joined by the top's grid: [join [lrange $missing 0 2] {, }]"
+        if {[llength $missing] > 3} {
+          append line " and [expr {[llength $missing] - 3}] more"
+        }
+      }
+      puts $line
+      incr checked [llength $straps]
+      incr open [llength $missing]
+    }
+  }
+  puts "ir: $checked supply pin shapes of blocks, $open not joined by the top's grid"
+}
+
 # Analyze each rail
 foreach net {VDD VSS} {
   set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply : 0.0}] -corner tt

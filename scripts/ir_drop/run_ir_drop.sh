@@ -5,7 +5,7 @@
 # Each level's database is analyzed with the cell power of the flat virus run that
 # scripts/power_ratio/run_power_ratio.sh leaves in its build folder (IR_POWER_DIR). By default the routed
 # databases are taken once both exist, else the placed ones with their grids. IR_SOURCES replaces the top's
-# bump points and CHECK_DIR the build folder.
+# bump points, IR_TOP_DATABASE the top's database and CHECK_DIR the build folder.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
@@ -45,7 +45,8 @@ case $stage in
 esac
 views=build/hte_lane/views
 sources=${IR_SOURCES:-build/hte/power_sources.toml}
-need build/hte_lane/$database build/hte/$database "$views/hte_lane.lef" "$views/hte_lane_tt.lib" "$sources" \
+top_database=${IR_TOP_DATABASE:-build/hte/$database}
+need build/hte_lane/$database "$top_database" "$views/hte_lane.lef" "$views/hte_lane_tt.lib" "$sources" \
   "$power/virus_instances.tsv" "$power/virus_levels.tsv" "$power/virus_window.txt"
 mkdir -p "$work" || fail "cannot make $work"
 rm -f "$work"/*.png "$work"/*.csv
@@ -55,9 +56,10 @@ for level in hte_lane hte; do
 
   # Analyze the level
   log=$work/$level.log
-  echo "analyzing $level, build/$level/$database (log $log)"
+  level_database=$([ $level = hte ] && echo "$top_database" || echo build/$level/$database)
+  echo "analyzing $level, $level_database (log $log)"
   start=$(date +%s)
-  IR_LEVEL=$level IR_WORK=$work IR_DATABASE=build/$level/$database IR_FACTOR=$factor \
+  IR_LEVEL=$level IR_WORK=$work IR_DATABASE=$level_database IR_FACTOR=$factor \
     IR_INSTANCES=$power/virus_instances.tsv IR_LEVELS=$power/virus_levels.tsv IR_SOURCES=$sources \
     IR_LANE_LEF=$views/hte_lane.lef IR_LANE_LIB=$views/hte_lane_tt.lib \
     timeout 1200 tools/layout.sh scripts/ir_drop/ir_drop.tcl "$log"
@@ -101,13 +103,18 @@ PYTHON
 done
 
 # Check that the grid reaches every lane
-# Where no wire or via joins a block's supply pin, the analysis joins it to the block's nearest metal,
-# which the sign-off command need not do, so the figures above would rest on a connection that is not drawn.
-if grep -q 'PSM-9101' "$work/hte.log"; then
-  grep 'PSM-9101' "$work/hte.log" | sed 's/^/  /'
-  echo "  the top's grid does not join the lanes' supply pins"
+# Where no via joins a pin shape of a lane, the analysis joins it to the lane's nearest metal, which the
+# sign-off command need not do, so the figures above would rest on a connection that is not drawn.
+pins=$(sed -n -E "s/^ir: ([0-9]+) supply pin shapes of blocks, ([0-9]+) not joined by the top's grid$/\1 \2/p" "$work/hte.log")
+[ -n "$pins" ] || fail "no check of the lanes' supply pins in $work/hte.log"
+read -r shapes open <<< "$pins"
+[ "$shapes" -gt 0 ] || fail "no supply pin shapes of lanes found in $work/hte.log"
+if [ "$open" -gt 0 ]; then
+  echo "  lane supply pins not joined by the top's grid: $open of $shapes shapes"
   verdict=FAIL
-  unjoined=", lane supply pins not joined by the top's grid"
+  unjoined=", lane supply pins not joined by the top's grid ($open of $shapes shapes)"
+else
+  echo "  lane supply pins joined by the top's grid: all $shapes shapes"
 fi
 echo "maps: $(ls "$work"/ir_*.png | tr '\n' ' ')"
 echo "IR DROP $verdict $stage at $factor times the virus power: ${summary[0]}, ${summary[1]} (limits lane $lane_limit%, top $top_limit%, sum $sum_limit%)${unjoined:-}"

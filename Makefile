@@ -253,3 +253,6 @@ vt-share: lane-final top-final
 # Both levels are built to GDS first, then scripts/signoff.sh runs each step even after a failure.
 signoff: lane-final lane-abstract top-final
 	scripts/signoff.sh
+
+# Hand-off views
+include scripts/handoff/handoff.mk

@@ -1,0 +1,22 @@
+# Hand-off views
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_LEVELS ?= hte_lane hte
+HANDOFF_LANE ?= $(LANE)
+HANDOFF_TOP ?= $(TOP)
+RECORD ?= 0
+
+# Build both levels first
+# Set HANDOFF_AFTER empty to collect from databases that are already built, without a stage being looked
+# at again, as tests/handoff_bad.sh does with its damaged copies.
+HANDOFF_AFTER ?= lane-final lane-abstract top-final
+
+.PHONY: handoff handoff-bad
+
+handoff: $(HANDOFF_AFTER)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_LEVELS="$(HANDOFF_LEVELS)" \
+	  HANDOFF_LANE=$(HANDOFF_LANE) HANDOFF_TOP=$(HANDOFF_TOP) RECORD=$(RECORD) scripts/handoff/run_handoff.sh
+
+handoff-bad:
+	tests/handoff_bad.sh

@@ -249,6 +249,24 @@ ir-drop: lane-final top-final
 vt-share: lane-final top-final
 	scripts/vt_share/run_vt_share.sh final
 
+# Band and clock reports of the top
+# The band count gives the nets across the west block's edge and each channel, by class, and the tracks
+# that the supply grid leaves free in the band. The clock report gives every clock gate's group and
+# region at SS and FF, and fails where registers that exchange data are clocked over 30 ps apart.
+.PHONY: band-count band-count-bad clock-groups clock-groups-bad
+
+band-count: top-cts
+	scripts/band_count/run_band_count.sh $(TOP)/5_1_cts.def
+
+band-count-bad: lane-abstract
+	tests/band_count_bad.sh
+
+clock-groups: top-cts
+	scripts/clock_groups/run_clock_groups.sh hte $(TOP)/5_1_cts.def
+
+clock-groups-bad: lane-cts
+	tests/clock_groups_bad.sh $(LANE)/5_1_cts.def
+
 # Sign-off from a clean checkout
 # Both levels are built to GDS first, then scripts/signoff.sh runs each step even after a failure.
 signoff: lane-final lane-abstract top-final

@@ -396,9 +396,21 @@ Clocking
 
 ``clk`` enters at the middle of the south edge. The top's tree is a balanced
 trunk in the band that drives each lane's clock pin, at the middle of the
-lane's south edge, with equal delay. The top's registers hang on the nearest
-branch, and the band stations next to a lane are clocked to match that lane's
-internal register arrival, which the lane's timing view gives.
+lane's south edge, with equal delay. The band stations hang on the node of
+their lane and are clocked to match that lane's internal register arrival,
+which the lane's timing view gives. The west block has a node of its own in
+its middle, fed from the trunk at the stage that brings its registers level
+with lane 0's, which its station and the glean bus share.
+
+Each node has two taps, one for the plain registers and one for the clock
+gates, and the tree below every clock gate is built on its own. A gate of
+more than 24 registers is cloned until each copy clocks at most 20 registers
+that stand together, and every gate stands at the middle of its registers.
+The plain registers and every gate's registers are then delayed to the
+latest group of their node, within 10 ps at SS, by buffers in front of the
+gate's clock pin or the plain tap. Without that, registers behind a large
+gate of the west block were clocked up to 236 ps after those behind a small
+one (run record *Top clock tree and routing*).
 
 Inside a lane the macros are clocked ahead of the registers, by about 60 ps
 at FF and about 100 ps at SS, which the L1 path can afford. The macro's view
@@ -449,8 +461,11 @@ shift neither reads nor corrupts the table.
 
 Chains stay within one clock domain and one level, hold at most about 1,000
 flops each, and start and end at ports of their level. The top has 15 ``clk``
-chains, enough for 15,000 flops, and one ``pclk`` chain. Each lane has 8
-chains, which the top wires through. A scan shift simulation through every
+chains, enough for 15,000 flops, and one ``pclk`` chain, with their ports on
+the west edge. Each lane has 8 chains, which the top wires straight through
+to ``scan_in`` and ``scan_out`` ports on the south edge under the lane's own
+scan pins (``scan_in[16 + 8N + k]`` and ``scan_out[16 + 8N + k]`` for chain
+``k`` of lane ``N``), so no lane chain runs along the band. A scan shift simulation through every
 chain is planned to check them.
 
 Floorplan
@@ -471,35 +486,39 @@ APB use the west end, and releases leave at the east end.
      - APB slave, CAM, install unit, occupancy map, reply and solicitation
        registers, drop-release queue
    * - lanes 0 to 7
-     - against the north edge, all R0, with 12 um channels between them
-   * - band, 30 um tall
+     - against the north edge, all R0, with 4.32 um channels between them
+   * - band, 20 um tall (74 rows)
      - along the south edge under the lanes: broadcast, acknowledge and
        glean stations, reset pipeline, result feedthroughs, clock trunk
    * - east block, 12 um
      - release registers
 
-The plan gave the west block about 70 um. It is now sized from its share of
-the top's cell area at 35% utilisation at synthesis, which gives 99.4 um for
+The plan gave the west block about 70 um. It is sized from its share of the
+top's cell area at 30% utilisation at synthesis, which gives 120.96 um for
 the present RTL. At 45% (83 um) the clock tree and hold repair took it to
-70%, and global routing detoured its CAM paths by up to 200 ps. For global placement the top's
-logic is fenced into its blocks, because an unfenced placer spread the
+70%, and global routing detoured its CAM paths by up to 200 ps. The channels
+between lanes carry neither cells nor routes of their own, so they are
+4.32 um, which leaves the room for the wider west block inside the outline.
+For global placement the top's logic is fenced into its blocks, the west
+block's fence 10 um short of lane 0, because an unfenced placer spread the
 occupancy map and the CAM along the band, hundreds of microns from each
 other (run record *Top placement: block fences, west block width and request
-nets*).
+nets*). A logic cell takes the block of the registers it drives, so that a
+station's input muxes stand with its registers.
 
 The band is on the south side because the widest lane interface, the 143
 request bits, enters from the north, while only 16 result bits per lane cross
 the band. The band routes horizontally on M2, M4 and M6, and the results
 cross it vertically on M5 and M7. Because the lanes block M1 to M6 and M7
-runs north and south, every signal along the strip runs in the band. The
-plan's 20 um band offered 917 tracks where 974 nets leave the west block,
-and global routing overflowed there, so the band is now 30 um (111 rows).
-That makes the strip 149.85 um tall instead of 139.86 um, which the abutment
-with the next-hop block does not allow. This is an open fault (design review
-row 23): the height is to go back to 139.86 um once fewer nets cross the
-west edge and the band's M4 and M6 tracks are taken back from the supply
-grid. Lanes route on M1 to M6 and the top up to
-M7.
+runs north and south, every signal along the strip runs in the band, and
+every signal out of the west block to the east crosses its edge within the
+band's 20 um. The band keeps the 20 um that the 139.86 um height allows, and
+its tracks come from three changes (run record *Band net count*): the lanes'
+scan ports stand under the lanes instead of at the west end, which takes
+their chains out of the band; the west block's own logic stays inside its
+fence; and under the lanes only every fifth M5 strap pair of the top's grid
+is kept, so the via stacks of the others no longer cut the M4 tracks next
+to every rail. Lanes route on M1 to M6 and the top up to M7.
 
 Lane outline
 ~~~~~~~~~~~~
@@ -574,17 +593,19 @@ of a lane. A copy of the table then holds 3,072 IPv4 hosts, the low end of
 the accepted range.
 
 As routed, the lane is 204.768 x 119.88 um (lane-route-e, 57.6% with the
-SRAMs) and the strip 1,831.248 x 149.85 um (top-route-a, 274,413 um2), 12.2
-to 1 instead of the planned 14 to 1. With the 20 um band the strip is
-1,814.8 x 139.86 um, 13.0 to 1. The height is fixed by the abutment and the
-lanes start at 54%, so the strip is shorter. Keeping 14 to 1 would need lanes
+SRAMs). The strip is 1,801.440 x 139.860 um (251,949 um2), 12.9 to 1 instead
+of the planned 14 to 1: the height is fixed by the abutment and the lanes
+start at 54%, so the strip is shorter. Keeping 14 to 1 would need lanes
 about 224 um wide at about 46%.
 
 Power
 -----
 
 The grid is M1 and M2 rails, M5 and M6 straps in each lane (the lane's supply
-pins are its M6 straps), and M7, M8 and M9 straps at the top. Bumps at 50 um
+pins are its M6 straps), and M7, M8 and M9 straps at the top. The top's own
+rows have M5 straps every 2.16 um, except in the band under the lanes, where
+every fifth pair is kept (10.8 um apart) to leave the M4 tracks next to the
+rails free for the band's signals. Bumps at 50 um
 pitch over the whole strip feed it, VDD and VSS in a checkerboard, and each
 bump is a source on the M9 straps under its pad. Hot spots are cleared in the
 grid and the clock tree, never by changing activity.

@@ -60,10 +60,13 @@ set trunk_row [expr {round(9.72 * $dbu)}]
 set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set trunk_buffers {}
 set trunk_nets {}
-proc trunk_buffer {name x input} {
+proc trunk_buffer {name x input {y ""}} {
   global block trunk_master trunk_row trunk_buffers trunk_nets
+  if {$y eq ""} {
+    set y $trunk_row
+  }
   set buffer [odb::dbInst_create $block $trunk_master $name]
-  $buffer setLocation [expr {$x - [$trunk_master getWidth] / 2}] $trunk_row
+  $buffer setLocation [expr {$x - [$trunk_master getWidth] / 2}] $y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
@@ -78,10 +81,27 @@ proc trunk_buffer {name x input} {
 # A branch runs from x to the middle of its lanes, with a repeater at least every 110 um, and splits in two
 # there until it reaches a single lane. Both halves of every split are mirror images, so every lane pin sees
 # the same buffers and the same length of wire. A lane's node has two buffers side by side: one drives the
-# lane's clock pin alone, the other the top's registers nearest to that lane through a tree of their own.
+# lane's clock pin alone, the other the top's registers nearest to that lane. That one feeds two taps, one
+# for the plain registers and one for the clock gates, so that each can be delayed on its own.
 set repeater_span [expr {110.0 * $dbu}]
+# Give the west block a node of its own
+# Its registers and gates are fed from the middle of the block, off the net that feeds lane 0's node,
+# so their trees start where they are and not under lane 0, 160 um east. A tree rooted there made
+# the west block's clock gates 180 ps late on their own.
+proc west_node {x input} {
+  global block dbu top_net tap_net gate_net trunk_row
+  set west_edge [tcl::mathfunc::min {*}[lmap inst [macro_insts] {[$inst getBBox] xMin}]]
+  set middle [expr {$west_edge / 2}]
+  set height [[$block getDieArea] yMax]
+  set row [expr {round($height / 2.0 / (0.27 * $dbu)) * round(0.27 * $dbu)}]
+  set feed [trunk_buffer clk_west_feed $x $input]
+  set top_net(w) [trunk_buffer clk_top_w $middle $feed]
+  set tap_net(w) [trunk_buffer clk_tap_w $middle $top_net(w) $row]
+  set gate_net(w) [trunk_buffer clk_gate_w $middle $top_net(w) $row]
+}
+
 proc trunk_branch {name x input pins} {
-  global repeater_span lane_net tap_net
+  global repeater_span lane_net top_net tap_net gate_net
   set sum 0
   foreach pin $pins {
     incr sum [lindex $pin 2]
@@ -99,7 +119,12 @@ proc trunk_branch {name x input pins} {
     set lane_net($index) [trunk_buffer clk_lane_$index $middle $net]
     $iterm disconnect
     $iterm connect $lane_net($index)
-    set tap_net($index) [trunk_buffer clk_tap_$index $middle $net]
+    set top_net($index) [trunk_buffer clk_top_$index $middle $net]
+    set tap_net($index) [trunk_buffer clk_tap_$index $middle $top_net($index)]
+    set gate_net($index) [trunk_buffer clk_gate_$index $middle $top_net($index)]
+    if {$index == 0} {
+      west_node $middle $net
+    }
     return
   }
   set node [trunk_buffer ${name} $middle $net]
@@ -121,13 +146,15 @@ trunk_branch clk_trunk $clock_x $clock_net $lane_pins
 puts "cts: trunk of [llength $trunk_buffers] buffers from the clock pin to $lane_count lane pins"
 
 # Hang the top's registers on the nearest lane node
-# West block registers go to lane 0's node and east block registers to lane 7's.
+# West block registers go to the west node and east block registers to lane 7's. Clock gates take the
+# node's gate tap and registers its register tap.
 set moved {}
+set west_edge [tcl::mathfunc::min {*}[lmap inst [macro_insts] {[$inst getBBox] xMin}]]
 foreach iterm $sinks {
   set inst [$iterm getInst]
   lassign [$inst getLocation] x y
-  set best 0
-  set best_distance 1e18
+  set best w
+  set best_distance [expr {$x < $west_edge ? -1 : 1e18}]
   foreach pin $lane_pins {
     lassign $pin index lane_iterm pin_x
     if {abs($x - $pin_x) < $best_distance} {
@@ -136,11 +163,15 @@ foreach iterm $sinks {
     }
   }
   $iterm disconnect
-  $iterm connect $tap_net($best)
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $iterm connect $gate_net($best)
+  } else {
+    $iterm connect $tap_net($best)
+  }
   dict incr moved $best
 }
-dict for {index count} [lsort -stride 2 -integer -index 0 $moved] {
-  puts "cts: $count clock pins on lane $index's register tap"
+dict for {index count} [lsort -stride 2 -dictionary -index 0 $moved] {
+  puts "cts: $count clock pins on node $index"
 }
 if {[llength [$clock_net getITerms]] != 1} {
   fail "clk still drives [expr {[llength [$clock_net getITerms]] - 1}] pins besides the trunk"
@@ -155,12 +186,89 @@ foreach net $trunk_nets {
 global_connect
 detailed_placement
 
+# Split the large clock gates
+# A gate's registers are clocked through the gate and the tree below it, so a gate of 141 registers (a CAM
+# entry's key or a drop-queue slot) clocked them 130 ps after its clock pin, where a gate of 12 registers
+# took 60 ps and the plain registers none. Each gate of more than 24 registers is cloned until every copy
+# clocks at most 20 registers that stand together, which it drives without a buffer between. The clones
+# share the gate's clock, enable and test enable, so the function is the same. Every gate then stands at
+# the middle of its registers.
+proc split_loads {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lmap iterm $loads {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set parts [expr {int(ceil([llength $loads] / double($limit)))}]
+  set cut [expr {int(ceil($parts / 2.0)) * [llength $loads] / $parts}]
+  concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $limit] [split_loads [lrange $sorted $cut end] $limit]
+}
+proc place_at_loads {gate} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count > 0} {
+    $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  }
+}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+    lappend gates $inst
+  }
+}
+set clones 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] > 24} {
+    set groups [split_loads $loads 20]
+    set number 0
+    foreach group [lrange $groups 1 end] {
+      incr number
+      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$number"]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_clone$number"]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $clone setPlacementStatus PLACED
+      place_at_loads $clone
+      incr clones
+    }
+  }
+  place_at_loads $gate
+}
+detailed_placement
+puts "cts: [llength $gates] clock gates placed at their registers, $clones clones added to large gates"
+
 # Build the register trees
 # Each tap net gets a tree of its own, and so does every clock gate's output and the APB clock, because
 # the tree builder only builds below the nets that it is given. The trunk itself stays as placed.
 set tree_nets {}
-foreach index [lsort -integer [array names tap_net]] {
-  lappend tree_nets [$tap_net($index) getName]
+foreach index [lsort -dictionary [array names tap_net]] {
+  lappend tree_nets [$tap_net($index) getName] [$gate_net($index) getName]
 }
 foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
   lappend tree_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $gate -filter "name == GCLK"]]]
@@ -191,6 +299,172 @@ proc clock_arrival {pin scene} {
   expr {($early + $late) / 2}
 }
 
+# Find the registers and clock gates below a clock net
+# The walk goes down through the tree's buffers and stops at register clock pins and at clock gates.
+proc clock_loads {net} {
+  set registers {}
+  set gates {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend gates $inst
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      }
+    }
+  }
+  list $registers $gates
+}
+
+# Read the mean clock arrival of up to 24 registers spread over a list
+proc sampled_arrival {iterms scene} {
+  set count [llength $iterms]
+  set step [expr {max(1, $count / 24)}]
+  set sum 0.0
+  set taken 0
+  for {set i 0} {$i < $count} {incr i $step} {
+    set iterm [lindex $iterms $i]
+    set sum [expr {$sum + [clock_arrival [get_pins [[$iterm getInst] getName]/CLK] $scene]}]
+    incr taken
+  }
+  expr {$sum / $taken}
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  fail "net [$net getName] has no driver"
+}
+
+# Put delay buffers in front of a clock input pin
+# The buffers stand at the pin's cell and detailed placement moves them to free sites nearby.
+set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set delay_serial 0
+proc delay_clock_pin {iterm count} {
+  global block delay_master delay_serial
+  lassign [[$iterm getInst] getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set upstream [$iterm getNet]
+    set delay [odb::dbInst_create $block $delay_master clk_balance_$delay_serial]
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clk_balance_${delay_serial}_net]
+    $net setSigType CLOCK
+    incr delay_serial
+    $iterm disconnect
+    [$delay findITerm A] connect $upstream
+    [$delay findITerm Y] connect $net
+    $iterm connect $net
+  }
+}
+
+# Balance the clock gates against the plain registers
+# The tree builder builds the tree below every clock gate on its own and never weighs one against another,
+# so registers behind one gate of the west block were clocked up to 236 ps after those behind another,
+# and the CAM's compare paths failed by that much. Under each lane node, every group (the plain registers
+# of the register tap, and the registers behind each clock gate) is delayed to the latest group's mean
+# arrival at SS, within 10 ps: a group behind a gate by buffers in front of the gate's clock pin, the plain
+# registers by buffers in front of the register tap's buffer. The latest group of the first round stays the
+# target. Each round adds at most six buffers to a group, for two thirds of its gap at the delay that its
+# own buffers gave so far, because chasing the latest group of every round crept later by 7 ps a round.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set buffer_delay 0.0
+set balance_count 0
+proc group_registers {group index} {
+  global tap_net
+  if {$group eq "plain"} {
+    lassign [clock_loads $tap_net($index)] registers
+  } else {
+    lassign [clock_loads [[$group findITerm GCLK] getNet]] registers
+  }
+  return $registers
+}
+foreach index [concat w [lmap pin $lane_pins {lindex $pin 0}]] {
+  set groups {}
+  lassign [clock_loads $tap_net($index)] registers
+  if {[llength $registers] > 0} {
+    lappend groups plain
+  }
+  lassign [clock_loads $gate_net($index)] - gates
+  foreach gate $gates {
+    if {[llength [group_registers $gate $index]] > 0} {
+      lappend groups $gate
+    }
+  }
+  if {[llength $groups] == 0} {
+    continue
+  }
+  set target ""
+  set added {}
+  set previous {}
+  for {set round 0} {$round < 10} {incr round} {
+    set means {}
+    foreach group $groups {
+      dict set means $group [sampled_arrival [group_registers $group $index] ss]
+    }
+    if {$target eq ""} {
+      set target [lindex [lsort -stride 2 -index 1 -real -decreasing $means] 0]
+    }
+    set goal [dict get $means $target]
+    puts [format "cts: node %s, round %d: %d groups from %.1f to %.1f ps at SS, target %.1f ps" \
+      $index $round [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] \
+      [tcl::mathfunc::max {*}[dict values $means]] $goal]
+    set gains {}
+    dict for {group count} $added {
+      set shift [expr {[dict get $means $group] - [dict get $previous $group] - ($goal - [dict get $previous $target])}]
+      dict set own_delay $group [expr {max(3.0, $shift / $count)}]
+      lappend gains [expr {$shift / $count}]
+    }
+    if {$buffer_delay == 0.0 && [llength $gains] > 0} {
+      set gains [lsort -real $gains]
+      set buffer_delay [expr {max(5.0, [lindex $gains [expr {[llength $gains] / 2}]])}]
+      puts [format "cts: one delay buffer adds %.1f ps at SS" $buffer_delay]
+    }
+    set added {}
+    dict for {group mean} $means {
+      set gap [expr {$goal - $mean}]
+      if {$gap <= 10.0} {
+        continue
+      }
+      if {[info exists own_delay] && [dict exists $own_delay $group]} {
+        set delay [dict get $own_delay $group]
+      } else {
+        set delay $buffer_delay
+      }
+      set count [expr {$delay > 0 ? max(1, min(6, int(0.67 * $gap / $delay))) : 1}]
+      if {$group eq "plain"} {
+        delay_clock_pin [[driver_of $tap_net($index)] findITerm A] $count
+      } else {
+        delay_clock_pin [$group findITerm CLK] $count
+      }
+      dict set added $group $count
+      incr balance_count $count
+    }
+    if {[dict size $added] == 0} {
+      break
+    }
+    set previous $means
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  unset -nocomplain own_delay
+}
+puts "cts: $balance_count delay buffers added to balance the clock gates"
+
 # Find each lane's station registers
 # A station's registers, and its stage of every acknowledge chain, carry the lane's index in their names.
 proc station_registers {index} {
@@ -217,20 +491,10 @@ proc mean_arrival {pins scene} {
 }
 
 # Match each band station to its lane
-# The lane's registers run behind the lane's clock pin by the arrival its view gives. The station's tap is
-# delayed by clock buffers in front of its tap buffer until the station's registers arrive within 10 ps of
-# the lane's at SS, or the lane's pin by buffers in front of its own buffer where the station is the later.
-source /opt/signoff/sdc.tcl
-set ::clock_tree_built 1
-set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  fail "net [$net getName] has no driver"
-}
+# The lane's registers run behind the lane's clock pin by the arrival its view gives. The top's side of
+# the node is delayed by clock buffers in front of its buffer until the station's registers arrive within
+# 10 ps of the lane's at SS, or the lane's pin by buffers in front of its own buffer where the station is
+# the later.
 set delay_count 0
 foreach pin $lane_pins {
   lassign $pin index lane_iterm pin_x
@@ -248,7 +512,7 @@ foreach pin $lane_pins {
       break
     }
     if {$gap > 0} {
-      set buffer [driver_of $tap_net($index)]
+      set buffer [driver_of $top_net($index)]
     } else {
       set buffer [driver_of $lane_net($index)]
     }
@@ -271,6 +535,53 @@ foreach pin $lane_pins {
   }
 }
 puts "cts: $delay_count delay buffers added to match the stations to their lanes"
+
+# Match the west block to lane 0
+# The west block's registers exchange data with lane 0's station, which runs with lane 0 and with the
+# stations east of it. Its node is fed from the trunk one stage further up at a time while it is late,
+# and delayed by buffers in front of its node while it is early. Delaying lane 0 instead put its
+# station 87 ps after station 1.
+set lane0_iterm [lindex [lindex $lane_pins 0] 1]
+set feed [$block findInst clk_west_feed]
+for {set round 0} {$round < 12} {incr round} {
+  lassign [clock_loads $tap_net(w)] west_pins
+  lassign [clock_loads $gate_net(w)] - west_gates
+  foreach gate $west_gates {
+    lassign [clock_loads [[$gate findITerm GCLK] getNet]] gated
+    set west_pins [concat $west_pins $gated]
+  }
+  set west_mean [sampled_arrival $west_pins ss]
+  set lane_mean [expr {[clock_arrival [get_pins [[$lane0_iterm getInst] getName]/clk] ss] + $lane_arrival(ss)}]
+  set gap [expr {$lane_mean - $west_mean}]
+  puts [format "cts: west block registers at %.1f ps, lane 0 registers at %.1f ps at SS, gap %.1f ps" \
+    $west_mean $lane_mean $gap]
+  if {abs($gap) <= 10.0} {
+    break
+  }
+  if {$gap < 0} {
+    set input [$feed findITerm A]
+    set upstream NULL
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set upstream [$iterm getInst]
+      }
+    }
+    if {$upstream eq "NULL" || ![string match clk_trunk* [$upstream getName]]} {
+      puts "cts: the west block's node is at the trunk's root and still late"
+      break
+    }
+    $input disconnect
+    $input connect [[$upstream findITerm A] getNet]
+    puts "cts: west block's node now fed ahead of [$upstream getName]"
+  } else {
+    set count [expr {max(1, min(6, int(0.67 * $gap / $buffer_delay)))}]
+    delay_clock_pin [[driver_of $top_net(w)] findITerm A] $count
+    incr delay_count $count
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Report the arrivals
 foreach corner {ss ff} {

@@ -17,9 +17,9 @@ read_constraints constraints/hte_func.sdc
 # Size the west block
 # The west block holds the learning unit, the APB slave, the register file and the head of the broadcast
 # pipeline. Its share of the cell area is taken as the share of its named registers among all named
-# registers, since the logic between registers has made-up names. It is sized for 35% of its row height at
-# synthesis, and never narrower than 70 um. At 45% the clock tree and hold repair took it to 70%, and
-# global routing detoured its CAM and retry-limit paths by up to 200 ps.
+# registers, since the logic between registers has made-up names. It is sized for 30% of the strip's
+# height at synthesis, and never narrower than 70 um. At 45% the clock tree and hold repair took it to 70%,
+# and global routing detoured its CAM and retry-limit paths by up to 200 ps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set west_pattern {^(u_learn|u_apb|u_regs|u_reset|u_broadcast|u_grant|u_acks)\.}
@@ -42,25 +42,29 @@ foreach inst [$block getInsts] {
 }
 set west_area [expr {$west_area / $named_area * $cell_area}]
 set step 0.432
-set west_block [expr {max(70.0, $west_area / (0.35 * 146.0))}]
+set strip_height [expr {518 * 0.27}]
+set west_block [expr {max(70.0, $west_area / (0.30 * $strip_height))}]
 set west_block [expr {ceil($west_block / $step) * $step}]
 puts [format "floorplan: cells %.1f um2, west block share %.1f um2, %.3f um wide" $cell_area $west_area $west_block]
 
 # Size the strip
-# The lanes stand against the north edge on a 30 um band (111 rows), with 12 um channels between them and a
-# 12 um east block. Every length is a multiple of 0.432 um, so lanes, sites and M5 tracks line up from
-# the west edge. Every signal along the strip runs in the band on M2, M4 and M6, since the lanes leave only
-# M7 above them. A 20 um band gave 917 tracks where 974 nets leave the west block, and global routing
-# overflowed there.
+# The lanes stand against the north edge on a 20 um band (74 rows), which gives the 139.86 um height that
+# the abutment fixes. Channels between lanes are 4.32 um, since nothing routes or is placed in them, and
+# the east block is 12 um. Every length is a multiple of 0.432 um, so lanes, sites and M5 tracks line up
+# from the west edge. Every signal along the strip runs in the band on M2, M4 and M6, since the lanes
+# leave only M7 above them.
 set lanes [macro_insts]
 set lane_master [[lindex $lanes 0] getMaster]
 set lane_width [expr {double([$lane_master getWidth]) / $dbu}]
 set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
-set band [expr {111 * 0.27}]
-set channel [expr {27 * $step}]
+set band [expr {$strip_height - $lane_height}]
+if {abs($band - 74 * 0.27) > 0.001} {
+  fail [format "lane height %.3f um leaves a band of %.3f um, not 74 rows" $lane_height $band]
+}
+set channel [expr {10 * $step}]
 set east_block [expr {28 * $step}]
 set width [expr {$west_block + [llength $lanes] * $lane_width + ([llength $lanes] - 1) * $channel + $east_block}]
-set height [expr {$lane_height + $band}]
+set height $strip_height
 puts [format "floorplan: strip %.3f x %.3f um, %d lanes of %.3f x %.3f um" $width $height [llength $lanes] $lane_width $lane_height]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
@@ -110,8 +114,9 @@ proc spread_side_pins {names x from to} {
 }
 
 # Place the lane ports over and under their lanes
-# reqN_* sit on the north edge right above the pins of lane N that they drive, and resN_* on the south
-# edge right under the lane's result pins, so each crosses only the band.
+# reqN_* sit on the north edge right above the pins of lane N that they drive, and resN_* and the lane's
+# scan ports on the south edge right under the lane's pins, so each crosses only the band. Scan ports at
+# the west end would put two nets of every lane chain along the band.
 foreach inst $lanes {
   regexp {(\d+)} [$inst getName] -> index
   foreach iterm [$inst getITerms] {
@@ -122,7 +127,7 @@ foreach inst $lanes {
     set pin [[$iterm getMTerm] getName]
     foreach bterm [$net getBTerms] {
       set port [$bterm getName]
-      if {[string match req* $port] || [string match res* $port]} {
+      if {[regexp {^(req|res|scan_in|scan_out)} $port]} {
         set box [$iterm getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set y [expr {[string match req* $port] ? $height : 0}]
@@ -133,9 +138,15 @@ foreach inst $lanes {
 }
 
 # Place the west, east and clock pins
-# Replies, solicitations, APB, resets and scan use the west edge, and releases leave at the east edge. The
-# clock enters at the middle of the south edge.
-spread_side_pins [ports_matching {rpl_* sol_* apb_* pclk presetn rst_n scan_en scan_in* scan_out*}] 0 2 [expr {$height - 2}]
+# Replies, solicitations, APB, resets, scan enable and the top's own chains use the west edge, and releases
+# leave at the east edge. The clock enters at the middle of the south edge.
+set west_ports {}
+foreach name [ports_matching {rpl_* sol_* apb_* pclk presetn rst_n scan_en scan_in* scan_out*}] {
+  if {[llength [[$block findBTerm $name] getBPins]] == 0} {
+    lappend west_ports $name
+  }
+}
+spread_side_pins $west_ports 0 2 [expr {$height - 2}]
 spread_side_pins [ports_matching {rel_*}] $width 2 [expr {$height - 2}]
 set middle [expr {0.012 + round(($width / 2 - 0.012) / 0.048) * 0.048}]
 place_pin -pin_name clk -layer M5 -location [list $middle 0] -force_to_die_boundary

@@ -27,7 +27,9 @@ set_dont_touch [get_nets -of_objects [get_ports req*]]
 # Registers are known by name: the learning unit, APB slave, register file and pipeline heads belong to the
 # west block, the release register to the east block, and each band station, with its stage of every
 # acknowledge chain, to the band under its lane. Logic has made-up names, so each cell takes the block that
-# most of its neighbours on small nets belong to, pass by pass, until nothing changes.
+# most of its neighbours on small nets belong to, pass by pass, until nothing changes. The cells that a cell
+# drives count twice, so that a station's input mux goes with the register it feeds. With equal weights the
+# glean muxes went to the next station east, and the glean bus crossed every channel twice.
 set block [ord::get_db_block]
 set owner {}
 foreach inst [$block getInsts] {
@@ -57,10 +59,11 @@ for {set pass 0} {$pass < 20} {incr pass} {
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 16} {
         continue
       }
+      set weight [expr {[$iterm isOutputSignal] ? 2 : 1}]
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
         if {$neighbour ne $inst && [dict exists $owner $neighbour]} {
-          dict incr votes [dict get $owner $neighbour]
+          dict incr votes [dict get $owner $neighbour] $weight
         }
       }
     }
@@ -79,12 +82,16 @@ for {set pass 0} {$pass < 20} {incr pass} {
 }
 
 # Fence the blocks for global placement
-# The west and east blocks end at the first and last lane and take the band below them too. A station
+# The west and east blocks end at the first and last lane and take the band below them too, the west
+# block's fence 10 um short of lane 0: the cells that it pulls east pile up against the fence, and
+# legalization without the fence spread them over the edge, where 393 nets of the west block's own logic
+# crossed into the band. A station
 # takes the band under the middle of its lane, 20 um short of each end, which leaves room under the
 # channels for cells of no block.
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set margin [expr {round(20 * $dbu)}]
+set inset [expr {round(10 * $dbu)}]
 set boxes {}
 foreach inst [macro_insts] {
   regexp {(\d+)} [$inst getName] -> index
@@ -93,7 +100,7 @@ foreach inst [macro_insts] {
   lappend lane_edges [$box xMin] [$box xMax]
 }
 set lane_edges [lsort -integer $lane_edges]
-dict set boxes west_block [list [$die xMin] [$die yMin] [lindex $lane_edges 0] [$die yMax]]
+dict set boxes west_block [list [$die xMin] [$die yMin] [expr {[lindex $lane_edges 0] - $inset}] [$die yMax]]
 dict set boxes east_block [list [lindex $lane_edges end] [$die yMin] [$die xMax] [$die yMax]]
 dict for {name box} $boxes {
   set region [odb::dbRegion_create $block $name]
@@ -113,7 +120,8 @@ dict for {name group} $groups {
 global_placement -timing_driven -density 0.60 -keep_resize_below_overflow 0
 
 # Take the fences away
-# They only steer global placement. Repair and legalization then move cells freely from where they are.
+# They only steer global placement. Legalization keeps every cell outside a fence out of it, so the
+# repair and clock buffers of later stages would be pushed to the fences' edges.
 foreach group [$block getGroups] {
   set region [$group getRegion]
   odb::dbGroup_destroy $group

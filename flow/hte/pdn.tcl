@@ -41,6 +41,78 @@ define_pdn_grid -name lanes -macro -cells hte_lane -voltage_domains CORE
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
+
+# Thin the grid in the band
+# Under the lanes every M5 strap pair of the core grid puts a via stack on each rail, and the stacks' M4
+# pads block about a third of the M4 tracks that the band's long signals need. There only every fifth M5
+# pair (10.8 um apart) is kept, with its stacks. The band holds the stations' registers and the clock trunk,
+# whose current the thinner grid carries within the top's drop budget.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set lane_boxes {}
+foreach inst [macro_insts] {
+  lappend lane_boxes [$inst getBBox]
+}
+set band_west [tcl::mathfunc::min {*}[lmap box $lane_boxes {$box xMin}]]
+set band_east [tcl::mathfunc::max {*}[lmap box $lane_boxes {$box xMax}]]
+set band_top [tcl::mathfunc::min {*}[lmap box $lane_boxes {$box yMin}]]
+set m5_pitch [expr {round(2.16 * $dbu)}]
+set m5_offset [expr {round(1.056 * $dbu)}]
+proc via_bottom {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  [$via getBottomLayer] getName
+}
+proc overlaps {a b} {
+  expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
+}
+set removed_straps 0
+set removed_shapes 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    set thinned {}
+    set stack {}
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        if {[lsearch -exact {M2 M3 M4 M5} [via_bottom $box]] >= 0} {
+          lappend stack $box
+        }
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "M3" || $layer eq "M4"} {
+        lappend stack $box
+      } elseif {$layer eq "M5" && [$box yMax] <= $band_top && [$box xMin] >= $band_west && [$box xMax] <= $band_east} {
+        set pair [expr {([$box xMin] - $m5_offset + $dbu / 10) / $m5_pitch}]
+        if {$pair % 5 != 0} {
+          lappend thinned $box
+        }
+      }
+    }
+    set doomed {}
+    foreach strap $thinned {
+      foreach box $stack {
+        if {[overlaps $box $strap]} {
+          dict set doomed $box 1
+        }
+      }
+    }
+    foreach box [dict keys $doomed] {
+      odb::dbSBox_destroy $box
+      incr removed_shapes
+    }
+    foreach strap $thinned {
+      odb::dbSBox_destroy $strap
+      incr removed_straps
+    }
+  }
+}
+puts "pdn: band grid thinned, $removed_straps M5 straps and $removed_shapes via stack shapes removed under the lanes"
+if {$removed_straps == 0} {
+  fail "no strap removed from the band"
+}
 check_supplies {VDD VSS}
 
 # Write the bump feed points

@@ -47,6 +47,10 @@ proc use_mode {mode} {
 # The band under the lanes carries every signal along the strip on M2, M4 and M6, and next to the west block
 # it is short of tracks. The route goes on with the overflow, which is reported, so that detailed routing and
 # sign-off show where the layout fails.
+# A quarter of every layer's tracks is held back for pin access and the detailed router's detours. With
+# none held back, a 30 um band passed global routing with 2 congested edges and then kept 27,099
+# violations in detailed routing.
+set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $reports/5_2_grt_congestion.rpt -verbose -allow_congestion
 set channel [open $reports/5_2_grt_congestion.rpt]
 set overflow [regexp -all -line {^violation type} [read $channel]]
@@ -82,6 +86,28 @@ puts [format "grt: setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps at FF,
   [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff] [worst_slack -min -corner ss]]
 write_db $results/5_2_grt.odb
 puts "grt: saved $results/5_2_grt.odb"
+
+# Stop short of detailed routing on a layout that can't close
+# Detailed routing starts only with no congested edge and setup within 5% of the period. The reqN_ready
+# ports are judged apart: each is driven by the lane's own small output cell, which the top can't repair,
+# and they stay open until the lane gives the station a ready of its own.
+set ready_ports [get_ports req*_ready]
+set ready_paths [find_timing_paths -path_delay max -corner ss -to $ready_ports -sort_by_slack -group_path_count 1]
+set other_paths [find_timing_paths -path_delay max -corner ss -to [all_registers -data_pins] -sort_by_slack -group_path_count 1]
+set outputs {}
+foreach port [all_outputs] {
+  if {![string match req*_ready [get_full_name $port]]} {
+    lappend outputs $port
+  }
+}
+set other_outputs [find_timing_paths -path_delay max -corner ss -to $outputs -sort_by_slack -group_path_count 1]
+set setup_wns [tcl::mathfunc::min {*}[lmap path [concat $other_paths $other_outputs] {get_property $path slack}]]
+set ready_wns [tcl::mathfunc::min {*}[lmap path $ready_paths {get_property $path slack}]]
+puts [format "grt: %d congested gcell edges at the first global route, setup WNS %.1f ps after repair, %.1f ps at the reqN_ready ports" \
+  $overflow $setup_wns $ready_wns]
+if {$overflow > 0 || $setup_wns < -50.0} {
+  fail "global route not ready for detailed routing"
+}
 
 # Route in detail
 detailed_route -output_drc $reports/5_3_route_drc.rpt -verbose 1

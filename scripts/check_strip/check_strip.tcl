@@ -361,6 +361,8 @@ proc check_ratio {} {
 proc check_pins {lanes} {
   set rules {req* north res* south rpl_* west sol_* west apb_* west pclk west presetn west rst_n west scan_* west
     rel_* east clk south}
+  set top_chains [setting CHECK_TOP_CHAINS 16]
+  set lane_chains [setting CHECK_LANE_CHAINS 8]
   set wrong {}
   set strays {}
   set unplaced {}
@@ -372,7 +374,12 @@ proc check_pins {lanes} {
     }
     set name [$bterm getName]
     set want ""
-    foreach {pattern side} $rules {
+    set lane_number ""
+    if {[regexp {^scan_(?:in|out)\[(\d+)\]$} $name -> chain] && $chain >= $top_chains} {
+      set want south
+      set lane_number [expr {($chain - $top_chains) / $lane_chains}]
+    }
+    foreach {pattern side} [expr {$want eq "" ? $rules : {}}] {
       if {[string match $pattern $name]} {
         set want $side
         break
@@ -393,8 +400,8 @@ proc check_pins {lanes} {
       lappend wrong "$name ($side)"
     }
 
-    # requests above their lane, results below it
-    if {[regexp {^(?:req|res)(\d+)_} $name -> number]} {
+    # requests above their lane, results and the lane's scan ports below it
+    if {[regexp {^(?:req|res)(\d+)_} $name -> number] || [set number $lane_number] ne ""} {
       set lane [$::block findInst u_lane$number]
       set x [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}]
       if {$lane eq "NULL"} {

@@ -218,33 +218,82 @@ recorded in ``runs/``, and those marked planned have not been made yet.
        the band on M2, M4 and M6, 974 nets on 917 tracks. Global routing
        overflowed on 134 gcell edges there.
      - high
-     - The band was widened to 30 um (111 rows) and the west block sized at
-       35% instead of 45%, which left 2 congested edges. That makes the
-       strip 149.85 um tall, which breaks the height that the abutment with
-       the next-hop block fixes (row 23).
-     - top global route in *Top clock tree and routing*
+     - The count behind it (run record *Band net count*) showed 1,052 nets
+       across the edge after the clock tree, of which 564 were the west
+       block's own logic legalized east of its edge and 160 scan nets, and
+       the via stacks of the M5 straps cutting 194 of the band's M4 tracks.
+       The lane chains' scan ports now stand under the lanes, the west
+       block's fence stops 10 um short of lane 0, and under the lanes only
+       every fifth M5 strap pair is kept: 467 nets cross the edge and
+       global routing of the 20 um band left 11 congested edges, none of
+       them in the band (top-route-b).
+     - band count on top-route-a and top-route-b; top global route in
+       *Top clock tree and routing*
    * - 23
      - A 30 um band moves the south abutment by 9.99 um, and the ratio falls
        to 12.2 to 1. Even with the wider band, repair on global routes left
        overflows of 11,166 and 9,396 and detailed routing ended at 27,099
        violations, 46% of them in the band under lane 0.
      - high
-     - Open. The height is to go back to 139.86 um, with the tracks found by
-       fewer nets across the west edge (1,046 after the clock tree) and by
-       taking the band's M4 and M6 tracks back from the supply grid (388 of
-       them in a 30 um band). Listed in signoff/pending.
-     - planned: top floorplan check of the die height; top detailed route
+     - The band is 20 um again (74 rows), so the strip is 139.86 um tall
+       and 1,801.44 um long (251,949 um2, 12.9 to 1), with 4.32 um channels
+       that leave room for a west block at 30%.
+     - top floorplan check (``make check-floorplan-top``) on the placed top
    * - 24
      - The west block's registers hang on lane 0's tap through trees built
        one clock gate at a time, and the registers behind one gate were
        clocked up to 236 ps after those behind another, which set the CAM's
        worst paths (``sol_entry`` to ``asked``, -264 ps on global routes).
      - medium
-     - Open. The layout tool's tree repair changed nothing (it keeps trees
-       built on their own), so the early gates are to get delay buffers
-       ahead of their clock pins, as the band stations do. Listed in
+     - Each gate of more than 24 registers is cloned to 20, every gate stands
+       at its registers, each node has a register tap and a gate tap, every
+       group is delayed to its node's latest within 10 ps at SS, and the west
+       block has a node of its own, fed from the trunk where it comes level
+       with lane 0. The west block's groups came within 19 ps, and only the
+       reqN_ready ports missed setup after the tree (top-route-b).
+     - own clock-gate report (``make clock-groups``), top clock tree in
+       *Top clock tree and routing*
+   * - 25
+     - Each band station reads its lane's ``req_ready`` through about 120 um
+       of wire on the port's own net, so the lane's small output cell drives
+       38 fF and the ``reqN_ready`` ports miss their 400 ps budget by 35 to
+       130 ps. The top can't repair the net, which joins a lane pin to a port.
+     - medium
+     - Open. The station needs a ready of its own from the lane, on the
+       lane's south edge, but a copy placed there made the lane unroutable
+       (lane-route-f), so the lane first needs routing room there. Listed in
        signoff/pending.
-     - top clock tree in *Top clock tree and routing*
+     - top clock tree and global route (top-route-b)
+   * - 26
+     - The lane meets hold at FF by 1.0 ps on its own. Flat timing of a
+       hierarchy on this kit can read hold inside a block some ps worse
+       than the block alone, so the margin may not hold at the top.
+     - medium
+     - Open until flat timing runs on the routed top with sign-off
+       parasitics. If a lane path misses there, the lane is closed again
+       with a hold margin that covers the difference.
+     - planned: ``make flat-timing`` on the routed levels
+   * - 27
+     - The IR check took the lanes' M6 supply pins as not joined by the
+       top's grid, while the top's DEF has V6 vias on every strap.
+     - low
+     - A fault in the check: it failed on the analysis's own warning, which
+       also counts the M1 and M2 rail-end squares of the lane's abstract.
+       It now counts the top's vias on each M6 pin shape (448 shapes, all
+       joined on the placed top), and its damaged-input test removes the
+       vias over one lane and over one strap.
+     - ``tests/ir_drop_bad.sh``
+   * - 28
+     - The size had no row in the README's targets. The plan's estimate is
+       about 209,000 placed cells and 64 SRAMs; three-word buckets give 48
+       SRAMs, and the routed lane alone has 41,018 cells against the 24,000
+       estimated.
+     - low
+     - The README gives the placed cells per level and over the design, and
+       the SRAMs, against the estimates, with the reasons: scan flops with
+       only an inverted output, taps, hold and repair buffers, and the clock
+       tree. The design is not changed to fit the estimate.
+     - README targets table
 
 Rows 20 and 21 come from the protocol models (see the *Protocol models*), which also confirmed fourteen scenarios that the bench
 run ``+test=model`` replays.

@@ -302,6 +302,29 @@ given where it differs from the flow commit.
      - 
      - 
 
+   * - top-route-b
+     - 12-22
+     - 0cc7d4c
+     - global route
+     - -129.2 (+1.1 without reqN_ready)
+     - -545.7
+     - -8.0
+     - 11 edges
+     - 5,348 (by hand)
+     - 
+     - 
+   * - top-route-c
+     - 12-22
+     - 0cc7d4c, density 0.50
+     - global route
+     - -63.4 (-1.4 without reqN_ready)
+     - -119.3
+     - -23.3
+     - 3 edges
+     - not run
+     - 
+     - 
+
 Records
 -------
 
@@ -315,5 +338,9 @@ Records
 - ``lane_route.rst``: wire estimates, crowding at the macro corners, the SRAM clock taps and the scan_en
   slews (lane-route-a to e).
 - ``top_route.rst``: the lane clock offset before the tree, the drop queue's key, the top's trunk and
-  station matching, the band's tracks and the west block's gated trees (top-place-g to top-route-a).
-- ``signoff_runs.rst``: the whole sign-off of each level at commit ``de73109``.
+  station matching, the band's tracks and the west block's gated trees (top-place-g to top-route-a), and
+  the return to the 20 um band with the clock gates balanced (top-route-b and c).
+- ``band_count.rst``: the nets across the west block's edge and the channels, and the band's free tracks,
+  before and after the rework.
+- ``signoff_runs.rst``: the whole sign-off of each level at commit ``de73109``, and the lane's again at
+  ``4790445`` with its outline goal.

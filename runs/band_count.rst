@@ -1,14 +1,15 @@
 Band crossings and free tracks
 ==============================
 
-These are the figures before the band is reworked. The top's signal nets that cross each vertical cut were
+The first figures below are those from before the band was reworked, and the last section gives them for
+the reworked 20 um band. The top's signal nets that cross each vertical cut were
 counted, and so were the horizontal tracks that the supply grid leaves free in the band under the lanes. Both
 come from the clock-tree DEF (``5_1_cts.def``) of top-route-a, at commit 643538a, with a 30 um band and a
 99.36 um west block. The count was made with the lane's abstract from the same run:
 
 ::
 
-   BAND_LANE_LEF=<lane abstract> scripts/band_count/run_band_count.sh <top-route-a>/5_1_cts.def
+   BAND_LANE_LEF=build/hte_lane/views/hte_lane.lef scripts/band_count/run_band_count.sh build/hte/5_1_cts.def
 
 The script finds the lanes as the block instances of the lane's macro. The band is the gap between the die's
 south edge and the lanes (y 0 to 29.97 um), and it is 1,719.792 um long from lane 0 to lane 7. A net crosses a
@@ -240,3 +241,122 @@ wide wires take further tracks that are not counted. With the wide-wire spacing 
 beside the 0.288 um straps, ``BAND_SPACING=table``), M6 loses 18 more tracks, among them the one between
 the two straps of each pair. M6 then has 94 fully blocked tracks and 374 clear ones (79.9% free length),
 and M2 and M4 do not change. The routed DEF of top-route-a was not counted.
+
+After the rework: top-route-b
+-----------------------------
+
+top-route-b (commit ``0cc7d4c``) has the 20 um band, the lanes' scan ports on the south edge under the lanes,
+the west block at 30% (120.96 um) with its placement fence 10 um short of lane 0, logic cells placed with
+the registers they drive, and only every fifth M5 strap pair kept under the lanes. Counted on its clock-tree
+DEF with ``make band-count``:
+
+.. list-table:: top-route-b, clock-tree DEF
+   :header-rows: 1
+   :widths: 14 9 10 8 8 8 7 7 7 7 7 8 8
+
+   * - Cut
+     - x (um)
+     - Broadcast
+     - Glean
+     - Acks
+     - Releases
+     - Reset
+     - Scan
+     - Clock
+     - Status
+     - Ready
+     - Other
+     - Total
+   * - West edge
+     - 120.960
+     - 213
+     - 152
+     - 8
+     - 2
+     - 2
+     - 24
+     - 2
+     - 12
+     - 1
+     - 51
+     - 467
+   * - Channel 0-1
+     - 327.888
+     - 179
+     - 152
+     - 9
+     - 1
+     - 1
+     - 20
+     - 2
+     - 18
+     - 1
+     - 0
+     - 383
+   * - Channel 6-7
+     - 1582.416
+     - 181
+     - 149
+     - 1
+     - 1
+     - 2
+     - 9
+     - 2
+     - 19
+     - 1
+     - 0
+     - 365
+
+The other channels carry 369 to 375 nets. The west block's own logic east of its edge fell from 564 nets to
+51, the scan nets at the west edge from 160 to 24, and the glean bus now crosses each channel once (152
+nets, where it crossed twice with about 300).
+
+.. list-table:: top-route-b, band 1,668.384 um long and 19.98 um high
+   :header-rows: 1
+   :widths: 8 9 8 8 12 10 10 10 10 15
+
+   * - Layer
+     - Pitch (um)
+     - Tracks
+     - Clear
+     - Blocked under 10%
+     - 10 to 50%
+     - 50 to under 100%
+     - Fully blocked
+     - Free length (%)
+     - Longest free piece, partly blocked (um)
+   * - M2
+     - 0.036
+     - 517
+     - 451
+     - 0
+     - 0
+     - 0
+     - 66
+     - 87.2
+     - 
+   * - M4
+     - 0.048
+     - 416
+     - 292
+     - 124
+     - 0
+     - 0
+     - 0
+     - 99.6
+     - 21.448
+   * - M6
+     - 0.064
+     - 312
+     - 258
+     - 0
+     - 0
+     - 0
+     - 54
+     - 82.7
+     - 
+
+The M4 tracks next to the rails are still cut where a kept strap pair's stack stands, but 1.5% of their
+length is blocked instead of 7%, in pieces of up to 21 um. Global routing of top-route-b, with a quarter of
+every layer held back, left 11 congested gcell edges and none of them in the band (*Top clock tree and
+routing*).

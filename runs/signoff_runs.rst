@@ -8,7 +8,18 @@ top-route-a). The figures of both runs are in ``signoff.csv``.
 Lane (hte_lane)
 ---------------
 
-The lane signs off: every check passes in both modes and at every corner.
+The lane signs off: every check passes in both modes and at every corner. Once the outline goal joined the
+limits (die area at most 24,550 um2), the lane was signed off whole again with ``--record`` from a clean
+checkout of commit ``4790445``, on the same layout (lane-route-e, unchanged since ``de73109``). It passed
+with the goal, and every figure came out as before:
+
+::
+
+   PASS  goals        1 of 1 items passed, 0 s
+   figures: ... die_area_um2=24548 ... power_mw=33.259 period_ns=1 setup_slack_ns=0.010102 hold_slack_ns=0.001043
+   SIGNOFF PASS hte_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The first run, at ``de73109``:
 
 ::
 
@@ -124,9 +135,11 @@ Own checks
      - PASS, 1.304: virus 89.2 mW, workload 68.4 mW of standard-cell power at TT, 2,000-cycle windows
      - placed netlists of both levels, lane in every lane instance
    * - IR drop at 1.25 times the virus power (``scripts/ir_drop place``)
-     - FAIL: lane 0.199% and 0.166%, top 0.633% and 0.536% (VDD, VSS), sum 0.83% against 3%, but the
-       analysis takes the lanes' supply pins as not joined by the top's grid, although the top's DEF
-       holds V6 vias on them; maps ``ir_place_hte_VDD.png`` and ``ir_place_hte_lane_VDD.png``
+     - FAIL at ``de73109``: lane 0.199% and 0.166%, top 0.633% and 0.536% (VDD, VSS), sum 0.83% against
+       3%, but the check took the lanes' supply pins as not joined by the top's grid. That was a fault
+       of the check (design review row 27); with the fix at ``5c23613`` the same placed data gives the
+       same drops and PASS, all 448 M6 pin shapes of the lanes joined. Maps ``ir_place_hte_VDD.png``
+       and ``ir_place_hte_lane_VDD.png``
      - placed databases with their grids (estimate, typical SRAM power)
    * - SLVT share (``scripts/vt_share``)
      - PASS: 6.3% lane, 16.7% top, 8.7% over the design

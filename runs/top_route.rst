@@ -129,3 +129,93 @@ M4 and M6 tracks taken back from the supply grid, and to balance the west block'
 
 Setup is at SS with the flow's own timing, hold at FF. The sign-off run on top-route-a is in
 *Sign-off runs*.
+
+Back to the 20 um band
+----------------------
+
+The runs below (commit ``0cc7d4c`` and the placement change after it) rebuilt the top on the lanes of
+lane-route-e with the 20 um band, so the strip is 1,801.440 x 139.860 um again. Each change follows a count
+in *Band net count* or a clock report, and each was judged at global route.
+
+Band and west edge. The count on top-route-a showed 1,052 nets across the west block's edge, of which 564
+were the west block's own logic legalized east of it and 160 were scan nets, with the glean bus crossing
+each channel twice. The lanes' scan ports now stand under the lanes, the west block's fence stops 10 um
+short of lane 0, logic cells go with the registers they drive, and under the lanes only every fifth M5
+strap pair of the grid is kept. The channels are 4.32 um, which leaves the west block 120.96 um at 30%.
+After the tree of top-route-b, 467 nets cross the west edge and about 370 each channel.
+
+Clock. The tree below each clock gate is built on its own. With each gate's registers traced (a one-off
+listing of the 305 gates of the west block), the gates' clock pins were reached within 39 ps of one
+another, but a gate of 141 registers (a CAM entry's key, a drop-queue slot) clocked them up to 190 ps after
+its pin, 35 um away from them, where a gate of 12 took 60 ps. Every gate now stands at its registers, a
+gate of more than 24 registers is cloned to 20, each node has a register tap and a gate tap, and the
+groups of a node are delayed to its latest within 10 ps at SS. The first version chased the latest group of
+every round and crept 7 ps later a round; the target is now the first round's latest group, with at most
+two thirds of a gap per round. The west block has a node of its own, fed from the trunk where it comes
+level with lane 0: delaying lane 0 to the west block instead put station 0 87 ps after station 1.
+
+::
+
+   cts: node w, round 0: 515 groups from 520.2 to 645.2 ps at SS, target 645.2 ps
+   cts: node w, round 4: 515 groups from 632.6 to 651.5 ps at SS, target 642.6 ps
+   cts: west block registers at 563.4 ps, lane 0 registers at 562.9 ps at SS, gap -0.5 ps
+
+After the tree and repair of top-route-b, only the ``reqN_ready`` ports missed setup (-35 to -115 ps, design
+review row 25), against -142 ps on the west block's paths in top-route-a, and hold was -9.3 ps at FF with
+2,939 hold cells instead of 8,737 in the first version of the balancing.
+
+Global route. A quarter of every layer is held back now, since with none held back the 30 um band had passed
+global routing and then failed in detail. At that setting the first 20 um try, with the west block's logic
+still spilling east, overflowed on 496 edges between x = 100 and 160 um. top-route-b left 11 edges over by
+one or two tracks, all in the middle of the west block where the CAM's compare logic stands, and none in
+the band; setup after repair was +1.1 ps but for the ``reqN_ready`` ports (-129.2 ps). The flow stops short
+of detailed routing on any congested edge, so top-route-b stopped there.
+
+Detailed routing, by hand on top-route-b's global route, to learn what the band does in detail: it ended at
+5,348 violations after its repair rounds, and 5,264 of them are shorts on M5 and M6 between the top's wires
+and the lane at the lanes' south edge, one or two at every south pin. The lane's abstract covers the whole
+lane with obstructions on M1 to M6, over its own pins and 0.023 um past its edge, so the router can't reach
+a lane pin without touching the obstruction. The band itself routed: the other 84 violations are scattered.
+
+::
+
+   Viol/Layer          M2     M3     V3     M4     V4     M5     V5     M6     V6
+   Short                5      1      0      4      0   2857      0   2432      0
+   at ( 799.19 19.84 ) - ( 800.55 20.07 ): pins or wires hemmed in by obstructions or supply wires
+
+The lane's abstract is to leave its pins open in the obstructions, with room to reach them from the band;
+its pins and its wires next to them stay where they are.
+
+top-route-c places at a density of 0.50 instead of 0.60, to spread the CAM's logic. The west block's
+congestion went away, and global routing left 3 congested edges at the first pass and 5 over by one or two
+tracks after repair: two in the band (x = 692 and 1,308 um), one at the ``req4_ready`` port on the north
+edge, and two at lane clock pins, where the trunk's wide wires meet the lane's south edge. Setup after
+repair was -1.4 ps but for the ``reqN_ready`` ports (-63.4 ps), and hold -23.3 ps at FF. The flow stopped
+short of detailed routing again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 12 12 12 12 10
+
+   * - Run
+     - Change
+     - Placed (ps)
+     - Tree (ps)
+     - Global route (ps)
+     - Routed (ps)
+     - Violations
+   * - top-route-b
+     - 20 um band, scan ports under the lanes, thinned band grid, west block at 30%, clock gates cloned
+       and balanced, west node
+     - 43.6
+     - -114.6 (reqN_ready only)
+     - +1.1, reqN_ready -129.2, 11 edges over
+     - by hand
+     - 5,348 (5,264 at lane pins)
+   * - top-route-c
+     - as b, placement density 0.50
+     - 
+     - -55.1 (reqN_ready only)
+     - -1.4, reqN_ready -63.4, 3 edges over
+     - stopped
+     - 

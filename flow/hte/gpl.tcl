@@ -117,7 +117,9 @@ dict for {name group} $groups {
 
 # Place
 # The netlist is left as it is until the fences are gone, so that no new cell has to find room outside them.
-global_placement -timing_driven -density 0.60 -keep_resize_below_overflow 0
+# At a density of 0.60 the CAM's compare logic in the middle of the west block was the only place where
+# global routing stayed over capacity (top-route-b, 1 or 2 tracks on 45 gcell edges), so it is spread to 0.50.
+global_placement -timing_driven -density 0.50 -keep_resize_below_overflow 0
 
 # Take the fences away
 # They only steer global placement. Legalization keeps every cell outside a fence out of it, so the

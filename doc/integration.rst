@@ -32,18 +32,19 @@ orientation.
      - 1,814.832
      - 139.860
      - 253,822
-   * - ``hte`` as routed in top-route-a
-     - 1,831.248
-     - 149.850
-     - 274,413
+   * - ``hte`` as placed in top-route-b and c
+     - 1,801.440
+     - 139.860
+     - 251,949
    * - ``hte_lane`` (lane-route-e)
      - 204.768
      - 119.880
      - 24,548
 
-The routed top of top-route-a is 9.99 um too tall, because its band is 30 um instead of 20 um. That breaks
-the abutment and is an open fault. Take the size from the ``SIZE`` line of the block's LEF in each hand-off
-rather than from this table.
+The top is 139.86 um tall, as the abutment requires, with a 20 um band and 4.32 um channels (top-route-b
+and c). It is not yet routed in detail at that height, so the pin positions, views and figures that this
+guide takes from a routed top come from top-route-a, whose 30 um band made it 149.85 um tall. Take the size
+from the ``SIZE`` line of the block's LEF in each hand-off rather than from this table.
 
 The block routes signals on M2 to M7 and uses M8 and M9 for its supply straps only. Its abstract
 obstructs M1 to M9 over the whole strip, so no wire of yours can cross it.

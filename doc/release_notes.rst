@@ -8,6 +8,11 @@ Release 1.0 delivers the host table engine (``hte``) as a hard block in ASAP7 fo
 with its lane partition (``hte_lane``) placed eight times inside it, and the views that ``make handoff``
 collects for the team that places it (*Host table engine integration*, section Hand-off).
 
+Release 1.0 has not been made. These notes are kept with the design as it stands and are to be brought to
+the release commit's figures when it is made; the figures of the top below come from top-route-a, whose
+30 um band the top has since left for the 20 um band that the abutment requires (top-route-b and c, see
+the README).
+
 As it stands, the design is not signed off at the top. The lane passes its whole sign-off, while the
 top's whole sign-off fails on its unfinished routing, and the open items below decide whether the top can
 be handed off. The figures are those recorded today, each with the run that made it.

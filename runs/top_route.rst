@@ -186,6 +186,19 @@ a lane pin without touching the obstruction. The band itself routed: the other 8
 The lane's abstract is to leave its pins open in the obstructions, with room to reach them from the band;
 its pins and its wires next to them stay where they are.
 
+The project's clock-gate report (``make clock-groups``, placement estimate with OpenROAD's wire model) on
+top-route-c's tree puts the west block's 9,025 registers in 515 groups within 26.5 ps at SS and 25.6 ps at
+FF, against 203.2 ps and 118.0 ps on top-route-a. It still fails on 3 of 156 register pairs: one in the
+west block (36.9 ps), ``u_grant.gv_valid`` to station 0's ``gl_grant`` (95.1 ps) and one in band 2 (31.6
+ps). The report's own wire model gives the lanes' and stations' arrivals up to 100 ps apart from the
+flow's, so the band figures are to be read again on routed parasitics:
+
+::
+
+   region west clk: 9025 registers in 515 groups, 838.4 to 864.9 ps, spread 26.5 ps, group means 25.9 ps apart
+   CLOCK GROUPS FAIL hte: 3 of 156 register pairs more than 30 ps apart at SS, worst 95.1 ps from
+   u_grant.gv_valid$_DFF_P_ (west) to g_station[0].u_station.gl_grant$_DFF_P_ (band0)
+
 top-route-c places at a density of 0.50 instead of 0.60, to spread the CAM's logic. The west block's
 congestion went away, and global routing left 3 congested edges at the first pass and 5 over by one or two
 tracks after repair: two in the band (x = 692 and 1,308 um), one at the ``req4_ready`` port on the north

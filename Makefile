@@ -79,6 +79,8 @@ lane-place: lane-gpl
 lane-abstract: lane-final
 	$(call stage,$(LANE)/views/hte_lane_ss.lib,$(LANE)/6_final.odb constraints/hte_lane.sdc constraints/hte_lane_func.sdc $(COMMON_FLOW) flow/hte_lane/abstract.tcl,\
 	  VIEW_CORNER=ss $(call layout_env,hte_lane,$(LANE)) $(call layout,flow/hte_lane/abstract.tcl,$(LANE)/logs/6_abstract_ss.log))
+	$(call stage,$(LANE)/views/hte_lane.lef,$(LANE)/views/hte_lane_cover.lef flow/hte_lane/lef_windows.py,\
+	  python3 flow/hte_lane/lef_windows.py $(LANE)/views/hte_lane_cover.lef $(LANE)/views/hte_lane.lef M5)
 	$(call stage,$(LANE)/views/hte_lane_tt.lib,$(LANE)/6_final.odb constraints/hte_lane.sdc constraints/hte_lane_func.sdc $(COMMON_FLOW) flow/hte_lane/abstract.tcl,\
 	  VIEW_CORNER=tt $(call layout_env,hte_lane,$(LANE)) $(call layout,flow/hte_lane/abstract.tcl,$(LANE)/logs/6_abstract_tt.log))
 	$(call stage,$(LANE)/views/hte_lane_ff.lib,$(LANE)/6_final.odb constraints/hte_lane.sdc constraints/hte_lane_func.sdc $(COMMON_FLOW) flow/hte_lane/abstract.tcl,\

@@ -47,6 +47,9 @@ step floorplan-bad make check-floorplan-bad
 step scan-shift-lane make scan-shift-lane
 step scan-shift-bad make scan-shift-bad
 
+# pin windows of the lane's abstract, on good and damaged inputs
+step lef-windows-bad tests/lef_windows_bad.sh
+
 # early sign-off of both levels
 step early make early-ci
 

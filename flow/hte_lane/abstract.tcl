@@ -36,6 +36,6 @@ puts [format "abstract: registers' mean clock arrival %.1f ps at %s" $arrival $c
 write_timing_model -corner $corner -library_name hte_lane_$corner -cell_name hte_lane $results/views/hte_lane_$corner.lib
 puts "abstract: wrote $results/views/hte_lane_$corner.lib"
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $results/views/hte_lane.lef
-  puts "abstract: wrote $results/views/hte_lane.lef"
+  write_abstract_lef -bloat_occupied_layers $results/views/hte_lane_cover.lef
+  puts "abstract: wrote $results/views/hte_lane_cover.lef"
 }

@@ -39,24 +39,12 @@ estimate_parasitics -global_routing
 puts [format "grt: before repair, setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps at FF" \
   [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff]]
 
-# Repair on global-route parasitics
-# Two rounds, because the nets that the first round changes take new routes around the crowded corners
-# of the macros.
-for {set round 1} {$round <= 2} {incr round} {
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 10
-  repair_timing -hold -hold_margin 5
-  use_mode shift
-  estimate_parasitics -global_routing
-  repair_timing -hold -hold_margin 5
-  use_mode func
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  puts [format "grt: round %d, setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps at FF" $round \
-    [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff]]
-}
+# Leave repair to the routed layout
+# The first global route of the lane leaves no overflow, but repair on its parasitics (two rounds, with
+# setup repair) left 4,000 to 5,000 overflowed edges, which the detailed router cleared only by luck:
+# lane-route-e routed clean, while lane-route-f and lane-route-h, one pin more each, ended at 92,490 and
+# 83,931 violations. Routed from the first global route, the same placement left 0 violations, and the
+# repair rounds on extracted parasitics below closed setup and hold (lane-route-i).
 
 # Report global-route timing
 estimate_parasitics -global_routing

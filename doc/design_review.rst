@@ -259,11 +259,14 @@ recorded in ``runs/``, and those marked planned have not been made yet.
        38 fF and the ``reqN_ready`` ports miss their 400 ps budget by 35 to
        130 ps. The top can't repair the net, which joins a lane pin to a port.
      - medium
-     - Open. The station needs a ready of its own from the lane, on the
-       lane's south edge, but a copy placed there made the lane unroutable
-       (lane-route-f), so the lane first needs routing room there. Listed in
-       signoff/pending.
-     - top clock tree and global route (top-route-b)
+     - The lane gives the station a copy of ``req_ready`` (``stat_ready``)
+       on its south edge, and the station reads that, so the port net joins
+       the lane pin to the port alone. The request pins can't be reached from
+       the top anyway, except by the port above them, because the lane's M6
+       covers the edge there. The copy is placed in the free gap east of the
+       clock pin, and every other lane pin keeps its place. The first try
+       (lane-route-f) spread it among the result pins, which moved them all.
+     - lane and top routing (lane-route-h, top-route-d)
    * - 26
      - The lane meets hold at FF by 1.0 ps on its own. Flat timing of a
        hierarchy on this kit can read hold inside a block some ps worse

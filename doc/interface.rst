@@ -1451,6 +1451,11 @@ top connects them straight through.
      - 300 ps
      - pulse per read that found an uncorrectable word, with the same
        timing
+   * - ``stat_ready``
+     - out
+     - 1
+     - 300 ps
+     - copy of ``req_ready`` on the south edge for the band station
    * - ``scan_en``
      - in
      - 1

@@ -128,7 +128,12 @@ set middle [expr {$width / 2}]
 spread_pins [ports_matching {wr_valid wr_op* wr_way wr_bucket* wr_word* wr_half wr_vrf* wr_ipv6 wr_key* wr_nh*}] 0 0 [expr {0.35 * $width}]
 spread_pins [ports_matching {rst_n scan_en scan_in*}] 0 [expr {0.35 * $width}] [expr {$middle - 1}]
 place_pin -pin_name clk -layer M5 -location [list [expr {0.012 + round(($middle - 0.012) / 0.048) * 0.048}] 0] -force_to_die_boundary
-spread_pins [ports_matching {res_* wr_done stat_* scan_out*}] 0 [expr {$middle + 1}] [expr {0.6 * $width}]
+spread_pins [ports_matching {res_* wr_done stat_gnq stat_ecc_* scan_out*}] 0 [expr {$middle + 1}] [expr {0.6 * $width}]
+
+# Place the band's ready copy next to the clock
+# It sits in the gap east of the clock pin, so that the other pins keep the places that the routed lane
+# was closed with.
+place_pin -pin_name stat_ready -layer M5 -location [list [expr {0.012 + round(($middle + 0.48 - 0.012) / 0.048) * 0.048}] 0] -force_to_die_boundary
 spread_pins [ports_matching {gl_*}] 0 [expr {0.6 * $width}] $width
 
 # Check every port is placed

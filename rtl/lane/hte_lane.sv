@@ -39,6 +39,7 @@ module hte_lane
   output logic                stat_gnq,
   output logic                stat_ecc_single,
   output logic                stat_ecc_double,
+  output logic                stat_ready,
 
   input  logic                scan_en,
   input  logic [LANE_CHAINS-1:0] scan_in,
@@ -484,6 +485,11 @@ module hte_lane
     .ready(req_ready),
     .done(wr_done)
   );
+
+  // Copy the ready to the band
+  // The request pins are on the north edge, where the top can reach them only from the port above, so
+  // the band station takes its own copy from the south edge.
+  assign stat_ready = req_ready;
 
   // glean queue and port
   hte_lane_glean_queue u_glean (

@@ -147,6 +147,7 @@ module hte
   logic             stat_gnq [LANES];
   logic             stat_ecc_single [LANES];
   logic             stat_ecc_double [LANES];
+  logic [LANES-1:0] stat_ready;
 
   // core reset and readiness
   logic             core_rst_n;
@@ -656,7 +657,7 @@ module hte
       .glean_vrf_out     (glean_vrf[lane]),
       .glean_ipv6_out    (glean_ipv6[lane]),
       .glean_key_out     (glean_key[lane]),
-      .req_ready         (req_ready[lane]),
+      .req_ready         (stat_ready[lane]),
       .ready_in          (ready_chain[lane+1]),
       .ready_out         (ready_chain[lane]),
       .stat_gnq          (stat_gnq[lane]),
@@ -732,6 +733,7 @@ module hte
     .stat_gnq       (stat_gnq[0]),
     .stat_ecc_single(stat_ecc_single[0]),
     .stat_ecc_double(stat_ecc_double[0]),
+    .stat_ready     (stat_ready[0]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[TOP_CHAINS + 0 * LANE_CHAINS +: LANE_CHAINS]),
     .scan_out       (scan_out[TOP_CHAINS + 0 * LANE_CHAINS +: LANE_CHAINS])
@@ -769,6 +771,7 @@ module hte
     .stat_gnq       (stat_gnq[1]),
     .stat_ecc_single(stat_ecc_single[1]),
     .stat_ecc_double(stat_ecc_double[1]),
+    .stat_ready     (stat_ready[1]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[TOP_CHAINS + 1 * LANE_CHAINS +: LANE_CHAINS]),
     .scan_out       (scan_out[TOP_CHAINS + 1 * LANE_CHAINS +: LANE_CHAINS])
@@ -806,6 +809,7 @@ module hte
     .stat_gnq       (stat_gnq[2]),
     .stat_ecc_single(stat_ecc_single[2]),
     .stat_ecc_double(stat_ecc_double[2]),
+    .stat_ready     (stat_ready[2]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[TOP_CHAINS + 2 * LANE_CHAINS +: LANE_CHAINS]),
     .scan_out       (scan_out[TOP_CHAINS + 2 * LANE_CHAINS +: LANE_CHAINS])
@@ -843,6 +847,7 @@ module hte
     .stat_gnq       (stat_gnq[3]),
     .stat_ecc_single(stat_ecc_single[3]),
     .stat_ecc_double(stat_ecc_double[3]),
+    .stat_ready     (stat_ready[3]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[TOP_CHAINS + 3 * LANE_CHAINS +: LANE_CHAINS]),
     .scan_out       (scan_out[TOP_CHAINS + 3 * LANE_CHAINS +: LANE_CHAINS])
@@ -880,6 +885,7 @@ module hte
     .stat_gnq       (stat_gnq[4]),
     .stat_ecc_single(stat_ecc_single[4]),
     .stat_ecc_double(stat_ecc_double[4]),
+    .stat_ready     (stat_ready[4]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[TOP_CHAINS + 4 * LANE_CHAINS +: LANE_CHAINS]),
     .scan_out       (scan_out[TOP_CHAINS + 4 * LANE_CHAINS +: LANE_CHAINS])
@@ -917,6 +923,7 @@ module hte
     .stat_gnq       (stat_gnq[5]),
     .stat_ecc_single(stat_ecc_single[5]),
     .stat_ecc_double(stat_ecc_double[5]),
+    .stat_ready     (stat_ready[5]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[TOP_CHAINS + 5 * LANE_CHAINS +: LANE_CHAINS]),
     .scan_out       (scan_out[TOP_CHAINS + 5 * LANE_CHAINS +: LANE_CHAINS])
@@ -954,6 +961,7 @@ module hte
     .stat_gnq       (stat_gnq[6]),
     .stat_ecc_single(stat_ecc_single[6]),
     .stat_ecc_double(stat_ecc_double[6]),
+    .stat_ready     (stat_ready[6]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[TOP_CHAINS + 6 * LANE_CHAINS +: LANE_CHAINS]),
     .scan_out       (scan_out[TOP_CHAINS + 6 * LANE_CHAINS +: LANE_CHAINS])
@@ -991,6 +999,7 @@ module hte
     .stat_gnq       (stat_gnq[7]),
     .stat_ecc_single(stat_ecc_single[7]),
     .stat_ecc_double(stat_ecc_double[7]),
+    .stat_ready     (stat_ready[7]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[TOP_CHAINS + 7 * LANE_CHAINS +: LANE_CHAINS]),
     .scan_out       (scan_out[TOP_CHAINS + 7 * LANE_CHAINS +: LANE_CHAINS])

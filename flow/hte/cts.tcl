@@ -178,10 +178,15 @@ if {[llength [$clock_net getITerms]] != 1} {
 }
 
 # Route the trunk wide
-# Double width and spacing on the trunk nets, which run up to 110 um along the band.
+# Double width and spacing on the trunk nets, which run up to 110 um along the band. The last net to
+# each lane pin keeps the default rule: it is a short rise from the node, and the lane's pin window has
+# room for one plain wire only, which left three wires' demand in one track under the pins of lanes 2
+# and 7 (top-route-c).
 create_ndr -name clock_trunk -spacing {M2:M7 *2} -width {M2:M7 *2}
 foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+  if {![string match clk_lane_*_net [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
 }
 global_connect
 detailed_placement

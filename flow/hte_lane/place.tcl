@@ -23,6 +23,17 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -case_ports
 
+# Keep the port buffers
+# Setup repair rebuilds cones of logic, and one rebuilt cone took in the buffer of wr_nh[7], so that the
+# port met logic directly (sign-off's port buffer check, lane-route-j). The nets between the ports and
+# their buffers are fixed from here on; the clock port's net stays free for the tree.
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {$name ne "clk"} {
+    set_dont_touch [get_nets -of_objects $port]
+  }
+}
+
 # Legalize
 detailed_placement
 improve_placement

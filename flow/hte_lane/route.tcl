@@ -60,9 +60,13 @@ detailed_route -output_drc $reports/5_3_route_drc.rpt -verbose 1
 
 # Repair on extracted parasitics
 # Each mode repairs in turn, hold at both corners, and the router mends the wires after each round.
-repair_routed -setup_margin 0 -hold_margin 4 -extract_args [list -ext_model_file $rules]
+# Sign-off read the routed lane 6 ps worse in setup and 5 ps worse in hold than these rounds did
+# (lane-route-i), and flat timing of the hierarchy reads hold inside a block a few ps worse again, so the
+# rounds aim at 10 ps of setup and 8 ps of hold. Setup repair keeps the port buffers, one of which
+# (wr_nh[7]) it had taken out.
+repair_routed -setup_margin 10 -hold_margin 8 -repair_args {-skip_buffer_removal} -extract_args [list -ext_model_file $rules]
 use_mode shift
-repair_routed -skip_design -hold_margin 4 -extract_args [list -ext_model_file $rules]
+repair_routed -skip_design -hold_margin 8 -extract_args [list -ext_model_file $rules]
 use_mode func
 
 # Repair the slews of the scan_en tree

@@ -122,9 +122,6 @@ proc trunk_branch {name x input pins} {
     set top_net($index) [trunk_buffer clk_top_$index $middle $net]
     set tap_net($index) [trunk_buffer clk_tap_$index $middle $top_net($index)]
     set gate_net($index) [trunk_buffer clk_gate_$index $middle $top_net($index)]
-    if {$index == 0} {
-      west_node $middle $net
-    }
     return
   }
   set node [trunk_buffer ${name} $middle $net]
@@ -143,6 +140,25 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 trunk_branch clk_trunk $clock_x $clock_net $lane_pins
+
+# Feed the west block from the clock pin
+# The west block's registers stand behind deeper gated trees than the lanes', so its node has to be reached
+# ahead of lane 0's. It hangs on the clock pin through repeaters of its own, at most 110 um apart, and the
+# lanes' trunk is delayed behind the branch point where the west block is late. Fed from lane 0's node and
+# then from ever further up the trunk, the west block ended on a wire of some 400 um whose delay did not
+# shrink at FF like the cells' did, so it was clocked 40 ps after the port budgets' reference at SS and
+# 190 ps after it at FF, and hold repair at FF cost 130 ps of setup at SS (top-route-d).
+set trunk_root [lindex $trunk_buffers 0]
+set west_edge [tcl::mathfunc::min {*}[lmap inst [macro_insts] {[$inst getBBox] xMin}]]
+set west_middle [expr {$west_edge / 2}]
+set segments [expr {max(1, int(ceil(abs($clock_x - $west_middle) / $repeater_span)))}]
+set net $clock_net
+for {set segment 1} {$segment < $segments} {incr segment} {
+  set at [expr {round($clock_x + ($west_middle - $clock_x) * double($segment) / $segments)}]
+  set net [trunk_buffer clk_west_r$segment $at $net]
+}
+west_node $west_middle $net
+puts "cts: west block fed from the clock pin through [expr {$segments - 1}] repeaters"
 puts "cts: trunk of [llength $trunk_buffers] buffers from the clock pin to $lane_count lane pins"
 
 # Hang the top's registers on the nearest lane node
@@ -173,8 +189,8 @@ foreach iterm $sinks {
 dict for {index count} [lsort -stride 2 -dictionary -index 0 $moved] {
   puts "cts: $count clock pins on node $index"
 }
-if {[llength [$clock_net getITerms]] != 1} {
-  fail "clk still drives [expr {[llength [$clock_net getITerms]] - 1}] pins besides the trunk"
+if {[llength [$clock_net getITerms]] != 2} {
+  fail "clk still drives [expr {[llength [$clock_net getITerms]] - 2}] pins besides the trunk and the west block's feed"
 }
 
 # Route the trunk wide
@@ -543,11 +559,10 @@ puts "cts: $delay_count delay buffers added to match the stations to their lanes
 
 # Match the west block to lane 0
 # The west block's registers exchange data with lane 0's station, which runs with lane 0 and with the
-# stations east of it. Its node is fed from the trunk one stage further up at a time while it is late,
-# and delayed by buffers in front of its node while it is early. Delaying lane 0 instead put its
-# station 87 ps after station 1.
+# stations east of it. While the west block is late, the lanes' trunk is delayed behind its root, which
+# moves every lane, station and the east block together; while it is early, its own node is delayed.
+# Delaying lane 0 alone put its station 87 ps after station 1.
 set lane0_iterm [lindex [lindex $lane_pins 0] 1]
-set feed [$block findInst clk_west_feed]
 for {set round 0} {$round < 12} {incr round} {
   lassign [clock_loads $tap_net(w)] west_pins
   lassign [clock_loads $gate_net(w)] - west_gates
@@ -563,26 +578,14 @@ for {set round 0} {$round < 12} {incr round} {
   if {abs($gap) <= 10.0} {
     break
   }
+  set count [expr {max(1, min(6, int(0.67 * abs($gap) / $buffer_delay)))}]
   if {$gap < 0} {
-    set input [$feed findITerm A]
-    set upstream NULL
-    foreach iterm [[$input getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set upstream [$iterm getInst]
-      }
-    }
-    if {$upstream eq "NULL" || ![string match clk_trunk* [$upstream getName]]} {
-      puts "cts: the west block's node is at the trunk's root and still late"
-      break
-    }
-    $input disconnect
-    $input connect [[$upstream findITerm A] getNet]
-    puts "cts: west block's node now fed ahead of [$upstream getName]"
+    delay_clock_pin [$trunk_root findITerm A] $count
+    puts "cts: lanes' trunk delayed by $count buffers"
   } else {
-    set count [expr {max(1, min(6, int(0.67 * $gap / $buffer_delay)))}]
     delay_clock_pin [[driver_of $top_net(w)] findITerm A] $count
-    incr delay_count $count
   }
+  incr delay_count $count
   global_connect
   detailed_placement
   estimate_parasitics -placement

@@ -47,36 +47,50 @@ proc use_mode {mode} {
 # The band under the lanes carries every signal along the strip on M2, M4 and M6, and next to the west block
 # it is short of tracks. The route goes on with the overflow, which is reported, so that detailed routing and
 # sign-off show where the layout fails.
-# A quarter of every layer's tracks is held back for pin access and the detailed router's detours. With
+# A share of every layer's tracks is held back for pin access and the detailed router's detours. With
 # none held back, a 30 um band passed global routing with 2 congested edges and then kept 27,099
-# violations in detailed routing.
-set_global_routing_layer_adjustment M2-M7 0.25
+# violations in detailed routing, most of them at lane pins that the lane's abstract had covered. With
+# the pins opened, a quarter held back left 100 edges over by one or two tracks (top-route-d), and the
+# detailed router still closed that route with 0 violations in 15 s. 15% held back left 21 edges over by
+# one track in the band, so 10% is held back.
+set adjustment 0.10
+set_global_routing_layer_adjustment M2-M7 $adjustment
+file delete $reports/5_2_grt_congestion.rpt
 global_route -congestion_report_file $reports/5_2_grt_congestion.rpt -verbose -allow_congestion
-set channel [open $reports/5_2_grt_congestion.rpt]
-set overflow [regexp -all -line {^violation type} [read $channel]]
-close $channel
-puts "grt: $overflow congested gcell edges after global routing"
+
+# Count the edges over their full track count
+# The report gives each edge's capacity less the share held back. An edge over that share alone still
+# has free tracks, and only an edge over its full count is overflow. The router writes no report where no
+# edge is over the share.
+set report ""
+if {[file exists $reports/5_2_grt_congestion.rpt]} {
+  set channel [open $reports/5_2_grt_congestion.rpt]
+  set report [read $channel]
+  close $channel
+} else {
+  puts "grt: no congestion report written, so no edge is over the capacity left for global routing"
+}
+set congested 0
+set overflow 0
+foreach {- capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $report] {
+  incr congested
+  if {$usage > int($capacity / (1.0 - $adjustment))} {
+    incr overflow
+  }
+}
+if {$congested != [regexp -all -line {^violation type} $report]} {
+  fail "cannot read the capacity of every edge in $reports/5_2_grt_congestion.rpt"
+}
+puts "grt: $congested gcell edges over the capacity left for global routing, $overflow over their full track count"
 estimate_parasitics -global_routing
 puts [format "grt: before repair, setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps at FF" \
   [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff]]
 
-# Repair on global-route parasitics
-# Two rounds, because the nets that the first round changes take new routes along the band.
-for {set round 1} {$round <= 2} {incr round} {
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 10
-  repair_timing -hold -hold_margin 5
-  use_mode shift
-  estimate_parasitics -global_routing
-  repair_timing -hold -hold_margin 5
-  use_mode func
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  puts [format "grt: round %d, setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps at FF" $round \
-    [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff]]
-}
+# Leave repair to the routed layout
+# On top-route-c, repair on global-route parasitics took hold at FF from -14.3 to -23.3 ps and won no
+# setup, while its rerouting overflowed 13,141 edges before the router spread them again. The lane's
+# routing showed the same overflow deciding whether detailed routing closes, so both levels now route
+# in detail from their first global route and repair on the routed layout.
 
 # Report global-route timing
 estimate_parasitics -global_routing
@@ -88,23 +102,9 @@ write_db $results/5_2_grt.odb
 puts "grt: saved $results/5_2_grt.odb"
 
 # Stop short of detailed routing on a layout that can't close
-# Detailed routing starts only with no congested edge and setup within 5% of the period. The reqN_ready
-# ports are judged apart: each is driven by the lane's own small output cell, which the top can't repair,
-# and they stay open until the lane gives the station a ready of its own.
-set ready_ports [get_ports req*_ready]
-set ready_paths [find_timing_paths -path_delay max -corner ss -to $ready_ports -sort_by_slack -group_path_count 1]
-set other_paths [find_timing_paths -path_delay max -corner ss -to [all_registers -data_pins] -sort_by_slack -group_path_count 1]
-set outputs {}
-foreach port [all_outputs] {
-  if {![string match req*_ready [get_full_name $port]]} {
-    lappend outputs $port
-  }
-}
-set other_outputs [find_timing_paths -path_delay max -corner ss -to $outputs -sort_by_slack -group_path_count 1]
-set setup_wns [tcl::mathfunc::min {*}[lmap path [concat $other_paths $other_outputs] {get_property $path slack}]]
-set ready_wns [tcl::mathfunc::min {*}[lmap path $ready_paths {get_property $path slack}]]
-puts [format "grt: %d congested gcell edges at the first global route, setup WNS %.1f ps after repair, %.1f ps at the reqN_ready ports" \
-  $overflow $setup_wns $ready_wns]
+# Detailed routing starts only with no congested edge and setup within 5% of the period.
+set setup_wns [worst_slack -max -corner ss]
+puts [format "grt: %d gcell edges over their full track count at the first global route, setup WNS %.1f ps" $overflow $setup_wns]
 if {$overflow > 0 || $setup_wns < -50.0} {
   fail "global route not ready for detailed routing"
 }
@@ -115,6 +115,17 @@ detailed_route -output_drc $reports/5_3_route_drc.rpt -verbose 1
 # Repair on extracted parasitics
 # Each mode repairs in turn, hold at both corners, and the router mends the wires after each round.
 repair_routed -setup_margin 0 -hold_margin 4 -extract_args [list -ext_model_file $rules]
+
+# Repair shift hold against the functional period
+# At the shift period of 10 ns the hold repair has setup slack to burn, and on top-route-d it strung ten
+# delay cells on the release outputs, which took functional setup to -224.7 ps. Timed at 1 ns with
+# scan_en held at 1, the same paths keep the functional setup as a bound.
+set channel [open $results/hte_shift_at_func_period.sdc w]
+puts $channel "set clock_period 1000\nset apb_period 10000\nset scan_enable 1\nsource constraints/hte.sdc"
+close $channel
+read_constraints $results/hte_shift_at_func_period.sdc {STA-9735}
+set_propagated_clock [all_clocks]
+repair_routed -skip_design -hold_margin 4 -extract_args [list -ext_model_file $rules]
 use_mode shift
 repair_routed -skip_design -hold_margin 4 -extract_args [list -ext_model_file $rules]
 use_mode func

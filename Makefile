@@ -269,6 +269,16 @@ clock-groups: top-cts
 clock-groups-bad: lane-cts
 	tests/clock_groups_bad.sh $(LANE)/5_1_cts.def
 
+# The request and result ports stand on the lanes' pins with no wire or cell of the top between. The check
+# confirms that each such port overlaps its lane pin and that the lane buffers that pin itself.
+.PHONY: abutted-ports abutted-ports-bad
+
+abutted-ports: top-final
+	python3 scripts/abutted_ports/abutted_ports.py $(TOP)/6_final.def $(LANE)/views/hte_lane.lef $(LANE)/6_final.v
+
+abutted-ports-bad:
+	tests/abutted_ports_bad.sh
+
 # Sign-off from a clean checkout
 # Both levels are built to GDS first, then scripts/signoff.sh runs each step even after a failure.
 signoff: lane-final lane-abstract top-final

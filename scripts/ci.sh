@@ -50,6 +50,9 @@ step scan-shift-bad make scan-shift-bad
 # pin windows of the lane's abstract, on good and damaged inputs
 step lef-windows-bad tests/lef_windows_bad.sh
 
+# abutted-port check on good and damaged inputs
+step abutted-ports-bad tests/abutted_ports_bad.sh
+
 # early sign-off of both levels
 step early make early-ci
 

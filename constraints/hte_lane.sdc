@@ -23,7 +23,10 @@ set outside [at_mean_arrival clk]
 # Requests and results
 set request_inputs [get_ports {req_valid req_vrf* req_ipv6 req_key*}]
 set_input_delay {*}$outside -max 450 $request_inputs
-set_input_delay {*}$outside -min 0 $request_inputs
+# The top's request ports stand right over these pins with no cell between, so the top can't pad their
+# hold. The lane takes data up to 30 ps ahead of its mean clock arrival, the spread between the lanes and
+# the top's registers at FF after the top's routing (-18 ps into lane 4 on top-route-e).
+set_input_delay {*}$outside -min -30 $request_inputs
 set result_outputs [get_ports {req_ready res_*}]
 set_output_delay {*}$outside -max 450 $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs

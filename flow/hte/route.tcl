@@ -112,6 +112,13 @@ if {$overflow > 0 || $setup_wns < -50.0} {
 # Route in detail
 detailed_route -output_drc $reports/5_3_route_drc.rpt -verbose 1
 
+# Take the port budgets from the routed tree
+# The constraints pick the register at the mean clock arrival when they are read. Read at the start, on
+# the tree's estimate, they kept a register that the routed tree clocks 52 ps after the mean at SS, and
+# repair chased port paths that sign-off times from the mean (top-route-f).
+extract_parasitics -for_timing -ext_model_file $rules
+use_mode func
+
 # Repair on extracted parasitics
 # Each mode repairs in turn, hold at both corners, and the router mends the wires after each round.
 repair_routed -setup_margin 0 -hold_margin 4 -extract_args [list -ext_model_file $rules]

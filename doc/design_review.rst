@@ -9,9 +9,10 @@ case were kept. The plan was reviewed twice, which gave rows 1 to 16, and
 each of those faults was fixed in the plan before the RTL was written. A
 later change to the architecture gets the same review. Rows 17 to 19 come
 from the change to three-word buckets and from the glean grant throttle,
-rows 20 and 21 from the protocol models, and rows 22 to 24 from the top's
+rows 20 and 21 from the protocol models, rows 22 to 24 from the top's
 first clock tree and routing runs and the review of the band change that
-followed them.
+followed them, and rows 25 to 31 from the runs that took the top through
+detailed routing and from reading their results.
 
 Bench runs are named by their plusargs. Placement and timing runs are
 recorded in ``runs/``, and those marked planned have not been made yet.
@@ -297,6 +298,38 @@ recorded in ``runs/``, and those marked planned have not been made yet.
        only an inverted output, taps, hold and repair buffers, and the clock
        tree. The design is not changed to fit the estimate.
      - README targets table
+   * - 29
+     - The lane's abstract covers M1 to M6 of the whole lane, its own pins
+       included, so the top's router can reach no lane pin without a
+       short: 5,264 of 5,348 violations on a detailed route of top-route-b.
+     - high
+     - The abstract opens a window in its M5 cover at each edge pin, wide
+       enough for the cover's wide-metal spacing. The lane's layout is
+       unchanged. The top then routed with 0 violations (top-route-d on).
+     - ``tests/lef_windows_bad.sh``, top detailed route
+   * - 30
+     - The west block's clock node hung on the trunk four stages up, on a
+       wire of some 400 um. Its delay does not shrink at FF as the cells'
+       does, so the west block was clocked 41 ps after the port reference
+       at SS and 194 ps after it at FF, and hold repair cost 130 ps of
+       setup on its ports.
+     - high
+     - The west block is fed from the clock pin through repeaters of its
+       own, and the lanes' trunk is delayed behind its root while the west
+       block is late, so both branches are built of cells and scale alike
+       (top-route-e on).
+     - top clock tree in *Top clock tree and routing*
+   * - 31
+     - The request and result ports stand on the lane pins with no wire or
+       cell of the top between, so the top has no port buffer of its own
+       there, the nets have no parasitics, and their hold and setup can be
+       mended only inside the lane.
+     - medium
+     - The lane buffers each of these pins and takes request data up to
+       30 ps early. Sign-off's port-buffer and parasitics checks count the
+       1,144 nets as failing; they stay open as tool rows in
+       signoff/pending, and the project's abutted-port check stands in.
+     - ``make abutted-ports``, ``tests/abutted_ports_bad.sh``
 
 Rows 20 and 21 come from the protocol models (see the *Protocol models*), which also confirmed fourteen scenarios that the bench
 run ``+test=model`` replays.

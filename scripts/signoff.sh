@@ -54,6 +54,10 @@ step scan-shift-top env SHIFT_NETLIST=build/hte/6_final.v SHIFT_LANE_NETLIST=bui
 # reset from unknown state
 step xcheck scripts/xcheck/run_xcheck.sh hte_lane hte
 
+# request and result ports on their lane pins, buffered inside the lane
+step abutted-ports python3 scripts/abutted_ports/abutted_ports.py build/hte/6_final.def \
+  build/hte_lane/views/hte_lane.lef build/hte_lane/6_final.v
+
 # the strip's floorplan on the routed top
 step floorplan-top scripts/check_strip/run_check_strip.sh final
 

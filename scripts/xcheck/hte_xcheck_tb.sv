@@ -370,6 +370,7 @@ module hte_lane_xcheck_tb;
   wire  stat_gnq;
   wire  stat_ecc_single;
   wire  stat_ecc_double;
+  wire  stat_ready;
 
   watch_list core = new();
 
@@ -391,6 +392,7 @@ module hte_lane_xcheck_tb;
       `LOOK(core, stat_gnq);
       `LOOK(core, stat_ecc_single);
       `LOOK(core, stat_ecc_double);
+      `LOOK(core, stat_ready);
       `LOOK_IF(core, res_valid, res_nh);
       `LOOK_IF(core, gl_valid, gl_kind);
       `LOOK_IF(core, gl_valid, gl_vrf);

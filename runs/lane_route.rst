@@ -183,3 +183,70 @@ utilization or wider channels, is the fix to make before the lane is changed aga
      - -293.5 after round 1
      - stopped
      - 
+
+Why the lane's routing was fragile
+----------------------------------
+
+The copy of ``req_ready`` came back for design review row 25, this time in the gap east of the clock
+pin, so that every other pin kept its place (lane-route-h, commit ``d48d63a``). Detailed routing ended at
+83,931 violations again. Its first global route had no overflow at all:
+
+::
+
+   Total          3059124       1028714           33.63%             0 /  0 /  0
+
+The two rounds of repair on that route then left 5,081 and 4,031 overflowed edges, and setup on the global
+routes went from -52.2 to -106.9 ps while they did. lane-route-e had left 4,274 and 4,661 and still routed
+clean, so the lane closed or failed on how the detailed router met that overflow, not on its pins. Routed
+straight from the first global route, the same placement of lane-route-h went from 14,860 violations to
+0 in the router's first minute, and repair on the extracted wires closed setup and hold (lane-route-i).
+Both levels now leave repair to the routed layout (commit ``a4ffb6f``).
+
+The sign-off subset on lane-route-i read -3.8 ps of setup (``req_key[23]``) and -0.6 ps of hold, and found
+``wr_nh[7]`` meeting a gate with no buffer: setup repair in placement had rebuilt that port's buffer into
+its cone. The routed repair now aims at 10 ps of setup and 8 ps of hold, and the nets between the ports
+and their buffers are fixed after ``buffer_ports`` (lane-route-k). The request inputs then got the top's
+margins, described in *Top clock tree and routing* (lane-route-l and lane-route-m).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Global route (ps)
+     - Router violations
+     - Flow, setup / hold (ps)
+     - Sign-off, setup / hold (ps)
+   * - lane-route-h
+     - ``stat_ready`` beside the clock pin
+     - -106.9 after 2 rounds
+     - 83,931
+     - 
+     - 
+   * - lane-route-i
+     - as h, no repair on global routes
+     - -52.2
+     - 0
+     - 2.3 / 4.2
+     - -3.8 / -0.6, ``wr_nh[7]`` unbuffered
+   * - lane-route-j
+     - routed repair aims at 10 / 8 ps
+     - -52.2
+     - 0
+     - 2.3 / 7.1
+     - 4.3 / 4.7, ``wr_nh[7]`` unbuffered
+   * - lane-route-k
+     - port nets fixed after buffering
+     - 
+     - 0
+     - 2.1 / 8.1
+     - 5.4 / 2.8
+   * - lane-route-l
+     - request inputs from 30 ps early
+     - 
+     - 0
+     - 5.1 / 8.2
+     - 5.1 / 3.7
+
+Sign-off figures of lane-route-i come from a whole run, the others from ``--only slack,electrical,corners,
+parasitics``. Every run is at seven threads.

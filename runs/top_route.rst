@@ -232,3 +232,99 @@ short of detailed routing again.
      - -1.4, reqN_ready -63.4, 3 edges over
      - stopped
      - 
+
+Routed in detail
+----------------
+
+Lane pins. The lane's abstract now opens a window in its M5 cover at each edge pin, 72 nm wider than the pin
+on each side (the wide-metal spacing of the cover) and from the cover's outer edge to 72 nm past the pin's
+inner end (``flow/hte_lane/lef_windows.py``). The lane's layout is unchanged. A detailed route of
+top-route-c's global route with the windowed abstract left no violation at any south pin. The request
+pins on the north edge stay reachable only from the ports above them, since the lane's M6 runs along that
+edge, which is why the band station now reads ``stat_ready`` from the south edge (design review row 25).
+
+Global route. With the windows, a quarter of the tracks held back left 100 edges over by one or two
+tracks (top-route-d), and a detailed route of that global route by hand still closed with 0 violations in
+15 s. 15% left 21 edges over by one track, and 10% one edge one track over a capacity that still had free
+tracks. The flow now holds back 10% and counts as overflow only an edge over its full track count. The
+last net to each lane clock pin keeps the default rule: the double-width rule had asked for three tracks
+under the pins of lanes 2 and 7, where the window holds one.
+
+West block clock. After routing, top-route-d read -224.7 ps of setup once shift-mode hold repair had run,
+and -125.6 ps with that repair timed at the functional period. The hold buffers sat on the west block's
+ports (``rpl_key`` into ``u_learn.reply_address``), whose registers were clocked 41 ps after the port
+reference at SS and 194 ps after it at FF: the west block's node had been hung four stages up the trunk,
+on a wire of some 400 um whose delay did not shrink at FF like the cells' did. The sign-off subset on
+that top (``build/signoff/hte_pre``) showed the same wire at 858 ps of slew on ``clk_west_feed/A``.
+The west block now has repeaters of its own from the clock pin, and the lanes' trunk is delayed behind
+its root while the west block is late:
+
+::
+
+   cts: west block fed from the clock pin through 7 repeaters
+   cts: west block registers at 603.9 ps, lane 0 registers at 557.6 ps at SS, gap -46.2 ps
+   cts: lanes' trunk delayed by 2 buffers
+   cts: west block registers at 597.7 ps, lane 0 registers at 601.8 ps at SS, gap 4.1 ps
+
+The tree of top-route-e then met setup by 29.0 ps, and global routing found no congested edge.
+
+Request ports. The request ports stand on the lanes' pins with no wire or cell of the top between, so the
+top can't repair them. On top-route-e the ports into lanes 4 and 6 missed hold by up to 20.9 ps at FF
+(shift mode), and the lane now takes request data up to 30 ps before its own mean clock arrival. On
+top-route-f setup then missed by up to 28.7 ps on 17 request bits into the lanes (``req7_key[22]``), where
+the lane's padded input paths met the lanes' clock, which reads about 98 ps ahead of the port reference at
+SS after routing against 6 ps at the tree. A lane with a request budget of 480 ps in place of 450
+(lane-route-m) could not close hold on its request inputs against the 30 ps early margin (-7.6 ps after 14
+rounds of routed repair) and was stopped.
+
+The flow's routed repair had kept the port reference that the constraints picked on the tree's estimate,
+a register 52 ps after the routed mean at SS, so the constraints are now read again on the first
+extraction after detailed routing (top-route-g). Sign-off times the ports from its own reading of the
+mean, and on top-route-g it agrees with the flow: setup misses by 28.1 ps on 21 request bits into the
+lanes. The register at the mean is about 700 ps down the tree at SS, and neither its clock path nor a
+lane's shares more than the clock pin's net with the other, so the 5% derates take some 70 ps between
+them. The request paths inside the lane have 5 to 21 ps to spare against the lane's own budget of 450 ps
+and can't give the rest while they carry the hold margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 12 12 12 12 10
+
+   * - Run
+     - Change
+     - Placed (ps)
+     - Tree (ps)
+     - Global route (ps)
+     - Routed (ps)
+     - Violations
+   * - top-route-d
+     - lane-route-i views with pin windows, ``stat_ready``, no repair on global routes, 10% held back
+     - 
+     - 
+     - -37.1, 1 edge over the held-back share
+     - -224.7 (shift hold repair), -125.6 (at 1 ns)
+     - 0
+   * - top-route-e
+     - west block fed from the clock pin, lane-route-k views
+     - 
+     - +29.0, hold -18.9
+     - +19.1, no congestion
+     - +6.3, hold -20.9 at FF (request ports)
+     - 0
+   * - top-route-f
+     - lane-route-l views (request data 30 ps early)
+     - 
+     - +3.3, hold +5.5
+     - +4.2, no congestion
+     - -18.7, hold +6.3
+     - 0
+   * - top-route-g
+     - constraints read again after routing
+     - 
+     - +3.3, hold +5.5
+     - +4.2, no congestion
+     - -19.7 (flow), -28.1 (sign-off)
+     - 0
+
+Every run above is at seven threads; the flow's figures are setup at SS and hold at FF in the
+functional mode. top-route-g is the layout of the sign-off run in *Sign-off runs*.

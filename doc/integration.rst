@@ -9,8 +9,8 @@ you need the lane's own views (``hte_lane``) only to time or check the block hie
 ports do is given in the *Host table engine interface*, and the design behind them in the *Host table
 engine specification*.
 
-The block is not signed off at the top as it stands. Read `Known limits and open items`_ before you take
-any figure below as final.
+The block is not signed off at the top as it stands: three items stay open. Read `Known limits and open
+items`_ before you take any figure below as final.
 
 Placement
 ---------
@@ -32,19 +32,18 @@ orientation.
      - 1,814.832
      - 139.860
      - 253,822
-   * - ``hte`` as placed in top-route-b and c
+   * - ``hte`` as routed in top-route-g
      - 1,801.440
      - 139.860
      - 251,949
-   * - ``hte_lane`` (lane-route-e)
+   * - ``hte_lane`` (lane-route-l)
      - 204.768
      - 119.880
      - 24,548
 
-The top is 139.86 um tall, as the abutment requires, with a 20 um band and 4.32 um channels (top-route-b
-and c). It is not yet routed in detail at that height, so the pin positions, views and figures that this
-guide takes from a routed top come from top-route-a, whose 30 um band made it 149.85 um tall. Take the size
-from the ``SIZE`` line of the block's LEF in each hand-off rather than from this table.
+The top is 139.86 um tall, as the abutment requires, with a 20 um band and 4.32 um channels, and routes
+with no router violation (top-route-g). Take the size from the ``SIZE`` line of the block's LEF in each
+hand-off rather than from this table.
 
 The block routes signals on M2 to M7 and uses M8 and M9 for its supply straps only. Its abstract
 obstructs M1 to M9 over the whole strip, so no wire of yours can cross it.
@@ -118,15 +117,18 @@ output comes from one, except ``sol_ready``, which loads the solicitation regist
      - 450 ps, ``clk``
 
 That makes 1,144 pins on the north edge, 129 on the south edge, 545 on the west edge and 157 on the east
-edge, which is what the pin list of the top-route-a layout shows. ``rst_n`` and ``presetn`` are
+edge, which is what the pin list of the top-route-g layout shows. ``rst_n`` and ``presetn`` are
 asynchronous. Each is bounded to one core period up to its synchronizer and has no hold check.
 ``scan_en`` is static, 0 in functional mode and 1 in scan shift. The scan ports have 2 ns in both modes
 and, in functional mode, ten core cycles by multicycle paths.
 
 The lane's pins matter only inside the block, where the top connects them. Its 143 request pins are on
-the north edge and its other 356 pins on the south edge, all on M5. ``req_*``, ``req_ready`` and
-``res_*`` have 450 ps, and every other port 300 ps, because it talks to a band station a few tens of
-microns away. The scan ports have 300 ps in functional mode and 2 ns in scan shift.
+the north edge and its other 357 pins on the south edge, all on M5. Each request and result port of the
+block stands on its lane pin, with no wire or cell of the top between, and the lane buffers these pins
+itself. ``req_*``, ``req_ready`` and ``res_*`` have 450 ps, and the request inputs also take data up to
+30 ps before the lane's mean clock arrival. Every other port has 300 ps, because it talks to a band
+station a few tens of microns away; among them ``stat_ready``, a copy of ``req_ready`` on the south edge
+that the station reads. The scan ports have 300 ps in functional mode and 2 ns in scan shift.
 
 Every pin with its position, layer and budgets in both modes is in the pin list of the hand-off
 (`Hand-off`_).
@@ -136,14 +138,15 @@ Clock
 
 ``clk`` enters at the middle of the south edge. A balanced trunk in the band drives each lane's clock pin,
 at the middle of the lane's south edge, with equal delay, and the band stations next to a lane are
-clocked to match the lane's registers. ``pclk`` enters at the west end and serves the APB slave alone.
+clocked to match the lane's registers. The west block has its own branch of repeaters from the clock pin,
+and the lanes' trunk is delayed behind its root to match the west block to lane 0. ``pclk`` enters at the west end and serves the APB slave alone.
 It is asynchronous to ``clk``, so no relation between the two is needed.
 
 Build your clock tree to reach your registers on the block's paths at the block's insertion delay, because
-the budgets start at the block's registers. The table gives the figures recorded today.
-They come from the routed top of top-route-a and the lane views of lane-route-e, and they are to be
-refreshed from the final run, whose hand-off gives the registers' mean clock arrival of each level and
-corner at the head of its pin list.
+the budgets start at the block's registers. The figures below are the mean clock arrivals of the routed
+top of top-route-g on the flow's extraction, midway between early and late, and the lane's own figures
+from its views (lane-route-l). The hand-off gives each level's mean arrival per corner in its
+``.arrival`` files.
 
 .. list-table:: Clock insertion delay (ps)
    :header-rows: 1
@@ -155,20 +158,20 @@ corner at the head of its pin list.
      - Lane clock pin to the lane's registers
      - Run
    * - SS
-     - about 580
-     - about 320
-     - 233
-     - top-route-a, lane-route-e
+     - 722
+     - 476 to 489
+     - 229
+     - top-route-g, lane-route-l
    * - TT
-     - not recorded
-     - not recorded
-     - not recorded
-     - 
+     - 546
+     - 361 to 370
+     - 172
+     - top-route-g, lane-route-l
    * - FF
-     - not recorded
-     - not recorded
-     - not recorded
-     - 
+     - 448
+     - 296 to 304
+     - 140
+     - top-route-g, lane-route-l
 
 Reset
 -----
@@ -237,7 +240,7 @@ keeps the table.
      - lane ``N``, its chain ``k``
      - 885 or 886
 
-The lengths are those of the top-route-a and lane-route-e layouts, 68,730 flops in all. Some chains
+The lengths are those of the top-route-g and lane-route-l layouts, 68,730 flops in all. Some chains
 invert, and the scan report of the hand-off marks them and gives each chain's flops in shift order. A scan
 shift simulation passed through every chain of both levels on the routed netlists (*Sign-off runs*,
 section Own checks).
@@ -248,8 +251,8 @@ Power
 Bumps at 50 um pitch over the whole strip feed the block. The first stands at (25, 25) um from the lower
 left corner, and a bump is VDD where its column and row indexes add up to an even number and VSS
 otherwise. Each bump feeds the M9 straps of its net under its 16 um pad, so your bump map must put a bump
-of the right net on every site of that grid inside the block. The routed top of top-route-a has 111
-sites, 56 VDD and 55 VSS.
+of the right net on every site of that grid inside the block. The routed top of top-route-g has 108
+sites, 54 VDD and 54 VSS.
 
 Inside the block, M9, M8 and M7 straps run over the whole strip, the lanes' supply pins are their M6
 straps, and every row has M1 and M2 rails. The block's LEF shows the supply pins only as stubs at its
@@ -293,7 +296,8 @@ functional mode. Each model was written in a session of its own corner, from the
 without the driving cells on the inputs, which the model would otherwise count into every arc. A model
 carries its level's own clock tree inside its arcs.
 
-The lane's views are written from the routed lane (lane-route-e) on its extracted wires. The top was
+The lane's views are written from the routed lane (lane-route-l) on its extracted wires. Its abstract
+opens a window in its M5 cover at each edge pin, so that the top's router reaches the pins. The top was
 placed, routed and timed on them, and the macros check of the top's whole sign-off, which compares the
 lane's LEF, Liberty view and model with one another and with the layout, passed 7 of 7 items. The top's views are written by the hand-off from the final
 database. They take the parasitics of the top's whole sign-off run where it wrote them and estimate the
@@ -301,9 +305,10 @@ wires from placement otherwise, and the hand-off's manifest says which. The mode
 multicycle paths that end at ``scan_out``, so those arcs are one cycle in the model where the constraints
 allow ten.
 
-Neither level's views have been checked against flat timing yet. The check (``make flat-timing``) times
-the top with every lane cell by cell on the sign-off runs' netlists and parasitics, and the top's sign-off
-run wrote no parasitics. Until it has run, take the views' boundary timing as unconfirmed.
+Flat timing (``make flat-timing``) times the top with every lane cell by cell on both sign-off runs'
+netlists and parasitics. On top-route-g it reads setup 12 ps better than the views at the request ports
+(-15.8 ps against -28.1 ps) and hold at FF no worse than the lane alone: +0.2 ps over the design, and
++3.7 ps inside the lanes against the lane's own +3.7 ps.
 
 Hand-off
 --------
@@ -355,8 +360,8 @@ too.
 Known limits and open items
 ---------------------------
 
-The lane is signed off (*Sign-off runs*, commit ``de73109``). The top is not: its whole sign-off run at
-the same commit fails, and every item below is open. Each is listed in ``signoff/pending``.
+The lane is signed off (*Sign-off runs*, lane-route-l). The top's whole sign-off run (top-route-g) passes
+every check but three, and each of the three is listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -365,42 +370,22 @@ the same commit fails, and every item below is open. Each is listed in ``signoff
    * - Item
      - Figure
      - Run
-   * - routing
-     - 27,099 router violations, most in the band under lane 0 and at the west block's south-east corner,
-       where the band leaves the west block short of tracks
-     - top-route-a
-   * - layout versus schematic
-     - 1,396 shorts, from the same routing
+   * - setup at SS, request ports into the lanes
+     - -28.1 ps on 21 request bits (``req7_key[22]``) by the lane's timing view, -15.8 ps by flat timing
+       (``req7_key[7]`` to ``s0_request[7]``). The budget counts from a register at the top's mean clock
+       arrival, and the 5% derates on its clock path and a lane's, which share only the clock pin's net,
+       take some 70 ps between them
+     - top sign-off, flat timing
+   * - port buffers at the request and result ports
+     - sign-off counts the 1,144 ports that stand on lane pins as unbuffered; the lane buffers each pin
+       itself (tool row, the abutted-port check stands in)
+     - top sign-off, ``make abutted-ports``
+   * - parasitics of the same 1,144 nets
+     - no wire to extract, since the port's shape overlaps the lane pin (tool row)
      - top sign-off
-   * - design rules
-     - 4,436 deck markers (3,852 M4 spacing, 426 M6 bends, 142 M5 spacing, 16 M2 corner spacing)
-     - top sign-off
-   * - parasitics, and the timing, electrical, constraint and power checks that read them
-     - the extraction stops with ODB-0420 on the unfinished routing
-     - top sign-off
-   * - setup at SS
-     - -239.5 ps in the flow's own timing, from the west block's clock gate trees (registers up to 236 ps
-       apart), and the ``reqN_ready`` ports 60 to 140 ps late
-     - top-route-a
-   * - hold at FF
-     - -1.5 ps in the flow's own timing
-     - top-route-a
-   * - height
-     - band 29.97 um against 20 um, so the strip is 149.85 um tall where the abutment fixes 139.86 um, and
-       12.2 times as long as it is tall
-     - top floorplan check, top-route-a
-   * - flat timing
-     - not run on routed data, because the top's sign-off wrote no parasitics
-     - 
-   * - static IR drop of the top
-     - 0.83% per rail for lane and top at 1.25 times the virus power on the placed grids, but the analysis
-       takes the lanes' supply pins as not joined by the top's grid
-     - ``scripts/ir_drop place``
-   * - virus over workload power
-     - 1.304 on the placed netlists, not run on routed data
-     - ``scripts/power_ratio place``
 
 These limits hold by design. The SRAM has a typical view only, which timing derates by 10%, and its power
-is an estimate. A copy of the table holds 3,072 IPv4 hosts, the low end of the accepted range. The placed
-design has about 300,000 cells against the 209,000 of the requirement's estimate. The lane routes with
-little room to spare, so a small change of its netlist can decide whether its detailed routing closes.
+is an estimate. A copy of the table holds 3,072 IPv4 hosts, the low end of the accepted range. The routed
+design has 391,657 cells against the 209,000 of the requirement's estimate. The lane is routed in detail
+from its first global route, because repair on global routes left overflow that decided by chance whether
+its detailed routing closed.

@@ -1,12 +1,111 @@
 Sign-off runs
 =============
 
-Each level was signed off whole with ``signoff run signoff/NAME.toml --record`` from a clean checkout of
-commit ``de73109``, on the layouts that ``make`` built from that commit's flow (lane-route-e and
-top-route-a). The figures of both runs are in ``signoff.csv``.
+The current runs (commit ``e523e30`` for the flow and RTL; later commits change only documents, checks
+and tests) are those of lane-route-l and top-route-g, made with ``signoff run signoff/NAME.toml --record``
+on the layouts that ``make top-final THREADS=7`` built from that commit. Their figures are in
+``signoff.csv``. The older runs below them are kept for their record.
 
-Lane (hte_lane)
----------------
+Lane, lane-route-l
+------------------
+
+The lane signs off whole with its outline goal, in both modes and at every corner:
+
+::
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  goals        1 of 1 items passed, 0 s
+   figures: ... die_area_um2=24548 core_area_um2=24548 cell_area_um2=5543.3 wire_length_um=5.7767e+05
+   power_mw=33.273 period_ns=1 setup_slack_ns=0.005136 hold_slack_ns=0.00367 timed_endpoints=30392
+   SIGNOFF PASS hte_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Top, top-route-g
+----------------
+
+The top's whole run with ``--record`` started at 01:46 UTC. When this record was written, 2 h 40 min
+later, it had reported every check but clocks, sdc, constrained, exceptions, ir, routing, macros, grid,
+levels and goals: the audit of its constraints ran single-threaded for an hour a mode and corner. Those
+checks but sdc, constrained and exceptions were then run with ``--only`` into a folder of their own
+(``build/signoff/hte_rest``), which had not reported either when this record was written. The reported checks:
+
+::
+
+   PASS  design       14 of 14 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  power        4 of 4 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  electrical   12 of 13 items passed
+           fail port_buffers: 1144 ports meet logic with no buffer or pad between: req0_ipv6, req0_key[0], ...
+   OPEN  parasitics   0 of 3 items passed
+           fail SS: 1144 of 73504 loaded nets have no or partial parasitics (unrouted or open?): req0_ipv6, ...
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.028135 ns (at least 0), req7_key[22] to u_lane7/req_key[22]; 21 of 27323
+           endpoints miss, by 0.2622 ns in all
+   PASS  corners      11 of 11 items passed
+   PASS  crossings    6 of 6 items passed
+
+Hold is met in both modes: +0.1 ps at FF (``g_station[0].u_station.glean_ipv6_out`` to
+``u_grant.word_ipv6``) and +21.6 ps at SS. The deck finds no marker on the merged GDS, and lvs traces
+every net of the GDS to its pins. The 1,144 nets of electrical and parasitics are the request and result
+ports that stand on their lane pins; they are tool rows of ``signoff/pending``, and the abutted-port check
+below stands in. The setup miss is the one open item of the design (*Top clock tree and routing*).
+
+Own checks, top-route-g and lane-route-l
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Check
+     - Result
+     - Data
+   * - flat timing (``scripts/flat_timing final``)
+     - FAIL: func setup at SS -15.8 ps, TNS -68.1 ps (``req7_key[7]`` to ``u_lane7/s0_request[7]``); hold
+       at FF +0.2 ps over the design and +3.7 ps inside the lanes, at SS +5.1 ps; shift met
+     - both sign-off runs' netlists and parasitics, 364,931 cells
+   * - power ratio (``scripts/power_ratio final``)
+     - PASS, 1.233: virus 128.1 mW, workload 103.9 mW of standard-cell power at TT; in the workload
+       48.3 mW sequential, 25.7 mW combinational, 30.0 mW clock; SRAMs 135.7 mW (estimate)
+     - sign-off netlists and TT parasitics, 2,000-cycle windows of ``+test=virus`` and
+       ``+test=workload``
+   * - IR drop at 1.25 times the virus power (``scripts/ir_drop final``)
+     - FAIL on the lane's share only: VDD lane 0.546% + top 1.050% = 1.60%, VSS 0.451% + 1.124% =
+       1.58% against 3%; worst top cells at the clock trunk in the band's middle row (``clk_tap_5``,
+       ``clk_trunk_w_e_r1``), worst lane cell ``clkbuf_4_2__f_clk``; all 448 lane supply pin shapes
+       joined. Maps ``ir_final_*.png``
+     - routed databases, cell power of the flat virus run, 108 bumps
+   * - SLVT share (``scripts/vt_share final``)
+     - PASS: 4.5% lane, 5.6% top, 4.7% over the design
+     - routed netlists
+   * - scan shift (``scripts/scan_shift``)
+     - PASS: 8 lane chains; 16 top chains and 64 lane chains, 68,730 flops
+     - routed netlists
+   * - reset from unknown state (``scripts/xcheck``)
+     - PASS at both levels
+     - RTL
+   * - top floorplan (``scripts/check_strip final``)
+     - PASS: 12.88 to 1, 1,801.44 x 139.86 um, 19.98 um band, 7 channels of 4.32 um with no cells, lanes
+       at 56.9%, every port on its edge
+     - routed top
+   * - abutted ports (``make abutted-ports``)
+     - PASS: 1,144 ports on their lane pins, each met by a buffer in the lane
+     - routed top, lane netlist
+   * - clock-gate groups (``make clock-groups``)
+     - PASS: 163 register pairs within 9.6 ps at SS, the west block's 9,021 registers within 25.2 ps
+     - top-route-g's tree, placement estimate
+
+
+Lane (hte_lane), earlier runs
+-----------------------------
 
 The lane signs off: every check passes in both modes and at every corner. Once the outline goal joined the
 limits (die area at most 24,550 um2), the lane was signed off whole again with ``--record`` from a clean
@@ -77,8 +176,8 @@ gate-level run from a random or all-ones start failed in its first cycle, for ex
 The assertion judged the random state that the top's registers hold before the synchronized reset
 reaches them, and the bench's ready monitor then did the same with ``rpl_ready``.
 
-Top (hte)
----------
+Top (hte), top-route-a
+----------------------
 
 The top does not sign off. Its checks of function and structure pass, and its layout checks fail on the
 unfinished routing of top-route-a (27,099 router violations):
@@ -121,8 +220,8 @@ the address and data held; they were not yet listed. With the three entries now 
 ``signoff/hte.toml``, ``--only crossings`` passes 6 of 6 items on the same netlist. Every open item is a
 row of ``signoff/pending``.
 
-Own checks
-----------
+Own checks, earlier runs
+------------------------
 
 .. list-table::
    :header-rows: 1

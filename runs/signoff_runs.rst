@@ -27,7 +27,8 @@ The top's whole run with ``--record`` started at 01:46 UTC. When this record was
 later, it had reported every check but clocks, sdc, constrained, exceptions, ir, routing, macros, grid,
 levels and goals: the audit of its constraints ran single-threaded for an hour a mode and corner. Those
 checks but sdc, constrained and exceptions were then run with ``--only`` into a folder of their own
-(``build/signoff/hte_rest``), which had not reported either when this record was written. The reported checks:
+(``build/signoff/hte_rest``), which had reported grid (PASS, 7 of 7) and macros (PASS, 7 of 7), and not
+clocks, ir, routing, levels or goals, when this record was written. The reported checks:
 
 ::
 

@@ -281,8 +281,11 @@ abutted-ports-bad:
 
 # Sign-off from a clean checkout
 # Both levels are built to GDS first, then scripts/signoff.sh runs each step even after a failure.
+# SIGNOFF_LANE_FLAGS and SIGNOFF_TOP_FLAGS pass options such as --release to each level's run.
+SIGNOFF_LANE_FLAGS ?=
+SIGNOFF_TOP_FLAGS ?=
 signoff: lane-final lane-abstract top-final
-	scripts/signoff.sh
+	SIGNOFF_LANE_FLAGS="$(SIGNOFF_LANE_FLAGS)" SIGNOFF_TOP_FLAGS="$(SIGNOFF_TOP_FLAGS)" scripts/signoff.sh
 
 # Hand-off views
 include scripts/handoff/handoff.mk

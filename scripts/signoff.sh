@@ -5,6 +5,8 @@
 # Runs the sign-off command on the lane and then on the top, and the project's own checks on the routed
 # data, every step even after a failure, then prints one summary line and exits non-zero if any step
 # failed. Named steps run alone, in the order below. The layouts must be built first (make signoff).
+# SIGNOFF_LANE_FLAGS and SIGNOFF_TOP_FLAGS add options to each level's sign-off run, such as --release
+# for the release bars or --record to renew runs/signoff.csv; SIGNOFF_CORES sets the cores of each run.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -32,9 +34,13 @@ step() {
   fi
 }
 
+lane_flags=(${SIGNOFF_LANE_FLAGS:-})
+top_flags=(${SIGNOFF_TOP_FLAGS:-})
+cores=(-j "${SIGNOFF_CORES:-14}")
+
 # sign off the lane, then the top, one whole run at a time
-step signoff-lane signoff run signoff/hte_lane.toml --out build/signoff/hte_lane
-step signoff-top signoff run signoff/hte.toml --out build/signoff/hte
+step signoff-lane signoff run signoff/hte_lane.toml --out build/signoff/hte_lane "${cores[@]}" ${lane_flags[@]+"${lane_flags[@]}"}
+step signoff-top signoff run signoff/hte.toml --out build/signoff/hte "${cores[@]}" ${top_flags[@]+"${top_flags[@]}"}
 
 # time both levels flat on the sign-off's netlists and parasitics
 step flat-timing scripts/flat_timing/run_flat_timing.sh final

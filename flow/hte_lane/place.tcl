@@ -18,8 +18,12 @@ set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == faker
 set_clock_latency -100 $macro_clock_pins
 
 # Buffer the ports
+# Each port takes a BUFx4f. Left to choose, buffering takes the smallest buffer of the library, the hold
+# cell HB1xp67, which drove the wire from a request pin to its s0_request register with up to 290 ps of
+# slew. That set the request pins' setup in the lane's SS view at up to 304 ps (lane-route-l), and the top
+# missed setup by 28.1 ps at its request ports (top-route-g); with BUFx4f the worst is 259 ps (lane-route-n).
 # scan_en is held by case analysis, which buffer_ports passes over, so repair_design buffers it with -case_ports.
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_L
 estimate_parasitics -placement
 repair_design -case_ports
 

@@ -50,7 +50,7 @@ stream = klayout -zz -r flow/gds.py -rd def=$(1) -rd top=$(2) -rd out=$(3) -rd t
   -rd lefs=$(subst $(space),$(comma),$(strip $(STREAM_LEFS) $(5))) -rd cells=$(subst $(space),$(comma),$(STREAM_CELLS)) \
   $(if $(6),-rd blocks=$(subst $(space),$(comma),$(6))) -rd black_boxes=fakeram_.* 2>&1 | tee $(4)
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-cts lane-route lane-final lane-abstract lane-picture lane-signoff
+.PHONY: lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-cts lane-route lane-eco lane-final lane-abstract lane-picture lane-signoff
 .PHONY: top-synth top-floorplan top-pdn top-gpl top-place top-picture top-cts top-route top-final top-signoff
 .PHONY: eqcheck-lane eqcheck-top early model clean ci
 .PHONY: xcheck xcheck-bad check-floorplan-lane check-floorplan-bad scan-shift-lane scan-shift-bad scan-shift-top
@@ -94,8 +94,13 @@ lane-route: lane-cts
 	$(call stage,$(LANE)/5_3_route.odb,$(LANE)/5_1_cts.odb flow/hte_lane/settings.tcl constraints/hte_lane.sdc constraints/hte_lane_func.sdc constraints/hte_lane_shift.sdc $(COMMON_FLOW) flow/hte_lane/route.tcl,\
 	  $(call layout_env,hte_lane,$(LANE)) $(call layout,flow/hte_lane/route.tcl,$(LANE)/logs/5_3_route.log))
 
-lane-final: lane-route
-	$(call stage,$(LANE)/6_final.odb,$(LANE)/5_3_route.odb flow/hte_lane/settings.tcl constraints/hte_lane.sdc constraints/hte_lane_func.sdc constraints/hte_lane_shift.sdc $(COMMON_FLOW) flow/hte_lane/finish.tcl,\
+# Mend the last hold misses of the lane's sign-off in place (flow/hte_lane/eco.tcl)
+lane-eco: lane-route
+	$(call stage,$(LANE)/5_4_eco.odb,$(LANE)/5_3_route.odb constraints/hte_lane.sdc constraints/hte_lane_func.sdc constraints/hte_lane_shift.sdc $(COMMON_FLOW) flow/hte_lane/eco.tcl flow/hte_lane/eco_swaps.tcl,\
+	  $(call layout_env,hte_lane,$(LANE)) $(call layout,flow/hte_lane/eco.tcl,$(LANE)/logs/5_4_eco.log))
+
+lane-final: lane-eco
+	$(call stage,$(LANE)/6_final.odb,$(LANE)/5_4_eco.odb flow/hte_lane/settings.tcl constraints/hte_lane.sdc constraints/hte_lane_func.sdc constraints/hte_lane_shift.sdc $(COMMON_FLOW) flow/hte_lane/finish.tcl,\
 	  $(call layout_env,hte_lane,$(LANE)) $(call layout,flow/hte_lane/finish.tcl,$(LANE)/logs/6_final.log))
 	$(call stage,$(LANE)/6_final.gds,$(LANE)/6_final.def flow/gds.py,\
 	  $(call stream,$(LANE)/6_final.def,hte_lane,$(LANE)/6_final.gds,$(LANE)/logs/6_final_gds.log))

@@ -53,6 +53,9 @@ step lef-windows-bad tests/lef_windows_bad.sh
 # abutted-port check on good and damaged inputs
 step abutted-ports-bad tests/abutted_ports_bad.sh
 
+# the lane's hold ECO list, written from good and damaged sign-off tables
+step hold-swaps-bad tests/hold_swaps_bad.sh
+
 # early sign-off of both levels
 step early make early-ci
 

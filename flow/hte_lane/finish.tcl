@@ -7,7 +7,7 @@ set reports $::env(REPORTS_DIR)
 
 read_platform_lefs
 read_platform_libs {ss ff}
-read_db $results/5_3_route.odb
+read_db $results/5_4_eco.odb
 set_platform_rc
 source flow/hte_lane/settings.tcl
 set block [ord::get_db_block]

@@ -127,14 +127,18 @@ repair_routed -setup_margin 0 -hold_margin 4 -extract_args [list -ext_model_file
 # At the shift period of 10 ns the hold repair has setup slack to burn, and on top-route-d it strung ten
 # delay cells on the release outputs, which took functional setup to -224.7 ps. Timed at 1 ns with
 # scan_en held at 1, the same paths keep the functional setup as a bound.
+# These rounds mend only what misses, with no margin: the functional round above has already given every
+# path its 4 ps. With the 4 ps margin here, a shift round on top-route-i found two endpoints 0.5 ps inside
+# it (u_learn.reply_valid) and strung 2,200 and then 2,434 hold cells on the reply inputs, which took
+# functional setup there to -45.5 ps; with none, top-route-j routes at +16.7 ps.
 set channel [open $results/hte_shift_at_func_period.sdc w]
 puts $channel "set clock_period 1000\nset apb_period 10000\nset scan_enable 1\nsource constraints/hte.sdc"
 close $channel
 read_constraints $results/hte_shift_at_func_period.sdc {STA-9735}
 set_propagated_clock [all_clocks]
-repair_routed -skip_design -hold_margin 4 -extract_args [list -ext_model_file $rules]
+repair_routed -skip_design -hold_margin 0 -extract_args [list -ext_model_file $rules]
 use_mode shift
-repair_routed -skip_design -hold_margin 4 -extract_args [list -ext_model_file $rules]
+repair_routed -skip_design -hold_margin 0 -extract_args [list -ext_model_file $rules]
 use_mode func
 
 # Repair the slews of the scan_en tree

@@ -127,27 +127,76 @@ repair_routed -setup_margin 0 -hold_margin 4 -extract_args [list -ext_model_file
 # At the shift period of 10 ns the hold repair has setup slack to burn, and on top-route-d it strung ten
 # delay cells on the release outputs, which took functional setup to -224.7 ps. Timed at 1 ns with
 # scan_en held at 1, the same paths keep the functional setup as a bound.
-# These rounds mend only what misses, with no margin: the functional round above has already given every
-# path its 4 ps. With the 4 ps margin here, a shift round on top-route-i found two endpoints 0.5 ps inside
-# it (u_learn.reply_valid) and strung 2,200 and then 2,434 hold cells on the reply inputs, which took
-# functional setup there to -45.5 ps; with none, top-route-j routes at +16.7 ps.
+# These rounds aim at 3 ps, under the 4 ps that the functional round above has given every path. At 4 ps
+# a shift round on top-route-i found two endpoints 0.5 ps inside it (u_learn.reply_valid, left at 3.5 ps
+# by the functional round) and strung 2,200 and then 2,434 hold cells on the reply inputs, which took
+# functional setup there to -45.5 ps; at 0 ps (top-route-j) and 3 ps (top-route-k) they mend nothing
+# there and the top routes at +16.7 and +16.6 ps.
 set channel [open $results/hte_shift_at_func_period.sdc w]
 puts $channel "set clock_period 1000\nset apb_period 10000\nset scan_enable 1\nsource constraints/hte.sdc"
 close $channel
 read_constraints $results/hte_shift_at_func_period.sdc {STA-9735}
 set_propagated_clock [all_clocks]
-repair_routed -skip_design -hold_margin 0 -extract_args [list -ext_model_file $rules]
+repair_routed -skip_design -hold_margin 3 -extract_args [list -ext_model_file $rules]
 use_mode shift
-repair_routed -skip_design -hold_margin 0 -extract_args [list -ext_model_file $rules]
+repair_routed -skip_design -hold_margin 3 -extract_args [list -ext_model_file $rules]
 use_mode func
 
 # Repair the slews of the scan_en tree
 # scan_en is held constant in both modes, so the repairs above pass over its nets, but sign-off still
 # holds them to the cells' slew limit. For this round alone the case analysis is lifted and the port's
 # own paths are left untimed, so that only the limits are repaired.
+# The round may touch the tree alone: every other net and cell is held for it. Left free, its repair of
+# slews within 10% of their limit reached 3,601 cells and 4,079 buffers over the whole design, each try
+# took setup to -51 ps or worse and was undone, and 296 pins of the tree stayed over their limit, the
+# clock gates' enable pins of station 2 at 720 ps (top-route-j).
+set block [ord::get_db_block]
+set tree [dict create]
+set tree_cells [dict create]
+set todo [list [[$block findBTerm scan_en] getNet]]
+while {[llength $todo] > 0} {
+  set net [lindex $todo 0]
+  set todo [lrange $todo 1 end]
+  if {[dict exists $tree [$net getName]]} {
+    continue
+  }
+  dict set tree [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      dict set tree_cells [$inst getName] 1
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend todo [$out getNet]
+        }
+      }
+    }
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $tree [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $tree_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+puts "route: scan_en tree of [dict size $tree] nets and [dict size $tree_cells] cells; [llength $held_nets] nets and [llength $held_cells] cells held"
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_routed -skip_hold -design_args {-slew_margin 10} -extract_args [list -ext_model_file $rules]
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
 use_mode func
 
 # Report routed timing

@@ -247,6 +247,37 @@ margins, described in *Top clock tree and routing* (lane-route-l and lane-route-
      - 0
      - 5.1 / 8.2
      - 5.1 / 3.7
+   * - lane-route-n
+     - a BUFx4f at every port
+     - 
+     - 0
+     - 5.0 / 8.0
+     - 4.8 / -1.6, seven scan paths
+   * - lane-route-o
+     - as n, ECO: seven launch flops to RVT
+     - 
+     - 0
+     - 5.0 / 8.0
+     - 4.8 / 1.9
 
 Sign-off figures of lane-route-i come from a whole run, the others from ``--only slack,electrical,corners,
 parasitics``. Every run is at seven threads.
+
+Port buffers (lane-route-n). The top missed setup at its request ports because the lane's timing view
+gave its request pins up to 304 ps of setup at SS (lane-route-l). Inside the lane the path from
+``req_key[7]`` to ``s0_request[7]`` ran through the port buffer that buffering had picked by itself, the
+smallest buffer of the library, which is the hold cell HB1xp67. It drove 15.7 fF of wire with 293 ps of
+slew, and two INVx1 that repair had added carried it on (448 ps from the pin to the register at SS).
+Every port now takes a BUFx4f. The worst request pin's setup in the SS view is 258.6 ps (``req_key[44]``),
+and ``req_key[22]``, the top's worst port, went from 292.8 to 242.6 ps.
+
+ECO (lane-route-o). Sign-off read lane-route-n 1.6 ps short of hold at FF on seven scan paths into
+``u_glean.g_entry[0]``, whose clock gate clocks its flops about 30 ps after their neighbours, where the
+flow's own extraction reads +8.0 ps. The ECO stage (``flow/hte_lane/eco.tcl``) takes each launch flop of
+those misses to the next slower threshold voltage in place, from LVT to RVT, which keeps the footprint and
+the routed wires. ``scripts/eco/hold_swaps.py`` writes the list (``flow/hte_lane/eco_swaps.tcl``) from the
+sign-off run's timing tables and keeps the flops of the list before; its damaged-input test is
+``tests/hold_swaps_bad.sh``. The swap moves no cell or wire, but the arcs of 21 pins of the timing views
+change (20 ``gl_*`` outputs and ``wr_key[121]``, by a few hundredths of a ps where the tables were
+compared), so the top is built again on them.
+

@@ -328,3 +328,74 @@ and can't give the rest while they carry the hold margin.
 
 Every run above is at seven threads; the flow's figures are setup at SS and hold at FF in the
 functional mode. top-route-g is the layout of the sign-off run in *Sign-off runs*.
+
+Request ports closed
+--------------------
+
+The lane's request pins had up to 304 ps of setup in its SS view because its port buffers were the hold
+cell HB1xp67, which buffering had picked by itself (*Lane routing*, lane-route-n). With a BUFx4f at every
+lane port the worst request pin has 258.6 ps, and the top meets setup at its request ports in every run
+below. Each run rebuilt the top from synthesis on the lane views named, and was judged at global route and
+after the routed repair, then by ``signoff run --only slack,electrical`` (with corners and parasitics for
+h and j) in a folder of its own.
+
+- top-route-h (lane-route-n views). The first global route read -89.3 ps at SS on
+  ``u_grant.word_key[42]`` into ``u_learn.u_cam.match_glean_hit[11]`` (a west-block wire with three slew
+  buffers, clocked 80 ps apart), past the 5% gate, so the flow stopped. As a probe only, with the gate
+  opened outside the repository, it routed with 0 violations at +2.1 ps (flow), and sign-off read setup
+  +1.0 ps at SS (``rpl_nh[4]``) with every setup and hold item met. lane-route-n itself misses hold by
+  1.6 ps, so the lane was mended by ECO (lane-route-o) and the top built again.
+- top-route-i (lane-route-o views). Global route at -0.1 ps, and -45.5 ps after routing: the two shift
+  hold rounds found two endpoints 0.5 ps inside their 4 ps margin (``u_learn.reply_valid`` at 3.5 ps) and
+  strung 2,200 and then 2,434 hold cells on the reply inputs (``rpl_key[98]`` to
+  ``u_learn.reply_address[98]`` took two HB4xp67 and three HB1xp67 after its port buffer).
+- top-route-j (shift hold rounds at 0 ps). +16.7 ps routed, hold +3.5 ps at FF. Sign-off: setup +11.2 ps
+  at SS, hold -1.3 ps at FF on ``scan_in[45]`` to ``u_lane3/scan_in[5]``, and 289 pins over the slew limit
+  at SS on the ``scan_en`` tree, worst the enable pin of a clone of station 2's command clock gate at
+  720 ps. The flow's round that repairs that tree had reached 3,601 cells and 4,079 buffers over the whole
+  design, set setup to -51 ps or worse on each of its three tries, and was undone each time.
+- top-route-k (the ``scan_en`` round holds every net and cell outside the tree, 602 nets and 601 cells;
+  shift hold rounds at 3 ps). +16.6 ps routed, hold +3.5 ps at FF; the ``scan_en`` round left 3 pins over
+  their limit, of 296 when it began. Sign-off: setup +13.5 ps at SS; hold -3.1 ps at FF on five port
+  inputs (``scan_in[45]`` to ``u_lane3/scan_in[5]``, ``rpl_valid`` -1.2 ps, three ``rpl_key`` bits within
+  0.2 ps) against the flow's +3.5 ps; slew over the limit at SS on two pins, ``_51214_/A`` at 349.7 ps and
+  ``remap88576/B`` at 338.7 ps against 320 ps. top-route-k is the layout of the sign-off runs of this
+  commit in *Sign-off runs*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 14 14 14 12
+
+   * - Run
+     - Change
+     - Global route (ps)
+     - Routed, flow (ps)
+     - Sign-off setup / hold (ps)
+     - Violations
+   * - top-route-h
+     - lane-route-n views
+     - -89.3, stopped
+     - +2.1 / +8.6 (probe)
+     - +1.0 / met
+     - 0
+   * - top-route-i
+     - lane-route-o views
+     - -0.1
+     - -45.5 / +6.1
+     - 
+     - 0
+   * - top-route-j
+     - shift hold rounds at 0 ps
+     - -0.1
+     - +16.7 / +3.5
+     - +11.2 / -1.3, 289 slew pins
+     - 0
+   * - top-route-k
+     - ``scan_en`` round on its tree alone, shift rounds at 3 ps
+     - -0.1
+     - +16.6 / +3.5
+     - +13.5 / -3.1, 2 slew pins
+     - 0
+
+The remaining hold misses are input paths whose hold the flow reads 4 to 5 ps better than sign-off, with
+the same port reference register (``u_learn.u_occupancy.g_row[255].bits[3]``) in both.

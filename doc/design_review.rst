@@ -330,6 +330,37 @@ recorded in ``runs/``, and those marked planned have not been made yet.
        1,144 nets as failing; they stay open as tool rows in
        signoff/pending, and the project's abutted-port check stands in.
      - ``make abutted-ports``, ``tests/abutted_ports_bad.sh``
+   * - 32
+     - Port buffering in the lane picked the smallest buffer of the library,
+       the hold cell HB1xp67, for every port. On a request pin it drove the
+       wire to its ``s0_request`` register with up to 293 ps of slew, which
+       gave the pin up to 304 ps of setup in the lane's SS view, and the top
+       missed setup by 28.1 ps at its request ports.
+     - high
+     - Every lane port takes a BUFx4f; the worst request pin's setup in the
+       SS view is 258.6 ps, and the top's request ports meet setup.
+     - *Lane routing* (lane-route-n), *Top routing* (top-route-h to k)
+   * - 33
+     - Sign-off reads hold a few ps worse than the flow's extraction on
+       short scan paths into late-clocked gated groups (lane) and on input
+       ports (top), so a repair that meets its margin in the flow can still
+       miss at sign-off.
+     - medium
+     - The lane has an ECO stage on the routed layout that takes the launch
+       flops of sign-off's hold misses to a slower threshold voltage in
+       place, from a list written from the sign-off run. The top's input
+       misses (-3.1 ps at FF) stay open until the top has the same stage.
+     - ``tests/hold_swaps_bad.sh``, *Lane routing* (lane-route-o)
+   * - 34
+     - The top's shift-mode hold rounds, at the same 4 ps margin as the
+       functional round, strung over 4,600 hold cells on the reply inputs
+       for two endpoints 0.5 ps inside the margin, and the round that
+       repairs the ``scan_en`` tree's slews reached thousands of cells over
+       the whole design and was undone on every try.
+     - high
+     - The shift rounds aim at 3 ps, and the ``scan_en`` round holds every
+       net and cell outside the tree.
+     - *Top routing* (top-route-i to k)
 
 Rows 20 and 21 come from the protocol models (see the *Protocol models*), which also confirmed fourteen scenarios that the bench
 run ``+test=model`` replays.

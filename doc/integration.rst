@@ -9,8 +9,8 @@ you need the lane's own views (``hte_lane``) only to time or check the block hie
 ports do is given in the *Host table engine interface*, and the design behind them in the *Host table
 engine specification*.
 
-The block is not signed off at the top as it stands: three items stay open. Read `Known limits and open
-items`_ before you take any figure below as final.
+The block is not signed off at the top as it stands. Read `Known limits and open items`_ before you take
+any figure below as final.
 
 Placement
 ---------
@@ -32,17 +32,17 @@ orientation.
      - 1,814.832
      - 139.860
      - 253,822
-   * - ``hte`` as routed in top-route-g
+   * - ``hte`` as routed in top-route-k
      - 1,801.440
      - 139.860
      - 251,949
-   * - ``hte_lane`` (lane-route-l)
+   * - ``hte_lane`` (lane-route-o)
      - 204.768
      - 119.880
      - 24,548
 
 The top is 139.86 um tall, as the abutment requires, with a 20 um band and 4.32 um channels, and routes
-with no router violation (top-route-g). Take the size from the ``SIZE`` line of the block's LEF in each
+with no router violation (top-route-k). Take the size from the ``SIZE`` line of the block's LEF in each
 hand-off rather than from this table.
 
 The block routes signals on M2 to M7 and uses M8 and M9 for its supply straps only. Its abstract
@@ -117,7 +117,7 @@ output comes from one, except ``sol_ready``, which loads the solicitation regist
      - 450 ps, ``clk``
 
 That makes 1,144 pins on the north edge, 129 on the south edge, 545 on the west edge and 157 on the east
-edge, which is what the pin list of the top-route-g layout shows. ``rst_n`` and ``presetn`` are
+edge, which is what the pin list of the top-route-k layout shows. ``rst_n`` and ``presetn`` are
 asynchronous. Each is bounded to one core period up to its synchronizer and has no hold check.
 ``scan_en`` is static, 0 in functional mode and 1 in scan shift. The scan ports have 2 ns in both modes
 and, in functional mode, ten core cycles by multicycle paths.
@@ -144,8 +144,9 @@ It is asynchronous to ``clk``, so no relation between the two is needed.
 
 Build your clock tree to reach your registers on the block's paths at the block's insertion delay, because
 the budgets start at the block's registers. The figures below are the mean clock arrivals of the routed
-top of top-route-g on the flow's extraction, midway between early and late, and the lane's own figures
-from its views (lane-route-l). The hand-off gives each level's mean arrival per corner in its
+top of top-route-k, midway between early and late: to the top's registers on the parasitics of its
+whole sign-off run (as the hand-off's views give them), to the lane clock pins on the flow's extraction,
+and the lane's own figures from its views (lane-route-o). The hand-off gives each level's mean arrival per corner in its
 ``.arrival`` files.
 
 .. list-table:: Clock insertion delay (ps)
@@ -158,20 +159,20 @@ from its views (lane-route-l). The hand-off gives each level's mean arrival per 
      - Lane clock pin to the lane's registers
      - Run
    * - SS
-     - 722
-     - 476 to 489
-     - 229
-     - top-route-g, lane-route-l
+     - 686
+     - 449 to 468
+     - 243
+     - top-route-k, lane-route-o
    * - TT
-     - 546
-     - 361 to 370
-     - 172
-     - top-route-g, lane-route-l
+     - 536
+     - 340 to 357
+     - 180
+     - top-route-k, lane-route-o
    * - FF
-     - 448
-     - 296 to 304
-     - 140
-     - top-route-g, lane-route-l
+     - 450
+     - 280 to 295
+     - 146
+     - top-route-k, lane-route-o
 
 Reset
 -----
@@ -240,7 +241,7 @@ keeps the table.
      - lane ``N``, its chain ``k``
      - 885 or 886
 
-The lengths are those of the top-route-g and lane-route-l layouts, 68,730 flops in all. Some chains
+The lengths are those of the top-route-k and lane-route-o layouts, 68,730 flops in all. Some chains
 invert, and the scan report of the hand-off marks them and gives each chain's flops in shift order. A scan
 shift simulation passed through every chain of both levels on the routed netlists (*Sign-off runs*,
 section Own checks).
@@ -251,7 +252,7 @@ Power
 Bumps at 50 um pitch over the whole strip feed the block. The first stands at (25, 25) um from the lower
 left corner, and a bump is VDD where its column and row indexes add up to an even number and VSS
 otherwise. Each bump feeds the M9 straps of its net under its 16 um pad, so your bump map must put a bump
-of the right net on every site of that grid inside the block. The routed top of top-route-g has 108
+of the right net on every site of that grid inside the block. The routed top of top-route-k has 108
 sites, 54 VDD and 54 VSS.
 
 Inside the block, M9, M8 and M7 straps run over the whole strip, the lanes' supply pins are their M6
@@ -296,7 +297,7 @@ functional mode. Each model was written in a session of its own corner, from the
 without the driving cells on the inputs, which the model would otherwise count into every arc. A model
 carries its level's own clock tree inside its arcs.
 
-The lane's views are written from the routed lane (lane-route-l) on its extracted wires. Its abstract
+The lane's views are written from the routed lane (lane-route-o) on its extracted wires. Its abstract
 opens a window in its M5 cover at each edge pin, so that the top's router reaches the pins. The top was
 placed, routed and timed on them, and the macros check of the top's whole sign-off, which compares the
 lane's LEF, Liberty view and model with one another and with the layout, passed 7 of 7 items. The top's views are written by the hand-off from the final

@@ -51,7 +51,7 @@ stream = klayout -zz -r flow/gds.py -rd def=$(1) -rd top=$(2) -rd out=$(3) -rd t
   $(if $(6),-rd blocks=$(subst $(space),$(comma),$(6))) -rd black_boxes=fakeram_.* 2>&1 | tee $(4)
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-cts lane-route lane-eco lane-final lane-abstract lane-picture lane-signoff
-.PHONY: top-synth top-floorplan top-pdn top-gpl top-place top-picture top-cts top-route top-final top-signoff
+.PHONY: top-synth top-floorplan top-pdn top-gpl top-place top-picture top-cts top-route top-eco top-final top-signoff
 .PHONY: eqcheck-lane eqcheck-top early model clean ci
 .PHONY: xcheck xcheck-bad check-floorplan-lane check-floorplan-bad scan-shift-lane scan-shift-bad scan-shift-top
 
@@ -164,8 +164,13 @@ top-route: top-cts
 	  $(call layout_env,hte,$(TOP)) $(call layout,flow/hte/route.tcl,$(TOP)/logs/5_3_route.log))
 
 # The lanes' routed GDS goes into the top's.
-top-final: top-route
-	$(call stage,$(TOP)/6_final.odb,$(TOP)/5_3_route.odb flow/hte/settings.tcl $(LANE)/views/hte_lane.lef $(LANE)/views/hte_lane_ss.lib $(LANE)/views/hte_lane_ff.lib constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan.sdc constraints/hte_scan_func.sdc constraints/hte_shift.sdc $(COMMON_FLOW) flow/hte/finish.tcl,\
+# Mend the last misses of the top's sign-off on the routed layout (flow/hte/eco.tcl)
+top-eco: top-route
+	$(call stage,$(TOP)/5_4_eco.odb,$(TOP)/5_3_route.odb flow/hte/settings.tcl $(LANE)/views/hte_lane.lef $(LANE)/views/hte_lane_ss.lib $(LANE)/views/hte_lane_ff.lib constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan.sdc constraints/hte_scan_func.sdc constraints/hte_shift.sdc $(COMMON_FLOW) flow/hte/eco.tcl flow/hte/eco_fixes.tcl,\
+	  $(call layout_env,hte,$(TOP)) $(call layout,flow/hte/eco.tcl,$(TOP)/logs/5_4_eco.log))
+
+top-final: top-eco
+	$(call stage,$(TOP)/6_final.odb,$(TOP)/5_4_eco.odb flow/hte/settings.tcl $(LANE)/views/hte_lane.lef $(LANE)/views/hte_lane_ss.lib $(LANE)/views/hte_lane_ff.lib constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan.sdc constraints/hte_scan_func.sdc constraints/hte_shift.sdc $(COMMON_FLOW) flow/hte/finish.tcl,\
 	  $(call layout_env,hte,$(TOP)) $(call layout,flow/hte/finish.tcl,$(TOP)/logs/6_final.log))
 	$(call stage,$(TOP)/6_final.gds,$(TOP)/6_final.def $(LANE)/6_final.gds $(LANE)/views/hte_lane.lef flow/gds.py,\
 	  $(call stream,$(TOP)/6_final.def,hte,$(TOP)/6_final.gds,$(TOP)/logs/6_final_gds.log,$(LANE)/views/hte_lane.lef,$(LANE)/6_final.gds))

@@ -56,6 +56,9 @@ step abutted-ports-bad tests/abutted_ports_bad.sh
 # the lane's hold ECO list, written from good and damaged sign-off tables
 step hold-swaps-bad tests/hold_swaps_bad.sh
 
+# the top's ECO list, written from good and damaged sign-off tables and slew reports
+step top-fixes-bad tests/top_fixes_bad.sh
+
 # early sign-off of both levels
 step early make early-ci
 

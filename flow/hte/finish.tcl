@@ -12,7 +12,7 @@ read_lef $views/hte_lane.lef
 read_platform_libs {ss ff}
 read_liberty -corner ss $views/hte_lane_ss.lib
 read_liberty -corner ff $views/hte_lane_ff.lib
-read_db $results/5_3_route.odb
+read_db $results/5_4_eco.odb
 set_platform_rc
 source flow/hte/settings.tcl
 set block [ord::get_db_block]

@@ -346,11 +346,14 @@ recorded in ``runs/``, and those marked planned have not been made yet.
        ports (top), so a repair that meets its margin in the flow can still
        miss at sign-off.
      - medium
-     - The lane has an ECO stage on the routed layout that takes the launch
-       flops of sign-off's hold misses to a slower threshold voltage in
-       place, from a list written from the sign-off run. The top's input
-       misses (-3.1 ps at FF) stay open until the top has the same stage.
-     - ``tests/hold_swaps_bad.sh``, *Lane routing* (lane-route-o)
+     - Both levels have an ECO stage on the routed layout, with a list
+       written from a sign-off run: the lane takes the launch flops of its
+       hold misses to a slower threshold voltage in place, the top puts a
+       hold cell before each missing endpoint and a stronger driver on each
+       net over its slew limit. The top's whole sign-off on the mended layout
+       has not been made.
+     - ``tests/hold_swaps_bad.sh``, ``tests/top_fixes_bad.sh``, *Lane
+       routing* (lane-route-o), *Top routing* (Top ECO)
    * - 34
      - The top's shift-mode hold rounds, at the same 4 ps margin as the
        functional round, strung over 4,600 hold cells on the reply inputs

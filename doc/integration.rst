@@ -281,13 +281,17 @@ The static IR drop limit is 3% of 0.7 V per rail at 1.25 times the power of the 
      - 2.8 mV
 
 The analysis takes every bump as an ideal source, so the shares do not include any drop before the bumps.
-The lane's sign-off measured 0.329% on VDD and 0.326% on VSS. The top's drop on routed data has not been
-measured (`Known limits and open items`_).
+The lane's sign-off measured 0.381% on VDD and 0.386% on VSS at the virus power (lane-route-o). The
+project's own analysis (``scripts/ir_drop final``) at 1.25 times the virus power, bumps to cells over both
+levels, reads 1.46% on VDD (lane 0.597% and top 0.866%) and 1.42% on VSS (0.564% and 0.853%) on
+top-route-k, within the 3% limit; the lane's part is over the 0.5% that its share gives at 1.25 times
+(`Known limits and open items`_). The drop maps are in ``runs/ir_final_*.png``.
 
-For your power budget, the lane's sign-off gives 33.26 mW for one lane in the virus run at TT, 17.01 mW of
-it in the SRAMs. The standard cells of the whole design draw 89.2 mW in the virus run and 68.4 mW in the
-sustained workload at TT on the placed netlists. SRAM power is an estimate, because the macro has a typical
-timing and power view only.
+For your power budget, the lane's sign-off gives 33.21 mW for one lane in the virus run at TT, 17.02 mW of
+it in the SRAMs. The standard cells of the whole design draw 126.8 mW in the virus run and 102.7 mW in the
+sustained workload at TT on the routed netlists with the sign-off parasitics (ratio 1.236), and the 48
+SRAMs about 135.6 mW. SRAM power is an estimate, because the macro has a typical timing and power view
+only.
 
 Timing views
 ------------
@@ -307,9 +311,10 @@ multicycle paths that end at ``scan_out``, so those arcs are one cycle in the mo
 allow ten.
 
 Flat timing (``make flat-timing``) times the top with every lane cell by cell on both sign-off runs'
-netlists and parasitics. On top-route-g it reads setup 12 ps better than the views at the request ports
-(-15.8 ps against -28.1 ps) and hold at FF no worse than the lane alone: +0.2 ps over the design, and
-+3.7 ps inside the lanes against the lane's own +3.7 ps.
+netlists and parasitics. On top-route-k it meets setup (+5.0 ps at SS) and misses hold at FF by up to
+8.9 ps on input paths; with the top's ECO (top-eco-b) the misses left are the request inputs into lane 3,
+-5.4 ps at worst, where the lane's timing view reads +0.9 ps (``u_lane3/req_key[118]``): lane 3's clock pin
+is the latest of the eight, and the view counts the lane's registers from their mean arrival.
 
 Hand-off
 --------
@@ -361,8 +366,10 @@ too.
 Known limits and open items
 ---------------------------
 
-The lane is signed off (*Sign-off runs*, lane-route-l). The top's whole sign-off run (top-route-g) passes
-every check but three, and each of the three is listed in ``signoff/pending``.
+The lane is signed off (*Sign-off runs*, lane-route-o). The top's whole sign-off run (top-route-k)
+meets setup everywhere and passes the deck, lvs, power, IR and every check of function; it is open
+on hold at FF and slew, which the top's ECO stage mends (top-eco-b, judged by ``--only`` runs), and on two
+tool rows. Each item below is listed in ``signoff/pending`` or in the README.
 
 .. list-table::
    :header-rows: 1
@@ -371,12 +378,19 @@ every check but three, and each of the three is listed in ``signoff/pending``.
    * - Item
      - Figure
      - Run
-   * - setup at SS, request ports into the lanes
-     - -28.1 ps on 21 request bits (``req7_key[22]``) by the lane's timing view, -15.8 ps by flat timing
-       (``req7_key[7]`` to ``s0_request[7]``). The budget counts from a register at the top's mean clock
-       arrival, and the 5% derates on its clock path and a lane's, which share only the clock pin's net,
-       take some 70 ps between them
-     - top sign-off, flat timing
+   * - hold at FF, input paths
+     - -3.1 ps on five input paths (``scan_in[45]`` into lane 3, ``rpl_valid``, three ``rpl_key`` bits) on
+       top-route-k; met (+0.07 ps) on top-eco-b, whose whole sign-off run has not been made
+     - top sign-off, ``--only`` runs
+   * - slew at SS
+     - two pins at 349.7 and 338.7 ps against 320 ps on top-route-k; within the limit on top-eco-b
+     - top sign-off, ``--only`` runs
+   * - flat timing, hold at FF
+     - -5.4 ps on the request inputs into lane 3 (top-eco-b), -8.9 ps on top-route-k
+     - flat timing
+   * - IR drop, the lane's part
+     - 0.597% on VDD against the 0.5% of its share at 1.25 times the virus power; 1.46% over both levels
+     - ``scripts/ir_drop``
    * - port buffers at the request and result ports
      - sign-off counts the 1,144 ports that stand on lane pins as unbuffered; the lane buffers each pin
        itself (tool row, the abutted-port check stands in)
@@ -387,6 +401,6 @@ every check but three, and each of the three is listed in ``signoff/pending``.
 
 These limits hold by design. The SRAM has a typical view only, which timing derates by 10%, and its power
 is an estimate. A copy of the table holds 3,072 IPv4 hosts, the low end of the accepted range. The routed
-design has 391,657 cells against the 209,000 of the requirement's estimate. The lane is routed in detail
-from its first global route, because repair on global routes left overflow that decided by chance whether
-its detailed routing closed.
+design has 362,746 cells besides taps (389,480 with them) against the 209,000 of the requirement's
+estimate. Both levels are routed in detail from their first global route, because repair on global routes
+left overflow that decided by chance whether detailed routing closed.

@@ -336,11 +336,18 @@ Records
   (top-place-a to f).
 - ``ci_checks.rst``: each stage check and the equivalence check seen to fail on a bad input.
 - ``lane_route.rst``: wire estimates, crowding at the macro corners, the SRAM clock taps and the scan_en
-  slews (lane-route-a to e).
+  slews (lane-route-a to e), then at seven threads the pin windows, routing from the first global route,
+  ``stat_ready``, the repair margins, the request inputs' early margin, the port buffers and the hold ECO
+  (lane-route-h to o), each in its own table there.
 - ``top_route.rst``: the lane clock offset before the tree, the drop queue's key, the top's trunk and
-  station matching, the band's tracks and the west block's gated trees (top-place-g to top-route-a), and
-  the return to the 20 um band with the clock gates balanced (top-route-b and c).
+  station matching, the band's tracks and the west block's gated trees (top-place-g to top-route-a), the
+  return to the 20 um band with the clock gates balanced (top-route-b and c), then at seven threads the
+  west block's clock, the request ports (top-route-d to g), the request ports closed with the lane's port
+  buffers, the shift hold rounds and the scan_en round (top-route-h to k), and the top's ECO (top-eco-a
+  and b), each in its own table there. The table above stops at top-route-c.
 - ``band_count.rst``: the nets across the west block's edge and the channels, and the band's free tracks,
   before and after the rework.
-- ``signoff_runs.rst``: the whole sign-off of each level at commit ``de73109``, and the lane's again at
-  ``4790445`` with its outline goal.
+- ``signoff_runs.rst``: the whole sign-off runs of lane-route-o and top-route-k with the ``--only`` runs of
+  top-eco-b and the own checks, the release attempt at ``904d709``, and the earlier runs.
+- ``layout.png``, ``layout_west.png``: the routed top of top-route-k and its west end; ``ir_final_*.png``:
+  the drop maps of ``scripts/ir_drop final`` on top-route-k and lane-route-o.

@@ -1,13 +1,165 @@
 Sign-off runs
 =============
 
-The current runs (commit ``e523e30`` for the flow and RTL; later commits change only documents, checks
-and tests) are those of lane-route-l and top-route-g, made with ``signoff run signoff/NAME.toml --record``
-on the layouts that ``make top-final THREADS=7`` built from that commit. Their figures are in
-``signoff.csv``. The older runs below them are kept for their record.
+The current runs are those of lane-route-o and top-route-k, made with ``signoff run signoff/NAME.toml
+--record -j N`` on the layouts that ``make top-final THREADS=7`` built from commit ``c90192d``; later
+commits change only documents and records. Their figures are in ``signoff.csv``. The release attempt
+from a clean checkout of ``904d709`` and the older runs below them are kept for their record.
 
-Lane, lane-route-l
+Lane, lane-route-o
 ------------------
+
+The lane signs off whole with its outline goal, in both modes and at every corner (07:01 to 07:18 UTC,
+17 min at ``-j 8``):
+
+::
+
+   PASS  slack        36 of 36 items passed, 240 s
+   PASS  electrical   13 of 13 items passed, 240 s
+   PASS  ir           2 of 2 items passed, 1017 s
+   PASS  goals        1 of 1 items passed, 0 s
+   figures: ... synth_cells=27047 die_area_um2=24548 core_area_um2=24548 cell_area_um2=5608.6
+   wire_length_um=5.8196e+05 power_mw=33.207 period_ns=1 setup_slack_ns=0.004846 hold_slack_ns=0.001893
+   timed_endpoints=30392 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS hte_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +4.8 ps at SS and hold +1.9 ps at FF; the IR check reads 0.386% (2.70 mV) against the lane's
+0.4% share, and the lane draws 33.21 mW in the virus run at TT, 17.02 mW of it in the SRAMs (estimate).
+The layout has 37,504 placed cells besides taps and fillers, and 6 SRAMs.
+
+Top, top-route-k
+----------------
+
+The top's whole run with ``--record -j 14`` started at 07:19 UTC. Its constraint audits (checks sdc,
+constrained, exceptions and clocks) and the routing check's rule windows each run alone, an hour for each
+mode's audit. When this record was written the checks below had reported, and sdc, constrained,
+exceptions, clocks, routing, levels and goals had not (the shift audit had ended, the functional audit was
+running).
+
+::
+
+   PASS  size         2 of 2 items passed, 59 s
+   PASS  structure    6 of 6 items passed, 66 s
+   PASS  design       14 of 14 items passed, 83 s
+   PASS  equiv        6 of 6 items passed, 166 s
+   PASS  coverage     3 of 3 items passed, 168 s
+   PASS  bench        16 of 16 items passed, 171 s
+   PASS  rtl          7 of 7 items passed, 338 s
+   PASS  gatesim      24 of 24 items passed, 533 s
+   PASS  lvs          7 of 7 items passed, 1024 s
+   PASS  mutants      2 of 2 items passed, 1042 s
+   PASS  placement    4 of 4 items passed, 1368 s
+   PASS  crossings    6 of 6 items passed, 1789 s
+   PASS  drc          3 of 3 items passed, 2047 s
+   PASS  power        4 of 4 items passed, 2270 s
+   PASS  grid         7 of 7 items passed, 2357 s
+   OPEN  parasitics   0 of 3 items passed, 2778 s
+   OPEN  electrical   10 of 13 items passed, 2778 s
+           fail slew/func/SS: 2 pins over; worst _51214_/A 0.3497 ns (at most 0.32), remap88576/B 0.3387 ns
+           fail slew/shift/SS: (the same two pins)
+           fail port_buffers: 1144 ports meet logic with no buffer or pad between: req0_ipv6, ... [tool row]
+   OPEN  slack        34 of 36 items passed, 2780 s
+           fail hold/func/FF: -0.003096 ns (at least 0), scan_in[45] to u_lane3/scan_in[5]; 5 of 27317
+           endpoints miss, by 0.0046 ns in all
+           fail hold/shift/FF: (the same five endpoints)
+   PASS  corners      11 of 11 items passed, 2780 s
+   PASS  ir           2 of 2 items passed, 6568 s
+   PASS  macros       7 of 7 items passed, 6568 s
+
+Setup is met in both modes at every corner: +13.5 ps at SS in functional mode, the request ports into the
+lanes included, and +143.3 ps in shift. Hold is +15.4 ps at SS and +4.3 ps at TT, and misses at FF only on
+the five input paths above. The two slew pins and the five hold endpoints were rows of
+``signoff/pending`` for this run; the ECO stage added after it mends them (below), so the rows have gone.
+
+``--only`` runs on the layout with the top's ECO stage (top-eco-b, commit ``adfc3eb``; each in a folder of
+its own on a build of that commit):
+
+::
+
+   FAIL  electrical   12 of 15 items passed
+           fail pending/slew/func/SS: nothing fails under the pending row hte:electrical:slew/func/SS: remove the row
+           fail pending/slew/shift/SS: nothing fails under the pending row hte:electrical:slew/shift/SS: remove the row
+           fail port_buffers: 1144 ports meet logic with no buffer or pad between: ... [tool row]
+   FAIL  slack        36 of 38 items passed
+           fail pending/hold/func/FF: nothing fails under the pending row hte:slack:hold/func/FF: remove the row
+           fail pending/hold/shift/FF: nothing fails under the pending row hte:slack:hold/shift/FF: remove the row
+
+Every timing and slew item is met there (hold +0.07 ps at FF, setup +13.5 ps at SS); the failures are the
+pending rows of top-route-k that the run asked to remove, which are now removed. The other checks have not
+judged top-eco-b.
+
+Own checks, top-route-k and lane-route-o
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Check
+     - Result
+     - Data
+   * - flat timing (``scripts/flat_timing final``)
+     - FAIL: func setup at SS +5.0 ps; hold at FF -8.9 ps, TNS -59.3 ps (``scan_in[45]`` to
+       ``u_lane3/s5_nh[4]``, request bits into lane 3, the reply inputs), at SS +7.1 ps; shift the same.
+       On top-eco-b's ``--only`` parasitics: hold at FF -5.4 ps, TNS -39.8 ps, only request bits into
+       lane 3
+     - both sign-off runs' netlists and parasitics, 362,746 cells
+   * - power ratio (``scripts/power_ratio final``)
+     - PASS, 1.236: virus 126.8 mW, workload 102.7 mW of standard-cell power at TT; in the workload
+       48.3 mW sequential, 25.5 mW combinational, 28.8 mW clock; SRAMs 135.7 mW (estimate)
+     - sign-off netlists and TT parasitics, 2,000-cycle windows of ``+test=virus`` and
+       ``+test=workload``, every pin annotated
+   * - IR drop at 1.25 times the virus power (``scripts/ir_drop final``)
+     - FAIL on the lane's share only: VDD lane 0.597% + top 0.866% = 1.46%, VSS 0.564% + 0.853% =
+       1.42% against 3%; worst lane cells at the row ends beside an SRAM (42.0, 106.1) um, worst top
+       cells at the clock trunk (``clk_tap_5``, ``clk_trunk_e_w_r1``) and the lane delay buffers; all 448
+       lane supply pin shapes joined. Maps ``ir_final_*.png``
+     - routed databases, cell power of the flat virus run, 108 bumps
+   * - SLVT share (``scripts/vt_share final``)
+     - PASS: 5.7% lane, 5.2% top, 5.6% over the design
+     - routed netlists
+   * - scan shift (``scripts/scan_shift``)
+     - PASS: 8 lane chains; 16 top chains and 64 lane chains, 68,730 flops
+     - routed netlists
+   * - reset from unknown state (``scripts/xcheck``)
+     - PASS at both levels
+     - RTL
+   * - top floorplan (``scripts/check_strip final``)
+     - PASS: 13 of 13
+     - routed top
+   * - abutted ports (``make abutted-ports``)
+     - PASS: 1,144 ports on their lane pins, each met by a buffer in the lane
+     - routed top, lane netlist
+   * - clock-gate groups (``make clock-groups``)
+     - PASS: 165 register pairs within 3.3 ps at SS, the west block's 9,018 registers within 23.9 ps
+     - top-route-k's tree, placement estimate
+
+
+Release attempt, commit 904d709
+-------------------------------
+
+A clean clone of commit ``904d709`` with an empty ``build/`` ran ``make signoff THREADS=7
+SIGNOFF_LANE_FLAGS=--release SIGNOFF_TOP_FLAGS="--release --record"`` from 04:35 UTC. It rebuilt both
+levels (lane-route-l and top-route-g, the same layouts as before) and the lane's release run passed,
+with every recorded figure reproduced:
+
+::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS hte_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's run stopped at once, since sign-off does not record in a release run:
+
+::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The top's recorded figures were then still those of top-route-a, so its release needs a recording run
+first. The lane has changed since (lane-route-o), so this release attempt is superseded and no release
+has been made.
+
+Lane, lane-route-l (earlier)
+----------------------------
 
 The lane signs off whole with its outline goal, in both modes and at every corner:
 
@@ -20,8 +172,8 @@ The lane signs off whole with its outline goal, in both modes and at every corne
    power_mw=33.273 period_ns=1 setup_slack_ns=0.005136 hold_slack_ns=0.00367 timed_endpoints=30392
    SIGNOFF PASS hte_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Top, top-route-g
-----------------
+Top, top-route-g (earlier)
+--------------------------
 
 The top's whole run with ``--record`` started at 01:46 UTC. When this record was written, 2 h 40 min
 later, it had reported every check but clocks, sdc, constrained, exceptions, ir, routing, macros, grid,
@@ -59,8 +211,8 @@ every net of the GDS to its pins. The 1,144 nets of electrical and parasitics ar
 ports that stand on their lane pins; they are tool rows of ``signoff/pending``, and the abutted-port check
 below stands in. The setup miss is the one open item of the design (*Top clock tree and routing*).
 
-Own checks, top-route-g and lane-route-l
-----------------------------------------
+Own checks, top-route-g and lane-route-l (earlier)
+--------------------------------------------------
 
 .. list-table::
    :header-rows: 1

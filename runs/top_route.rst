@@ -399,3 +399,26 @@ h and j) in a folder of its own.
 
 The remaining hold misses are input paths whose hold the flow reads 4 to 5 ps better than sign-off, with
 the same port reference register (``u_learn.u_occupancy.g_row[255].bits[3]``) in both.
+
+Top ECO
+-------
+
+The top now has an ECO stage between routing and finishing (``top-eco``, ``flow/hte/eco.tcl``), like the
+lane's. ``scripts/eco/top_fixes.py`` writes its list (``flow/hte/eco_fixes.tcl``) from a sign-off run's
+timing tables and slew reports, and keeps the entries of the list before; its damaged-input test is
+``tests/top_fixes_bad.sh``. The stage puts an HB1xp67 before each endpoint that misses hold, at the
+endpoint, and gives the driver of each pin over its slew limit a cell of the same function with at least
+twice the drive; the placer legalizes them and the router wires the changed nets again. The list from
+the whole sign-off run of top-route-k holds five endpoints and two pins.
+
+- top-eco-a (one size step up for the drivers, BUFx3 to BUFx4): 0 router violations, flow +16.6 ps setup
+  and +4.1 ps hold. ``signoff run --only slack,electrical``: every setup and hold item met, hold +0.07 ps at
+  FF (``u_learn.reply_address[124]``); one pin still over, ``_51214_/A`` at 325.3 ps against 320 ps.
+- top-eco-b (at least twice the drive, BUFx3 to BUFx6f): the same timing, hold +0.07 ps at FF and setup
+  +13.5 ps at SS in both modes, and every slew within its limit; electrical fails only the tool row
+  ``port_buffers``. Flat timing on this run's parasitics: setup +5.0 ps at SS, hold at FF -5.4 ps (TNS
+  -39.8 ps), all of it on the request inputs into lane 3 (``req3_key[69]`` to ``u_lane3/s0_request[69]``),
+  which stand on the lane pins and can be mended only inside the lane or by lane 3's clock.
+
+top-eco-b is what the flow of commit ``adfc3eb`` builds. Only the ``--only`` runs above have judged it;
+its whole sign-off run has not been made.

@@ -369,7 +369,8 @@ Known limits and open items
 The lane is signed off (*Sign-off runs*, lane-route-o). The top's whole sign-off run (top-route-k)
 meets setup everywhere and passes the deck, lvs, power, IR and every check of function; it is open
 on hold at FF and slew, which the top's ECO stage mends (top-eco-b, judged by ``--only`` runs), and on two
-tool rows. Each item below is listed in ``signoff/pending`` or in the README.
+tool rows. Its constraint audit in functional mode timed out, so the checks of the constraints (sdc,
+exceptions, clocks, constrained) have not judged the top. Each item below is listed in ``signoff/pending`` or in the README.
 
 .. list-table::
    :header-rows: 1

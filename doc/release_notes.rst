@@ -70,6 +70,10 @@ Every item below is a row of ``signoff/pending``, with its best figure and what 
      - tool rows; the abutted-port check passes
      - top sign-off
      - the check can't see the lane's own buffer behind an abutted pin
+   * - top constraint checks (sdc, exceptions, clocks, constrained)
+     - not judged: the functional audit ran past its 60-minute time-out
+     - top-route-k
+     - patience is now 6; the audit has not been run again
    * - release run
      - lane release bars passed at ``904d709``
      - clean checkout

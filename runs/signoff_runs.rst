@@ -32,9 +32,10 @@ Top, top-route-k
 
 The top's whole run with ``--record -j 14`` started at 07:19 UTC. Its constraint audits (checks sdc,
 constrained, exceptions and clocks) and the routing check's rule windows each run alone, an hour for each
-mode's audit. When this record was written the checks below had reported, and sdc, constrained,
-exceptions, clocks, routing, levels and goals had not (the shift audit had ended, the functional audit was
-running).
+mode's audit. It ended at 10:13 UTC (10,461 s) with SIGNOFF FAIL: the functional mode's
+audit at SS ran past its time-out of 60 minutes (patience 3), so sdc, exceptions, clocks and constrained
+could not be judged and count as failed. The shift mode's audit had finished. ``signoff/hte.toml`` now
+sets patience 6; the audit has not been run again.
 
 ::
 
@@ -65,6 +66,19 @@ running).
    PASS  corners      11 of 11 items passed, 2780 s
    PASS  ir           2 of 2 items passed, 6568 s
    PASS  macros       7 of 7 items passed, 6568 s
+   ERROR sdc          0 of 1 items passed, 10165 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+   ERROR exceptions   (the same audit)
+   ERROR clocks       (the same audit)
+   ERROR constrained  (the same audit)
+   PASS  routing      6 of 6 items passed, 10461 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL hte (not signed off): 22 passed; failed: clocks, sdc, constrained, exceptions; open:
+   parasitics, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures went to ``signoff.csv``: die area 251,949 um2 (goal 254,000), 280.2 mW, setup +13.5 ps, hold
+-3.1 ps, 1.397e+06 um of wire.
 
 Setup is met in both modes at every corner: +13.5 ps at SS in functional mode, the request ports into the
 lanes included, and +143.3 ps in shift. Hold is +15.4 ps at SS and +4.3 ps at TT, and misses at FF only on

@@ -1,4 +1,6 @@
 include = ["signoff/hte.limits.toml", "signoff/hte_power_sources.toml"]
+# The constraint audit of the functional mode at SS ran past its 60 minutes on top-route-k (patience 3).
+patience = 6
 design = "designs/hte.json"
 
 [files]

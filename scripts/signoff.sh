@@ -45,6 +45,10 @@ step signoff-top signoff run signoff/hte.toml --out build/signoff/hte "${cores[@
 # time both levels flat on the sign-off's netlists and parasitics
 step flat-timing scripts/flat_timing/run_flat_timing.sh final
 
+# clock groups and skew of the routed top, on the top's sign-off parasitics
+step clock-groups env CHECK_DIR=build/own_checks/clock_groups_final scripts/clock_groups/run_clock_groups.sh hte \
+  build/hte/6_final.def build/signoff/hte/parasitics/SS.spef build/signoff/hte/parasitics/FF.spef
+
 # power ratio, then the IR drop at the virus power it leaves
 step power-ratio scripts/power_ratio/run_power_ratio.sh final
 step ir-drop scripts/ir_drop/run_ir_drop.sh final

@@ -22,11 +22,17 @@ set outside [at_mean_arrival clk]
 
 # Requests and results
 set request_inputs [get_ports {req_valid req_vrf* req_ipv6 req_key*}]
-set_input_delay {*}$outside -max 450 $request_inputs
+# The top's request ports give 400 ps from the top's mean clock arrival, but the top's long clock paths carry
+# its on-chip variation: on top-route-n the top read the lane's request pins 43.6 ps harsher than the lane did
+# at 450 ps (req4_key[22] -16.7 ps against +26.9 ps in the lane, lane-route-q). The lane takes 500 ps.
+set_input_delay {*}$outside -max 500 $request_inputs
 # The top's request ports stand right over these pins with no cell between, so the top can't pad their
-# hold. The lane takes data up to 30 ps ahead of its mean clock arrival, the spread between the lanes and
-# the top's registers at FF after the top's routing (-18 ps into lane 4 on top-route-e).
-set_input_delay {*}$outside -min -30 $request_inputs
+# hold. The lane takes data up to 45 ps ahead of its mean clock arrival: the spread between the lanes and
+# the top's registers at FF after the top's routing (-18 ps into lane 4 on top-route-e), and the flat
+# timing of the whole design, which read these paths 7.2 ps worse than the top's sign-off through the
+# lane's views and missed hold by 5.4 ps with the lane taking 30 ps (req3_key[69] into lane 3, whose clock
+# pin is the latest, on top-eco-b).
+set_input_delay {*}$outside -min -45 $request_inputs
 set result_outputs [get_ports {req_ready res_*}]
 set_output_delay {*}$outside -max 450 $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs

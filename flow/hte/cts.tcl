@@ -612,11 +612,27 @@ estimate_parasitics -placement
 puts [format "cts: before repair, setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps at FF" \
   [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff]]
 
+# Keep the hold cells to hold repair
+# Slew and setup repair took the hold cell HB1xp67 as a buffer: on the reset path into core_ready a
+# slew buffer and four rebuffers of it drove long wires, which read 11.8 ps of slack on the placement's
+# estimate and -184.6 ps at global route (top-route-m). The hold cells are barred while the design and
+# setup are repaired and freed for hold repair alone.
+proc hold_cells {state} {
+  set cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  if {$state eq "free"} {
+    unset_dont_use $cells
+  } else {
+    set_dont_use $cells
+  }
+}
+
 # Repair setup and hold in the functional mode
 set cells_before [llength [$block getInsts]]
+hold_cells barred
 repair_design
 repair_timing -setup -setup_margin 10
 set cells_before_hold [llength [$block getInsts]]
+hold_cells free
 repair_timing -hold -hold_margin 5
 
 # Repair hold in the shift mode
@@ -629,7 +645,9 @@ repair_timing -hold -hold_margin 5
 read_constraints constraints/hte_func.sdc {STA-9735}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+hold_cells barred
 repair_timing -setup -setup_margin 10
+hold_cells free
 repair_timing -hold -hold_margin 5
 detailed_placement
 

@@ -60,6 +60,50 @@ else
   failed=1
 fi
 
+echo "case margin: with a port margin of 8 ps, a port endpoint at 0.07 ps with setup room is listed, one without room and one from a register are not"
+damaged margin
+printf 'slack\tmax\tsetup\t0\t0.060000\tu_learn.reply_address[124]$_DFF_P_/D\trpl_key[124]\n' >> $work/margin/timing/func/FF/sta.tsv
+printf 'slack\tmax\tsetup\t0\t0.030000\tu_learn.reply_address[5]$_DFF_P_/D\trpl_key[5]\n' >> $work/margin/timing/func/FF/sta.tsv
+printf 'slack\tmin\thold\t0\t0.002000\tu_learn.reply_address[5]$_DFF_P_/D\trpl_key[5]\n' >> $work/margin/timing/func/FF/sta.tsv
+printf 'slack\tmin\thold\t0\t0.001000\tu_learn.state[0]$_DFF_P_/D\tu_learn.state[1]$_DFF_P_/CLK\n' >> $work/margin/timing/func/FF/sta.tsv
+if python3 $tool $work/margin case $work/margin.tcl 0.008 > $work/margin.log 2>&1 \
+  && grep -q '^  {u_learn.reply_address\[124\]$_DFF_P_/D} 0.000072$' $work/margin.tcl \
+  && ! grep -q 'reply_address\[5\]' $work/margin.tcl && ! grep -q 'state\[0\]' $work/margin.tcl \
+  && grep -q '2 port endpoints under the margin of 8.0 ps, 1 of them left' $work/margin.log \
+  && grep -q 'with a port margin of 8.0 ps' $work/margin.tcl; then
+  echo "  ok, $(tail -1 $work/margin.log)"
+else
+  echo "  FAIL the margin case (log $work/margin.log, list $work/margin.tcl)"
+  failed=1
+fi
+
+echo "case damaged: a port margin with no setup rows to judge it by"
+damaged nosetup
+grep -v setup $cases/timing/func/FF/sta.tsv > $work/nosetup/timing/func/FF/sta.tsv
+run_margin() { python3 $tool "$1" case "$work/$2.tcl" "$3"; }
+log=$work/nosetup.log
+if run_margin $work/nosetup nosetup 0.008 > $log 2>&1; then
+  echo "  FAIL the generator passed (log $log)"
+  failed=1
+elif grep -q "no setup slack rows" $log; then
+  echo "  $(grep -m 1 'no setup slack rows' $log), ok"
+else
+  echo "  FAIL without 'no setup slack rows' (log $log)"
+  failed=1
+fi
+
+echo "case damaged: a port margin that can't be read"
+log=$work/badmargin.log
+if run_margin $cases badmargin 8ps > $log 2>&1; then
+  echo "  FAIL the generator passed (log $log)"
+  failed=1
+elif grep -q "can't read the port margin" $log; then
+  echo "  $(grep -m 1 "can't read the port margin" $log), ok"
+else
+  echo "  FAIL without the margin message (log $log)"
+  failed=1
+fi
+
 echo "case damaged: no timing tables"
 mkdir -p $work/empty
 expect_failure empty "no timing table" $work/empty

@@ -1,7 +1,7 @@
 # Top ECO on the routed layout
 # The last misses that sign-off reads on the routed top are mended one by one from flow/hte/eco_fixes.tcl,
 # which scripts/eco/top_fixes.py writes from a sign-off run: a hold cell before each endpoint that misses
-# hold, and a cell of the same function with at least twice the drive for the driver of each pin over its
+# hold or, where the path starts at an input port, lies within the margin that flat timing needs, and a cell of the same function with at least twice the drive for the driver of each pin over its
 # slew limit (one step up, BUFx3 to BUFx4, left _51214_/A at 325.3 ps against 320 ps on top-route-l).
 # The new and resized cells are legalized in place, and the router wires their nets again.
 
@@ -31,6 +31,7 @@ source flow/hte/eco_fixes.tcl
 # Put a hold cell before each listed endpoint, next to it
 set hold_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
 set added 0
+set abutted 0
 foreach {name slack} $eco_hold {
   set pin [get_pins -quiet $name]
   if {[llength $pin] != 1} {
@@ -39,6 +40,13 @@ foreach {name slack} $eco_hold {
   set iterm [$block findITerm $name]
   if {$iterm eq "NULL"} {
     fail "eco: no pin $name in the database"
+  }
+  # A lane pin that a port stands on has no top wire to take a cell: the lane pads its own hold there.
+  set net [$iterm getNet]
+  if {[[[$iterm getInst] getMaster] isBlock] && $net ne "NULL" && [llength [$net getBTerms]] > 0} {
+    puts [format "eco: left %s, a lane pin that a port stands on (hold %.1f ps in the run that listed it)" $name [expr {$slack * 1000}]]
+    incr abutted
+    continue
   }
   set box [$iterm getBBox]
   set units [$block getDbUnitsPerMicron]
@@ -88,7 +96,7 @@ foreach {name slew} $eco_slew {
   puts [format "eco: %s from %s to %s, the driver of %s (slew %.1f ps in the run that listed it)" [get_full_name $inst] $master $stronger $name [expr {$slew * 1000}]]
   incr resized
 }
-puts "eco: $added hold cells added, $resized drivers sized up"
+puts "eco: $added hold cells added, $abutted lane pins under ports left, $resized drivers sized up"
 
 # Legalize and wire the changed nets
 detailed_placement

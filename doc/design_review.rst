@@ -364,6 +364,51 @@ recorded in ``runs/``, and those marked planned have not been made yet.
      - The shift rounds aim at 3 ps, and the ``scan_en`` round holds every
        net and cell outside the tree.
      - *Top routing* (top-route-i to k)
+   * - 35
+     - The port budgets count from the mean clock arrival of the registers.
+       Sign-off times the top through the lane's views and so takes the mean
+       over the top's registers; flat timing takes it over every register of
+       the block, most of them in the lanes. On top-eco-b flat timing read
+       hold at FF 5.4 ps short on request bits into lane 3 and 2.2 ps on reply
+       inputs, where sign-off read +1.8 and +0.07 ps.
+     - medium
+     - The lane takes request data from 45 ps before its mean arrival (was
+       30), and the top's ECO list takes every port-started endpoint under
+       12 ps of hold that has 35 ps of setup to spare. On top-eco-d every lane
+       crossing meets in flat timing (+3.0 ps); five reply inputs still read
+       up to -7.0 ps (9.5 ps under sign-off's reading), with only 27 to
+       35 ps of setup at SS for a hold cell.
+     - *Lane routing* (lane-route-p), *Top routing* (Flat margins),
+       ``tests/top_fixes_bad.sh``
+   * - 36
+     - The lane's rows stop 2 um short of each SRAM, and where the last M5
+       supply pair lay up to 1.8 um inside such a row end, the current of
+       the cells there ran along the thin M1 and M2 rails: sign-off's drop
+       0.44% (VSS) against the lane's 0.4% on lane-route-p, at a clock buffer
+       at the row end.
+     - high
+     - A VDD and VSS pair next to each such row end (8 pairs): 0.25% VSS and
+       0.34% VDD on lane-route-q, 0.24% and 0.28% on lane-route-r.
+     - *Lane routing* (lane-route-q)
+   * - 37
+     - Slew and setup repair after the top's tree took the hold cell HB1xp67
+       as a buffer; a chain of five on long wires into ``core_ready`` read
+       +11.8 ps on the placement's estimate and -184.6 ps at global route.
+     - high
+     - The hold cells are barred while the design and setup are repaired,
+       and freed for hold repair alone (top-route-n: -1.4 ps at global
+       route).
+     - *Top routing* (top-route-m and n)
+   * - 38
+     - The lane's 450 ps budget on its request inputs leaves out the
+       on-chip variation of the top's long clock paths: the top read the
+       request pins 43.6 ps harsher than the lane did, and missed setup by
+       16.7 ps at ``req4_key[22]`` (top-route-n).
+     - high
+     - The lane takes request inputs by 500 ps; the top then meets setup at
+       its request ports by +21.1 ps (top-route-o) and +3.0 ps overall
+       after its ECO (top-eco-d).
+     - *Lane routing* (lane-route-r)
 
 Rows 20 and 21 come from the protocol models (see the *Protocol models*), which also confirmed fourteen scenarios that the bench
 run ``+test=model`` replays.

@@ -125,8 +125,8 @@ and, in functional mode, ten core cycles by multicycle paths.
 The lane's pins matter only inside the block, where the top connects them. Its 143 request pins are on
 the north edge and its other 357 pins on the south edge, all on M5. Each request and result port of the
 block stands on its lane pin, with no wire or cell of the top between, and the lane buffers these pins
-itself. ``req_*``, ``req_ready`` and ``res_*`` have 450 ps, and the request inputs also take data up to
-30 ps before the lane's mean clock arrival. Every other port has 300 ps, because it talks to a band
+itself. ``req_ready`` and ``res_*`` have 450 ps, ``req_*`` 500 ps, and the request inputs also take data
+up to 45 ps before the lane's mean clock arrival. Every other port has 300 ps, because it talks to a band
 station a few tens of microns away; among them ``stat_ready``, a copy of ``req_ready`` on the south edge
 that the station reads. The scan ports have 300 ps in functional mode and 2 ns in scan shift.
 

@@ -442,12 +442,14 @@ Lane port budgets
 
 The top's request and result budgets are 400 ps. Between the top's pins and
 the lane's pins there are up to 50 ps of top wire and port buffer, so the
-lane's ``req_*`` inputs get 450 ps of input delay, and its ``res_*`` and
-``req_ready`` outputs 450 ps of output delay. The request ports stand right
-over the lane's request pins with no cell of the top between, so the top
-can't pad their hold. The lane therefore takes request data up to 30 ps
-ahead of its own mean clock arrival (a minimum input delay of -30 ps), which
-covers the spread between the lanes and the top's registers at FF. Every other lane port (``wr_*``,
+lane's ``res_*`` and ``req_ready`` outputs get 450 ps of output delay. The
+request ports stand right over the lane's request pins with no cell of the
+top between, and the top's long clock paths carry their on-chip variation
+to these pins (43.6 ps on top-route-n), so the lane's ``req_*`` inputs get
+500 ps of input delay. For the same reason the top can't pad their hold: the
+lane takes request data up to 45 ps ahead of its own mean clock arrival (a
+minimum input delay of -45 ps), which covers the spread between the lanes and
+the top's registers at FF and what flat timing reads beyond the lane's views. Every other lane port (``wr_*``,
 ``gl_*``, ``wr_done``, ``stat_*``, ``rst_n``, ``scan_en``) connects to a
 register in a band station about 15 to 50 um away. A budget of 300 ps on each
 side covers the station's clock-to-output, the short wire and a buffer, and

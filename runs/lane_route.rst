@@ -259,9 +259,28 @@ margins, described in *Top clock tree and routing* (lane-route-l and lane-route-
      - 0
      - 5.0 / 8.0
      - 4.8 / 1.9
+   * - lane-route-p
+     - request inputs from 45 ps early
+     - 
+     - 0
+     - 8.5 / 5.8
+     - 24.5 / 0.7, IR 0.44% (VSS)
+   * - lane-route-q
+     - a supply pair at each row end beside an SRAM
+     - 
+     - 0
+     - 9.3 / 4.6
+     - 4.6 / 2.3, IR 0.25% / 0.34%
+   * - lane-route-r
+     - request inputs by 500 ps, ECO: eighth flop to RVT
+     - 
+     - 0
+     - 7.9 / 8.1
+     - 11.4 / 0.5, IR 0.24% / 0.28%
 
-Sign-off figures of lane-route-i come from a whole run, the others from ``--only slack,electrical,corners,
-parasitics``. Every run is at seven threads.
+Sign-off figures of lane-route-i and lane-route-p to r come from whole runs, the others from ``--only
+slack,electrical,corners,parasitics``. Every run is at seven threads; IR is VSS / VDD against the lane's
+0.4% share.
 
 Port buffers (lane-route-n). The top missed setup at its request ports because the lane's timing view
 gave its request pins up to 304 ps of setup at SS (lane-route-l). Inside the lane the path from
@@ -280,4 +299,27 @@ sign-off run's timing tables and keeps the flops of the list before; its damaged
 ``tests/hold_swaps_bad.sh``. The swap moves no cell or wire, but the arcs of 21 pins of the timing views
 change (20 ``gl_*`` outputs and ``wr_key[121]``, by a few hundredths of a ps where the tables were
 compared), so the top is built again on them.
+
+Request margins (lane-route-p). Flat timing of the whole design on top-eco-b read hold at FF 5.4 ps short
+on request bits into lane 3 (``req3_key[69]`` to ``u_lane3/s0_request[69]``), where the top's sign-off
+through the lane's views read +1.8 ps: 7.2 ps apart. These ports stand on the lane pins, so only the lane
+can pad them. The lane now takes request data from 45 ps before its mean clock arrival (was 30).
+
+Row-end straps (lane-route-q). Sign-off's IR check failed lane-route-p on VSS, 0.44% (3.08 mV) against
+0.4%, at ``clkbuf_6_0__f_clk`` (41.47, 106.38) um. The drop rose along the rail from 2.19 mV at x = 40.4 um
+to 3.08 mV at the row end, 42.06 um, beside SRAM 1: the rows stop 2 um short of each SRAM, and the last M5
+pair lay 1.8 um inside that row end, so the current of the cells there ran along the 18 nm M1 and M2
+rails to it. The lane's own-check drop (0.597% at 1.25 times the virus power on lane-route-o) was worst at
+the same place. ``flow/hte_lane/pdn.tcl`` now puts one more VDD and VSS pair next to each row end beside
+an SRAM whose last pair lies more than 0.6 um inside it, on the nearest place clear of the regular pairs
+(8 pairs). Sign-off's drop fell to 0.25% on VSS and 0.34% on VDD, and the lane routed clean.
+
+Request setup budget (lane-route-r). Built on lane-route-q, the top (top-route-n) missed setup at the
+request ports by 16.7 ps in the flow (``req4_key[22]``), where the lane read +26.9 ps for the same pin at
+its 450 ps budget: the top's long clock paths carry its on-chip variation (launch from the top's mean
+arrival at 765 ps late, capture at the lane pin at 436 ps early), 43.6 ps more than the lane's own view
+of the pin. The lane now takes request inputs by 500 ps. Its whole sign-off missed hold at FF by 4.5 ps on
+one scan path (``u_fifo.g_entry[1].stored[55]`` to ``u_fifo.g_entry[7].stored[55]``), and the ECO list
+took that launch flop to RVT as well. lane-route-r with it passes whole, recorded (setup +11.4 ps, hold
++0.5 ps, 33.37 mW).
 

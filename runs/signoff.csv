@@ -14,15 +14,15 @@ hte,wire_length_um,1.39735e+06
 hte_lane,bench_idle_write_share_pct,87
 hte_lane,bench_lane_mpps,893
 hte_lane,bench_lookup_latency_cycles,6
-hte_lane,cell_area_um2,5608.61
+hte_lane,cell_area_um2,5562.04
 hte_lane,core_area_um2,24547.6
 hte_lane,die_area_um2,24547.6
 hte_lane,excepted_endpoints,0
 hte_lane,exceptions,1
-hte_lane,hold_slack_ns,0.001893
+hte_lane,hold_slack_ns,0.000526
 hte_lane,period_ns,1
-hte_lane,power_mw,33.2074
-hte_lane,setup_slack_ns,0.004846
+hte_lane,power_mw,33.3705
+hte_lane,setup_slack_ns,0.011363
 hte_lane,synth_cells,27047
 hte_lane,timed_endpoints,30392
-hte_lane,wire_length_um,581959
+hte_lane,wire_length_um,582659

@@ -1,10 +1,36 @@
 Sign-off runs
 =============
 
-The current runs are those of lane-route-o and top-route-k, made with ``signoff run signoff/NAME.toml
---record -j N`` on the layouts that ``make top-final THREADS=7`` built from commit ``c90192d``; later
-commits change only documents and records. Their figures are in ``signoff.csv``. The release attempt
-from a clean checkout of ``904d709`` and the older runs below them are kept for their record.
+The current lane run is that of lane-route-r, the lane that this commit builds, made with ``signoff run
+signoff/hte_lane.toml --record -j 6`` in a second work tree of this commit. The top's last whole run is
+that of top-eco-b (commit ``adfc3eb``, with lane-route-o); the top that this commit builds, top-eco-d,
+has been judged only by ``--only slack,electrical`` (see *Top clock tree and routing*). Their figures are
+in ``signoff.csv``. The release attempt from a clean checkout of ``904d709`` and the older runs below
+them are kept for their record.
+
+Lane, lane-route-r
+------------------
+
+The lane signs off whole with its outline goal, in both modes and at every corner (14:08 to 14:26 UTC,
+18 min at ``-j 6``). In that work tree the lock check had no locked limits beside it to compare and
+counted as not applicable; the limits files are the same as in the runs below, and the lock check
+passes in ``make ci``.
+
+::
+
+   PASS  lvs          7 of 7 items passed, 118 s
+   PASS  electrical   13 of 13 items passed, 426 s
+   PASS  slack        36 of 36 items passed, 427 s
+   PASS  drc          3 of 3 items passed, 943 s
+   PASS  ir           2 of 2 items passed, 1087 s
+   PASS  goals        1 of 1 items passed, 0 s
+   figures: ... synth_cells=27047 die_area_um2=24548 core_area_um2=24548 cell_area_um2=5562
+   wire_length_um=5.8266e+05 power_mw=33.371 period_ns=1 setup_slack_ns=0.011363 hold_slack_ns=0.000526
+   timed_endpoints=30392 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS hte_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +11.4 ps at SS and hold +0.5 ps at FF; the IR check reads 0.24% (VSS) and 0.28% (VDD) against
+the lane's 0.4% share. The layout has 37,047 placed cells besides taps and fillers, and 6 SRAMs.
 
 Lane, lane-route-o
 ------------------

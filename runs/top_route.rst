@@ -422,3 +422,92 @@ the whole sign-off run of top-route-k holds five endpoints and two pins.
 
 top-eco-b is what the flow of commit ``adfc3eb`` builds. Only the ``--only`` runs above have judged it;
 its whole sign-off run has not been made.
+
+Flat margins
+------------
+
+Flat timing of the whole design on top-eco-b (parasitics of its sign-off run) read hold at FF 5.4 ps short
+on the request bits into lane 3, 2.2 ps on reply inputs into the west block and 4.7 ps on a lane scan
+input, where the top's sign-off through the lane's views read +1.8, +0.07 and +1.0 ps. Both readings take
+the port budgets from the mean clock arrival of the registers, but sign-off sees only the top's registers
+through the views, and flat timing every register of the block, most of them in the lanes. The lane now
+takes request data 45 ps early and request inputs by 500 ps (*Lane clock tree and routing*, lane-route-p
+to r), and the top's ECO list (``scripts/eco/top_fixes.py`` with a port margin) also takes every endpoint
+whose hold path starts at an input port and reads under 12 ps, where its setup slack leaves 35 ps for the
+hold cell (on the first ECO of top-route-o the HB1xp67 took 31 ps of setup at SS, median, for 12 ps of hold at
+FF). An endpoint on a lane pin that a port stands on gets no cell: the lane pads it.
+
+- top-route-l (lane-route-p views): routed at +11.7 ps (flow). ``--only slack,electrical``: setup +5.8 ps
+  (``req3_key[23]``), hold -7.9 ps at FF on 11 scan paths of band station 1, one pin over the slew limit
+  (``u_lane5/wr_vrf[4]``, 373.5 ps).
+- top-route-m (lane-route-q views): global route at -184.6 ps, stopped by the 5% gate. The reset path into
+  ``core_ready`` ran through a slew buffer and four rebuffers that were all the hold cell HB1xp67, on long
+  wires; on the placement's estimate it read +11.8 ps. Slew and setup repair after the tree now leave the
+  hold cells out; hold repair alone takes them.
+- top-route-n (hold cells for hold repair alone): global route -1.4 ps, routed -16.7 ps (flow), all of it
+  on request ports (``req4_key[22]``, 256.1 ps of setup in the lane's SS view); see lane-route-r.
+- top-route-o (lane-route-r views): global route -8.1 ps, routed +16.9 / +3.1 ps (flow).
+  ``--only slack,electrical``: setup +21.1 ps, hold -0.9 ps at FF on six reply inputs, no slew miss.
+- top-eco-c (ECO list from top-route-o's run at an 8 ps port margin and 50 ps of setup room, 158 hold
+  cells): ``--only slack,electrical`` read hold -0.06 ps at FF on ``rpl_key[12]``, which the setup room had
+  left out, and flat timing -9.5 ps on reply inputs. The list was taken again from that run at 12 ps and
+  35 ps of setup room.
+- top-eco-d (212 hold cells, 0 router violations, flow setup +3.1 ps): ``--only slack,electrical`` meets
+  every setup, hold and slew item (setup +3.0 ps at SS, hold
+  +1.5 ps at FF); electrical fails only the tool row ``port_buffers``. Flat timing on its parasitics with
+  lane-route-r's: setup +10.6 ps at SS, hold at SS +11.3 ps, hold at FF -7.0 ps (TNS -16.9 ps) on five
+  reply inputs (``rpl_key[3]``, ``[7]``, ``[8]``, ``[69]``, ``[70]`` into ``u_learn.reply_address``), both
+  modes; every lane crossing meets (+3.0 ps). Sign-off reads these five at +2.5 to +8.9 ps, 9.5 ps
+  better; they have 27 to 35 ps of setup at SS, too little for a hold cell, and are clocked 90 ps after
+  the budgets' reference at FF on the west block's delayed tap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 14 14 14 12
+
+   * - Run
+     - Change
+     - Global route (ps)
+     - Routed, flow (ps)
+     - Sign-off setup / hold (ps)
+     - Violations
+   * - top-route-l
+     - lane-route-p views
+     - 
+     - +11.7 / +4.2
+     - +5.8 / -7.9, 1 slew pin
+     - 0
+   * - top-route-m
+     - lane-route-q views
+     - -184.6, stopped
+     - 
+     - 
+     - 
+   * - top-route-n
+     - hold cells for hold repair alone
+     - -1.4
+     - -16.7 / +10.3
+     - 
+     - 0
+   * - top-route-o
+     - lane-route-r views
+     - -8.1
+     - +16.9 / +3.1
+     - +21.1 / -0.9
+     - 0
+   * - top-eco-c
+     - ECO, port margin 8 ps
+     - 
+     - +11.2 / +3.1
+     - +10.0 / -0.06
+     - 0
+   * - top-eco-d
+     - ECO, port margin 12 ps
+     - 
+     - +3.1 / +3.1
+     - +3.0 / +1.5
+     - 0
+
+top-eco-d is what the flow of the commit that brings these changes builds. Only the ``--only`` runs above
+have judged it; its whole sign-off run has not been made.
+

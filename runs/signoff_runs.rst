@@ -32,6 +32,49 @@ passes in ``make ci``.
 Setup is +11.4 ps at SS and hold +0.5 ps at FF; the IR check reads 0.24% (VSS) and 0.28% (VDD) against
 the lane's 0.4% share. The layout has 37,047 placed cells besides taps and fillers, and 6 SRAMs.
 
+Top, top-eco-b
+--------------
+
+The top's whole run with ``--record -j 8`` on top-eco-b (commit ``adfc3eb``'s flow, with lane-route-o)
+started at 12:14 UTC. By 17:06 UTC, when these records were written, it had passed 19 checks and was open
+only on the tool rows; the functional mode's constraint audit at SS had then run alone for 138 minutes,
+one process on one thread, with patience 6, and had not ended. So sdc, exceptions, clocks, constrained,
+ir, routing, levels, goals and the record were not yet reported, and the run has no verdict; it ended
+unfinished with the session.
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 43 s
+   PASS  structure    6 of 6 items passed, 45 s
+   PASS  design       14 of 14 items passed, 108 s
+   PASS  equiv        6 of 6 items passed, 115 s
+   PASS  coverage     3 of 3 items passed, 145 s
+   PASS  bench        16 of 16 items passed, 151 s
+   PASS  placement    4 of 4 items passed, 258 s
+   PASS  rtl          7 of 7 items passed, 403 s
+   PASS  crossings    6 of 6 items passed, 451 s
+   PASS  gatesim      24 of 24 items passed, 474 s
+   PASS  lvs          7 of 7 items passed, 685 s
+   PASS  mutants      2 of 2 items passed, 1295 s
+   PASS  grid         7 of 7 items passed, 1932 s
+   OPEN  electrical   12 of 13 items passed, 2148 s
+           fail port_buffers: 1144 ports meet logic with no buffer or pad between ... [open: tool: ...]
+   OPEN  parasitics   0 of 3 items passed, 2152 s
+           fail SS: 1144 of 65615 loaded nets have no or partial parasitics ... [open: tool: ...]
+   PASS  corners      11 of 11 items passed, 2152 s
+   PASS  slack        36 of 36 items passed, 2153 s
+   PASS  power        4 of 4 items passed, 2343 s
+   PASS  drc          3 of 3 items passed, 2546 s
+   PASS  macros       7 of 7 items passed, 9056 s
+
+Every setup, hold and slew item passes on the mended layout in the whole run, as the ``--only`` runs had
+read (setup +13.5 ps at SS, hold +0.07 ps at FF). The own checks on this run's parasitics: flat timing
+hold at FF -5.4 ps on request bits into lane 3 (FAIL), the clock groups of the routed top within 5.9 ps
+(PASS, 157 pairs), power ratio 1.236, IR 1.46% (VDD) and 1.42% (VSS) with the lane's part over its 0.5%
+(FAIL, lane-route-o), SLVT, scan shift, reset, abutted ports and the strip check PASS. ``signoff.csv``
+still holds the top figures of top-route-k's run.
+
 Lane, lane-route-o
 ------------------
 

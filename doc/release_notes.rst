@@ -56,16 +56,13 @@ Every item below is a row of ``signoff/pending``, with its best figure and what 
    * - top whole sign-off on this commit's layout
      - ``--only slack,electrical`` met: setup +3.0 ps at SS, hold +1.5 ps at FF, every slew in its limit
      - top-eco-d
-     - the whole run (about four hours) has not been made on it; the last one was on top-eco-b
+     - the whole run (about five hours) has not been made on it; the last one, on top-eco-b, ended
+       SIGNOFF OPEN with only the tool rows open
    * - flat timing, hold at FF
      - -7.0 ps (TNS -16.9 ps) on five reply inputs; every lane crossing met
      - top-eco-d, lane-route-r, ``scripts/flat_timing``
      - sign-off takes the port budgets from the top's registers' mean arrival and reads these paths 9.5 ps
        better; the endpoints have 27 to 35 ps of setup at SS, too little for another hold cell
-   * - top constraint checks (sdc, exceptions, clocks, constrained), ir, routing, levels, goals
-     - not reported: the functional audit at SS ran over 138 minutes on one thread (patience 6)
-     - top-eco-b whole run
-     - the audit's length at this size; top-route-k's run passed routing, levels and goals
    * - port buffers and parasitics at the 1,144 ports on lane pins
      - tool rows; the abutted-port check passes
      - top sign-off

@@ -3,7 +3,7 @@ Sign-off runs
 
 The current lane run is that of lane-route-r, the lane that this commit builds, made with ``signoff run
 signoff/hte_lane.toml --record -j 6`` in a second work tree of this commit. The top's last whole run is
-that of top-eco-b (commit ``adfc3eb``, with lane-route-o); the top that this commit builds, top-eco-d,
+that of top-eco-b (commit ``adfc3eb``, with lane-route-o, SIGNOFF OPEN on the tool rows alone); the top that this commit builds, top-eco-d,
 has been judged only by ``--only slack,electrical`` (see *Top clock tree and routing*). Their figures are
 in ``signoff.csv``. The release attempt from a clean checkout of ``904d709`` and the older runs below
 them are kept for their record.
@@ -35,12 +35,10 @@ the lane's 0.4% share. The layout has 37,047 placed cells besides taps and fille
 Top, top-eco-b
 --------------
 
-The top's whole run with ``--record -j 8`` on top-eco-b (commit ``adfc3eb``'s flow, with lane-route-o)
-started at 12:14 UTC. By 17:06 UTC, when these records were written, it had passed 19 checks and was open
-only on the tool rows; the functional mode's constraint audit at SS had then run alone for 138 minutes,
-one process on one thread, with patience 6, and had not ended. So sdc, exceptions, clocks, constrained,
-ir, routing, levels, goals and the record were not yet reported, and the run has no verdict; it ended
-unfinished with the session.
+The top's whole run with ``--record -j 8`` on top-eco-b (commit ``adfc3eb``'s flow, with lane-route-o) ran
+from 12:14 to 17:17 UTC (18,158 s). Its functional constraint audit at SS ran alone on one thread for
+about two and a half hours and ended within patience 6. It ends in SIGNOFF OPEN: every check passes but
+the two with tool rows, and the figures were recorded.
 
 ::
 
@@ -67,13 +65,24 @@ unfinished with the session.
    PASS  power        4 of 4 items passed, 2343 s
    PASS  drc          3 of 3 items passed, 2546 s
    PASS  macros       7 of 7 items passed, 9056 s
+   PASS  exceptions   3 of 3 items passed, 17696 s
+   PASS  clocks       16 of 16 items passed, 17696 s
+   PASS  constrained  19 of 19 items passed, 17696 s
+   PASS  sdc          21 of 21 items passed, 17698 s
+   PASS  ir           2 of 2 items passed, 17933 s
+   PASS  routing      6 of 6 items passed, 18158 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN hte (not signed off): 27 passed; open: parasitics, electrical; not applicable: frozen,
+   antenna, rebuilt, faults, record
 
 Every setup, hold and slew item passes on the mended layout in the whole run, as the ``--only`` runs had
 read (setup +13.5 ps at SS, hold +0.07 ps at FF). The own checks on this run's parasitics: flat timing
 hold at FF -5.4 ps on request bits into lane 3 (FAIL), the clock groups of the routed top within 5.9 ps
 (PASS, 157 pairs), power ratio 1.236, IR 1.46% (VDD) and 1.42% (VSS) with the lane's part over its 0.5%
-(FAIL, lane-route-o), SLVT, scan shift, reset, abutted ports and the strip check PASS. ``signoff.csv``
-still holds the top figures of top-route-k's run.
+(FAIL, lane-route-o), SLVT, scan shift, reset, abutted ports and the strip check PASS. The top's figures
+in ``signoff.csv`` are this run's.
 
 Lane, lane-route-o
 ------------------

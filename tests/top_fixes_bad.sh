@@ -53,27 +53,48 @@ damaged later
 printf 'slack\tmin\thold\t0\t0.002000\tu_lane3/scan_in[5]\tscan_in[45]\n' > $work/later/timing/func/FF/sta.tsv
 grep -v VIOLATED $cases/timing/func/SS/max_slew.rpt > $work/later/timing/func/SS/max_slew.rpt
 if python3 $tool $work/later case $work/kept.tcl > $work/kept.log 2>&1 && grep -q 'u_lane3/scan_in\[5\]' $work/kept.tcl \
-  && grep -q '_51214_/A' $work/kept.tcl && grep -q '2 hold endpoints and 2 slew pins, 4 of them kept' $work/kept.log; then
+  && grep -q '_51214_/A' $work/kept.tcl && grep -q '2 hold endpoints, 0 for the small hold step and 2 slew pins, 4 of them kept' $work/kept.log; then
   echo "  ok, $(cat $work/kept.log)"
 else
   echo "  FAIL the kept case (log $work/kept.log)"
   failed=1
 fi
 
-echo "case margin: with a port margin of 8 ps, a port endpoint at 0.07 ps with setup room is listed, one without room and one from a register are not"
+echo "case margin: with a port margin of 8 ps, a port endpoint at 0.07 ps with room for a hold cell is listed for one, one with 30 ps of room for the small step, one with 20 ps and one from a register are not listed"
 damaged margin
 printf 'slack\tmax\tsetup\t0\t0.060000\tu_learn.reply_address[124]$_DFF_P_/D\trpl_key[124]\n' >> $work/margin/timing/func/FF/sta.tsv
 printf 'slack\tmax\tsetup\t0\t0.030000\tu_learn.reply_address[5]$_DFF_P_/D\trpl_key[5]\n' >> $work/margin/timing/func/FF/sta.tsv
 printf 'slack\tmin\thold\t0\t0.002000\tu_learn.reply_address[5]$_DFF_P_/D\trpl_key[5]\n' >> $work/margin/timing/func/FF/sta.tsv
+printf 'slack\tmax\tsetup\t0\t0.020000\tu_learn.reply_address[6]$_DFF_P_/D\trpl_key[6]\n' >> $work/margin/timing/func/FF/sta.tsv
+printf 'slack\tmin\thold\t0\t0.003000\tu_learn.reply_address[6]$_DFF_P_/D\trpl_key[6]\n' >> $work/margin/timing/func/FF/sta.tsv
 printf 'slack\tmin\thold\t0\t0.001000\tu_learn.state[0]$_DFF_P_/D\tu_learn.state[1]$_DFF_P_/CLK\n' >> $work/margin/timing/func/FF/sta.tsv
 if python3 $tool $work/margin case $work/margin.tcl 0.008 > $work/margin.log 2>&1 \
-  && grep -q '^  {u_learn.reply_address\[124\]$_DFF_P_/D} 0.000072$' $work/margin.tcl \
-  && ! grep -q 'reply_address\[5\]' $work/margin.tcl && ! grep -q 'state\[0\]' $work/margin.tcl \
-  && grep -q '2 port endpoints under the margin of 8.0 ps, 1 of them left' $work/margin.log \
+  && sed -n '/^set eco_hold {/,/^}/p' $work/margin.tcl | grep -q '^  {u_learn.reply_address\[124\]$_DFF_P_/D} 0.000072$' \
+  && sed -n '/^set eco_hold_small {/,/^}/p' $work/margin.tcl | grep -q '^  {u_learn.reply_address\[5\]$_DFF_P_/D} 0.002000$' \
+  && ! sed -n '/^set eco_hold {/,/^}/p' $work/margin.tcl | grep -q 'reply_address\[5\]' \
+  && ! grep -q 'reply_address\[6\]' $work/margin.tcl && ! grep -q 'state\[0\]' $work/margin.tcl \
+  && grep -q '3 port endpoints under the margin of 8.0 ps, 1 of them for the small hold step, 1 left' $work/margin.log \
   && grep -q 'with a port margin of 8.0 ps' $work/margin.tcl; then
   echo "  ok, $(tail -1 $work/margin.log)"
 else
   echo "  FAIL the margin case (log $work/margin.log, list $work/margin.tcl)"
+  failed=1
+fi
+
+echo "case margin kept: a later run keeps the small step's entries, and one that the run lists for a hold cell leaves the small list"
+damaged later_small
+printf 'slack\tmax\tsetup\t0\t0.060000\tu_learn.reply_address[5]$_DFF_P_/D\trpl_key[5]\n' >> $work/later_small/timing/func/FF/sta.tsv
+printf 'slack\tmin\thold\t0\t0.001000\tu_learn.reply_address[5]$_DFF_P_/D\trpl_key[5]\n' >> $work/later_small/timing/func/FF/sta.tsv
+cp $work/margin.tcl $work/margin_kept.tcl
+cp $work/margin.tcl $work/margin_moved.tcl
+if python3 $tool $cases case $work/margin_kept.tcl 0.008 > $work/margin_kept.log 2>&1 \
+  && sed -n '/^set eco_hold_small {/,/^}/p' $work/margin_kept.tcl | grep -q 'reply_address\[5\]' \
+  && python3 $tool $work/later_small case $work/margin_moved.tcl 0.008 > $work/margin_moved.log 2>&1 \
+  && sed -n '/^set eco_hold {/,/^}/p' $work/margin_moved.tcl | grep -q 'reply_address\[5\]' \
+  && ! sed -n '/^set eco_hold_small {/,/^}/p' $work/margin_moved.tcl | grep -q 'reply_address\[5\]'; then
+  echo "  ok, $(tail -1 $work/margin_moved.log)"
+else
+  echo "  FAIL the margin kept case (logs $work/margin_kept.log, $work/margin_moved.log)"
   failed=1
 fi
 

@@ -1,7 +1,8 @@
 # Top ECO on the routed layout
 # The last misses that sign-off reads on the routed top are mended one by one from flow/hte/eco_fixes.tcl,
 # which scripts/eco/top_fixes.py writes from a sign-off run: a hold cell before each endpoint that misses
-# hold or, where the path starts at an input port, lies within the margin that flat timing needs, and a cell of the same function with at least twice the drive for the driver of each pin over its
+# hold or, where the path starts at an input port, lies within the margin that flat timing needs (a smaller
+# step where the setup slack is short), and a cell of the same function with at least twice the drive for the driver of each pin over its
 # slew limit (one step up, BUFx3 to BUFx4, left _51214_/A at 325.3 ps against 320 ps on top-route-l).
 # The new and resized cells are legalized in place, and the router wires their nets again.
 
@@ -29,33 +30,47 @@ set rules $platform_dir/rcx_patterns.rules
 source flow/hte/eco_fixes.tcl
 
 # Put a hold cell before each listed endpoint, next to it
-set hold_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
+# eco_hold takes the HB1xp67; eco_hold_small, for port endpoints with less setup slack to give, a BUFx2 in
+# SLVT, which costs about half the setup for about half the hold (scripts/eco/top_fixes.py).
+if {![info exists eco_hold_small]} {
+  fail "eco: flow/hte/eco_fixes.tcl has no eco_hold_small list; write it again with scripts/eco/top_fixes.py"
+}
 set added 0
 set abutted 0
-foreach {name slack} $eco_hold {
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1} {
-    fail "eco: no pin $name"
+proc add_hold_cells {entries cell label} {
+  global block
+  upvar added added abutted abutted
+  set master [lindex [get_lib_cells */$cell] 0]
+  if {$master eq ""} {
+    fail "eco: no library cell $cell"
   }
-  set iterm [$block findITerm $name]
-  if {$iterm eq "NULL"} {
-    fail "eco: no pin $name in the database"
+  foreach {name slack} $entries {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      fail "eco: no pin $name"
+    }
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      fail "eco: no pin $name in the database"
+    }
+    # A lane pin that a port stands on has no top wire to take a cell: the lane pads its own hold there.
+    set net [$iterm getNet]
+    if {[[[$iterm getInst] getMaster] isBlock] && $net ne "NULL" && [llength [$net getBTerms]] > 0} {
+      puts [format "eco: left %s, a lane pin that a port stands on (hold %.1f ps in the run that listed it)" $name [expr {$slack * 1000}]]
+      incr abutted
+      continue
+    }
+    set box [$iterm getBBox]
+    set units [$block getDbUnitsPerMicron]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    insert_buffer -buffer_cell $master -load_pins $pin -location [list $x $y] -buffer_name eco_hold -net_name eco_hold
+    puts [format "eco: %s before %s at (%.2f, %.2f) um (hold %.1f ps in the run that listed it)" $label $name $x $y [expr {$slack * 1000}]]
+    incr added
   }
-  # A lane pin that a port stands on has no top wire to take a cell: the lane pads its own hold there.
-  set net [$iterm getNet]
-  if {[[[$iterm getInst] getMaster] isBlock] && $net ne "NULL" && [llength [$net getBTerms]] > 0} {
-    puts [format "eco: left %s, a lane pin that a port stands on (hold %.1f ps in the run that listed it)" $name [expr {$slack * 1000}]]
-    incr abutted
-    continue
-  }
-  set box [$iterm getBBox]
-  set units [$block getDbUnitsPerMicron]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
-  insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [list $x $y] -buffer_name eco_hold -net_name eco_hold
-  puts [format "eco: hold cell before %s at (%.2f, %.2f) um (hold %.1f ps in the run that listed it)" $name $x $y [expr {$slack * 1000}]]
-  incr added
 }
+add_hold_cells $eco_hold HB1xp67_ASAP7_75t_R "hold cell"
+add_hold_cells $eco_hold_small BUFx2_ASAP7_75t_SL "small hold step"
 
 # Size up the driver of each listed pin's net, to at least twice its drive
 set resized 0

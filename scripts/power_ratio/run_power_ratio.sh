@@ -137,14 +137,15 @@ if [ "${POWER_JUDGE_ONLY:-0}" != 1 ]; then
   done
 
   # Compute the power of each run
-  # A session reads one window, so each run gets its own.
+  # A session reads one window, so each run gets its own. Beside a whole sign-off run of the top, the virus
+  # session ran past 900 s and the workload session took 897 s (top-eco-e), so each gets 2400 s.
   for run in "${runs[@]}"; do
     read -r begin end < "$work/${run}_window.txt"
     log=$work/${run}_power.log
     echo "computing the power of $run at TT (log $log)"
     POWER_WORK=$work POWER_RUNS=$run POWER_BEGIN_NS=$begin POWER_END_NS=$end \
       POWER_TOP_NETLIST=$work/hte.v POWER_LANE_NETLIST=$work/hte_lane.v POWER_TOP_SPEF=$top_spef POWER_LANE_SPEF=$lane_spef \
-      timeout 900 tools/layout.sh scripts/power_ratio/power.tcl "$log" || {
+      timeout 2400 tools/layout.sh scripts/power_ratio/power.tcl "$log" || {
         grep -E '^power: |^Error' "$log" | tail -5
         fail "the power session of $run failed"
       }

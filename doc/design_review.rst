@@ -388,7 +388,7 @@ recorded in ``runs/``, and those marked planned have not been made yet.
        at the row end.
      - high
      - A VDD and VSS pair next to each such row end (8 pairs): 0.25% VSS and
-       0.34% VDD on lane-route-q, 0.24% and 0.28% on lane-route-r.
+       0.34% VDD on lane-route-q, 0.28% VSS and 0.24% VDD on lane-route-r.
      - *Lane routing* (lane-route-q)
    * - 37
      - Slew and setup repair after the top's tree took the hold cell HB1xp67
@@ -409,6 +409,20 @@ recorded in ``runs/``, and those marked planned have not been made yet.
        its request ports by +21.1 ps (top-route-o) and +3.0 ps overall
        after its ECO (top-eco-d).
      - *Lane routing* (lane-route-r)
+   * - 39
+     - Five reply inputs into the west block (``rpl_key[3]`` and others into
+       ``u_learn.reply_address``), clocked 90 ps after the budgets'
+       reference at FF on the west block's delayed tap, missed hold at FF in
+       flat timing by up to 7.0 ps on top-eco-d, with 27 to 35 ps of setup
+       at SS: too little for the HB1xp67, which takes about 31 ps there.
+     - medium
+     - The ECO list has a smaller hold step, a BUFx2 in SLVT (about 20 ps
+       at SS for 12 ps at FF, half the HB1xp67's), for port-started
+       endpoints under the port margin with 25 to 35 ps of setup. On
+       top-eco-e sign-off reads these five at +12.9 to +18.3 ps of hold and
+       +8.4 to +13.1 ps of setup, and flat timing passes (+0.5 ps at FF,
+       inside the lanes).
+     - *Top routing* (Flat margins, top-eco-e), ``tests/top_fixes_bad.sh``
 
 Rows 20 and 21 come from the protocol models (see the *Protocol models*), which also confirmed fourteen scenarios that the bench
 run ``+test=model`` replays.

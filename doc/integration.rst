@@ -32,17 +32,17 @@ orientation.
      - 1,814.832
      - 139.860
      - 253,822
-   * - ``hte`` as routed in top-route-k
+   * - ``hte`` as routed in top-eco-e
      - 1,801.440
      - 139.860
      - 251,949
-   * - ``hte_lane`` (lane-route-o)
+   * - ``hte_lane`` (lane-route-r)
      - 204.768
      - 119.880
      - 24,548
 
 The top is 139.86 um tall, as the abutment requires, with a 20 um band and 4.32 um channels, and routes
-with no router violation (top-route-k). Take the size from the ``SIZE`` line of the block's LEF in each
+with no router violation (top-eco-e). Take the size from the ``SIZE`` line of the block's LEF in each
 hand-off rather than from this table.
 
 The block routes signals on M2 to M7 and uses M8 and M9 for its supply straps only. Its abstract
@@ -117,7 +117,7 @@ output comes from one, except ``sol_ready``, which loads the solicitation regist
      - 450 ps, ``clk``
 
 That makes 1,144 pins on the north edge, 129 on the south edge, 545 on the west edge and 157 on the east
-edge, which is what the pin list of the top-route-k layout shows. ``rst_n`` and ``presetn`` are
+edge, which is what the pin list of the top-eco-e layout shows. ``rst_n`` and ``presetn`` are
 asynchronous. Each is bounded to one core period up to its synchronizer and has no hold check.
 ``scan_en`` is static, 0 in functional mode and 1 in scan shift. The scan ports have 2 ns in both modes
 and, in functional mode, ten core cycles by multicycle paths.
@@ -144,10 +144,11 @@ It is asynchronous to ``clk``, so no relation between the two is needed.
 
 Build your clock tree to reach your registers on the block's paths at the block's insertion delay, because
 the budgets start at the block's registers. The figures below are the mean clock arrivals of the routed
-top of top-route-k, midway between early and late: to the top's registers on the parasitics of its
-whole sign-off run (as the hand-off's views give them), to the lane clock pins on the flow's extraction,
-and the lane's own figures from its views (lane-route-o). The hand-off gives each level's mean arrival per corner in its
-``.arrival`` files.
+top of top-eco-e, midway between early and late, on the parasitics of its whole sign-off run: to the
+top's registers as the hand-off's views give them, to the lane clock pins as the clock-group report
+(``scripts/clock_groups``, on the routed top) gives them at SS and FF, and the lane's own figures from its
+views (lane-route-r). The clock-group report runs at SS and FF only, so the lane pins have no TT figure.
+The hand-off gives each level's mean arrival per corner in its ``.arrival`` files.
 
 .. list-table:: Clock insertion delay (ps)
    :header-rows: 1
@@ -159,20 +160,20 @@ and the lane's own figures from its views (lane-route-o). The hand-off gives eac
      - Lane clock pin to the lane's registers
      - Run
    * - SS
-     - 686
-     - 449 to 468
-     - 243
-     - top-route-k, lane-route-o
+     - 683.0
+     - 437.2 to 461.8
+     - 278.2
+     - top-eco-e, lane-route-r
    * - TT
-     - 536
-     - 340 to 357
-     - 180
-     - top-route-k, lane-route-o
+     - 534.0
+     - not measured
+     - 203.0
+     - top-eco-e, lane-route-r
    * - FF
-     - 450
-     - 280 to 295
-     - 146
-     - top-route-k, lane-route-o
+     - 448.5
+     - 278.2 to 300.5
+     - 161.3
+     - top-eco-e, lane-route-r
 
 Reset
 -----
@@ -241,7 +242,7 @@ keeps the table.
      - lane ``N``, its chain ``k``
      - 885 or 886
 
-The lengths are those of the top-route-k and lane-route-o layouts, 68,730 flops in all. Some chains
+The lengths are those of the top-eco-e and lane-route-r layouts, 68,730 flops in all. Some chains
 invert, and the scan report of the hand-off marks them and gives each chain's flops in shift order. A scan
 shift simulation passed through every chain of both levels on the routed netlists (*Sign-off runs*,
 section Own checks).
@@ -252,7 +253,7 @@ Power
 Bumps at 50 um pitch over the whole strip feed the block. The first stands at (25, 25) um from the lower
 left corner, and a bump is VDD where its column and row indexes add up to an even number and VSS
 otherwise. Each bump feeds the M9 straps of its net under its 16 um pad, so your bump map must put a bump
-of the right net on every site of that grid inside the block. The routed top of top-route-k has 108
+of the right net on every site of that grid inside the block. The routed top of top-eco-e has 108
 sites, 54 VDD and 54 VSS.
 
 Inside the block, M9, M8 and M7 straps run over the whole strip, the lanes' supply pins are their M6
@@ -281,15 +282,16 @@ The static IR drop limit is 3% of 0.7 V per rail at 1.25 times the power of the 
      - 2.8 mV
 
 The analysis takes every bump as an ideal source, so the shares do not include any drop before the bumps.
-The lane's sign-off measured 0.381% on VDD and 0.386% on VSS at the virus power (lane-route-o). The
+The lane's sign-off measured 0.24% on VDD and 0.28% on VSS at the virus power (lane-route-r). The
 project's own analysis (``scripts/ir_drop final``) at 1.25 times the virus power, bumps to cells over both
-levels, reads 1.46% on VDD (lane 0.597% and top 0.866%) and 1.42% on VSS (0.564% and 0.853%) on
-top-route-k, within the 3% limit; the lane's part is over the 0.5% that its share gives at 1.25 times
-(`Known limits and open items`_). The drop maps are in ``runs/ir_final_*.png``.
+levels, reads 1.23% on VDD (lane 0.357% and top 0.869%) and 1.31% on VSS (0.423% and 0.887%) on
+top-eco-e, within the 3% limit and with the lane's part under the 0.5% that its share gives at 1.25
+times. The drop maps are in ``runs/ir_final_*.png``.
 
-For your power budget, the lane's sign-off gives 33.21 mW for one lane in the virus run at TT, 17.02 mW of
-it in the SRAMs. The standard cells of the whole design draw 126.8 mW in the virus run and 102.7 mW in the
-sustained workload at TT on the routed netlists with the sign-off parasitics (ratio 1.236), and the 48
+For your power budget, the lane's sign-off gives 33.37 mW for one lane in the virus run at TT, 17.02 mW of
+it in the SRAMs (lane-route-r). The standard cells of the whole design draw 128.8 mW in the virus run and
+104.2 mW in the sustained workload at TT on the routed netlists with the sign-off parasitics (ratio 1.236,
+top-eco-e), and the 48
 SRAMs about 135.6 mW. SRAM power is an estimate, because the macro has a typical timing and power view
 only.
 
@@ -301,7 +303,7 @@ functional mode. Each model was written in a session of its own corner, from the
 without the driving cells on the inputs, which the model would otherwise count into every arc. A model
 carries its level's own clock tree inside its arcs.
 
-The lane's views are written from the routed lane (lane-route-o) on its extracted wires. Its abstract
+The lane's views are written from the routed lane (lane-route-r) on its extracted wires. Its abstract
 opens a window in its M5 cover at each edge pin, so that the top's router reaches the pins. The top was
 placed, routed and timed on them, and the macros check of the top's whole sign-off, which compares the
 lane's LEF, Liberty view and model with one another and with the layout, passed 7 of 7 items. The top's views are written by the hand-off from the final
@@ -311,10 +313,13 @@ multicycle paths that end at ``scan_out``, so those arcs are one cycle in the mo
 allow ten.
 
 Flat timing (``make flat-timing``) times the top with every lane cell by cell on both sign-off runs'
-netlists and parasitics. On top-route-k it meets setup (+5.0 ps at SS) and misses hold at FF by up to
-8.9 ps on input paths; with the top's ECO (top-eco-b) the misses left are the request inputs into lane 3,
--5.4 ps at worst, where the lane's timing view reads +0.9 ps (``u_lane3/req_key[118]``): lane 3's clock pin
-is the latest of the eight, and the view counts the lane's registers from their mean arrival.
+netlists and parasitics. On top-eco-e with lane-route-r it passes in both modes: setup +10.6 ps at SS,
+hold +11.3 ps at SS and +0.5 ps at FF, the last inside the lanes, where the lane's own sign-off reads the
+same figure; every path across a lane's edge meets, by +3.0 ps at FF at worst. Sign-off and flat timing
+both take the port budgets from the mean clock arrival of the registers, but sign-off sees only the
+top's registers through the lane's views, and flat timing every register, most of them in the lanes, so
+flat timing reads hold on input ports into the west block up to 9.5 ps worse; the top's ECO aims at a
+12 ps hold margin on port-started endpoints for that, with a smaller hold step where setup is short.
 
 Hand-off
 --------
@@ -366,11 +371,12 @@ too.
 Known limits and open items
 ---------------------------
 
-The lane is signed off (*Sign-off runs*, lane-route-o). The top's whole sign-off run (top-route-k)
-meets setup everywhere and passes the deck, lvs, power, IR and every check of function; it is open
-on hold at FF and slew, which the top's ECO stage mends (top-eco-b, judged by ``--only`` runs), and on two
-tool rows. Its constraint audit in functional mode timed out, so the checks of the constraints (sdc,
-exceptions, clocks, constrained) have not judged the top. Each item below is listed in ``signoff/pending`` or in the README.
+The lane is signed off (*Sign-off runs*, lane-route-r). The top's whole sign-off run on top-eco-e
+met every setup, hold and slew item and passed the deck, lvs, power and every check of function, and was
+open only on the two tool rows below when it was stopped; its constraint audits (sdc, exceptions, clocks,
+constrained), routing and IR had not reported, and passed on top-eco-b, with the same constraints. Flat
+timing, the IR drop over both levels, the power ratio and the other own checks pass on
+the same data. Each item below is listed in ``signoff/pending`` or in the README.
 
 .. list-table::
    :header-rows: 1
@@ -379,19 +385,6 @@ exceptions, clocks, constrained) have not judged the top. Each item below is lis
    * - Item
      - Figure
      - Run
-   * - hold at FF, input paths
-     - -3.1 ps on five input paths (``scan_in[45]`` into lane 3, ``rpl_valid``, three ``rpl_key`` bits) on
-       top-route-k; met (+0.07 ps) on top-eco-b, whose whole sign-off run has not been made
-     - top sign-off, ``--only`` runs
-   * - slew at SS
-     - two pins at 349.7 and 338.7 ps against 320 ps on top-route-k; within the limit on top-eco-b
-     - top sign-off, ``--only`` runs
-   * - flat timing, hold at FF
-     - -5.4 ps on the request inputs into lane 3 (top-eco-b), -8.9 ps on top-route-k
-     - flat timing
-   * - IR drop, the lane's part
-     - 0.597% on VDD against the 0.5% of its share at 1.25 times the virus power; 1.46% over both levels
-     - ``scripts/ir_drop``
    * - port buffers at the request and result ports
      - sign-off counts the 1,144 ports that stand on lane pins as unbuffered; the lane buffers each pin
        itself (tool row, the abutted-port check stands in)
@@ -399,9 +392,12 @@ exceptions, clocks, constrained) have not judged the top. Each item below is lis
    * - parasitics of the same 1,144 nets
      - no wire to extract, since the port's shape overlaps the lane pin (tool row)
      - top sign-off
+   * - release 1.0
+     - not made
+     - 
 
 These limits hold by design. The SRAM has a typical view only, which timing derates by 10%, and its power
 is an estimate. A copy of the table holds 3,072 IPv4 hosts, the low end of the accepted range. The routed
-design has 362,746 cells besides taps (389,480 with them) against the 209,000 of the requirement's
-estimate. Both levels are routed in detail from their first global route, because repair on global routes
+design has 358,181 cells besides taps (384,915 with them, top-eco-e and lane-route-r) against the
+209,000 of the requirement's estimate. Both levels are routed in detail from their first global route, because repair on global routes
 left overflow that decided by chance whether detailed routing closed.

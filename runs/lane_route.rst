@@ -276,7 +276,7 @@ margins, described in *Top clock tree and routing* (lane-route-l and lane-route-
      - 
      - 0
      - 7.9 / 8.1
-     - 11.4 / 0.5, IR 0.24% / 0.28%
+     - 11.4 / 0.5, IR 0.28% / 0.24%
 
 Sign-off figures of lane-route-i and lane-route-p to r come from whole runs, the others from ``--only
 slack,electrical,corners,parasitics``. Every run is at seven threads; IR is VSS / VDD against the lane's

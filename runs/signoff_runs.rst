@@ -1,12 +1,133 @@
 Sign-off runs
 =============
 
-The current lane run is that of lane-route-r, the lane that this commit builds, made with ``signoff run
-signoff/hte_lane.toml --record -j 6`` in a second work tree of this commit. The top's last whole run is
-that of top-eco-b (commit ``adfc3eb``, with lane-route-o, SIGNOFF OPEN on the tool rows alone); the top that this commit builds, top-eco-d,
-has been judged only by ``--only slack,electrical`` (see *Top clock tree and routing*). Their figures are
-in ``signoff.csv``. The release attempt from a clean checkout of ``904d709`` and the older runs below
-them are kept for their record.
+The current runs are those of the layouts that this commit builds: lane-route-r, whose whole run passed
+again on this machine after a rebuild from an empty ``build/``, and top-eco-e, whose whole run with
+``--record`` was stopped before its end (below), so the top's figures in ``signoff.csv`` are still those
+of top-eco-b (commit ``adfc3eb``). The release attempt from a clean
+checkout of ``904d709`` and the older runs below them are kept for their record.
+
+Rebuild
+-------
+
+The machine was new at the start of this work, with an empty ``build/``. ``make top-final THREADS=7`` on
+commit ``5ecfabb`` rebuilt both levels in 26 minutes (17:56 to 18:22 UTC, the lane in 8), and the layouts
+came out as before: the lane's ECO stage read the flow's +7.9 / +8.1 ps of lane-route-r, its IR maps are
+the same files, and a ``--only slack,electrical`` run on the rebuilt top-eco-d read setup +3.01 ps and
+hold +1.53 ps, the figures of the earlier run. That run's tables gave the ECO list of top-eco-e.
+
+Lane, lane-route-r, again
+-------------------------
+
+``signoff run signoff/hte_lane.toml -j 6`` from this work tree, beside the locked limits, 18:35 to 19:13
+UTC (in part beside the top's ``--only`` run and its whole run):
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 53 s
+   PASS  electrical   13 of 13 items passed, 584 s
+   PASS  parasitics   3 of 3 items passed, 587 s
+   PASS  slack        36 of 36 items passed, 588 s
+   PASS  sdc          20 of 20 items passed, 1394 s
+   PASS  routing      6 of 6 items passed, 1505 s
+   PASS  ir           2 of 2 items passed, 1967 s
+   PASS  drc          3 of 3 items passed, 2154 s
+   PASS  mutants      2 of 2 items passed, 2265 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS hte_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+(excerpt; every other check passed too). The record check reproduced all 17 recorded figures of
+lane-route-r, and the lock check, not applicable in the second work tree of the first run, passed.
+
+Top, top-eco-e (whole run, stopped)
+-----------------------------------
+
+``signoff run signoff/hte.toml --record -j 8`` on top-eco-e from this work tree started at 18:57 UTC.
+It was stopped at 23:19 UTC so that the work could land within the session, with the constraint
+audits of both modes at SS (checks sdc, exceptions, clocks and constrained) still running on one thread
+each after 3.5 hours; routing, ir, levels, goals and record had not reported either, since the
+routing check's windows wait for the audits. The audits go port by port, and at the pace of their
+last 20 minutes (about 130 of the 1,972 ports in the functional one) they needed about three and a half hours more.
+Nothing was recorded. Every check that reported passed but
+the two with tool rows:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 76 s
+   PASS  structure    6 of 6 items passed, 83 s
+   PASS  design       14 of 14 items passed, 94 s
+   PASS  equiv        6 of 6 items passed, 249 s
+   PASS  bench        16 of 16 items passed, 330 s
+   PASS  coverage     3 of 3 items passed, 775 s
+   PASS  gatesim      24 of 24 items passed, 979 s
+   PASS  rtl          7 of 7 items passed, 1004 s
+   PASS  mutants      2 of 2 items passed, 1661 s
+   PASS  crossings    6 of 6 items passed, 1763 s
+   PASS  lvs          7 of 7 items passed, 1789 s
+   PASS  grid         7 of 7 items passed, 1974 s
+   PASS  macros       7 of 7 items passed, 2033 s
+   PASS  placement    4 of 4 items passed, 2338 s
+   PASS  power        4 of 4 items passed, 2638 s
+   OPEN  parasitics   0 of 3 items passed, 3004 s
+           fail SS: 1144 of 64701 loaded nets have no or partial parasitics ... [open: tool: ...]
+   OPEN  electrical   12 of 13 items passed, 3004 s
+           fail port_buffers: 1144 ports meet logic with no buffer or pad between ... [open: tool: ...]
+   PASS  slack        36 of 36 items passed, 3009 s
+   PASS  corners      11 of 11 items passed, 3010 s
+   PASS  drc          3 of 3 items passed, 5943 s
+
+Setup is +3.0 ps at SS in functional mode and +154.0 ps in shift, hold +1.5 ps at FF and +14.9 ps at SS
+(the run's timing tables). The five reply inputs of the small hold step read hold +12.9 to +18.3 ps at
+FF and setup +8.4 to +13.1 ps at SS. The two tool rows still fail in signoff 1.6d. The last whole run of
+the top that ended is top-eco-b's (below), whose constraint audits passed; top-eco-e's constraints and
+clock structure are those of top-eco-b, and its layout differs by the ECO's hold cells.
+
+Own checks, top-eco-e and lane-route-r
+--------------------------------------
+
+``scripts/signoff.sh`` steps on this commit's routed data, with the parasitics of the two runs above
+(18:58 to 20:53 UTC):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 54 20
+
+   * - Check
+     - Result
+     - Verdict
+   * - flat timing (``make flat-timing``)
+     - setup +10.6 ps at SS, hold +11.3 ps at SS and +0.5 ps at FF (inside the lanes), worst lane
+       crossing +3.0 ps at FF; shift setup +162.5 ps; both modes
+     - PASS
+   * - clock groups of the routed top
+     - 157 register pairs within 14.0 ps at SS (limit 30)
+     - PASS
+   * - power ratio
+     - 1.236: virus 128.8 mW, workload 104.2 mW of standard-cell power at TT. The first try failed: the
+       virus power session ran past its 900 s beside the sign-off run; the sessions now get 2400 s, and
+       the second try passed
+     - PASS
+   * - IR drop at 1.25 times the virus power
+     - VDD lane 0.357% + top 0.869% = 1.226%, VSS 0.423% + 0.887% = 1.310% (limit 3%, lane 0.5%); all
+       448 lane supply pin shapes joined by the top's grid
+     - PASS
+   * - SLVT share
+     - lane 4.7%, top 3.6%, design 4.5% (limit 32%)
+     - PASS
+   * - scan shift, reset from unknown state, abutted ports, strip check
+     - 8 lane chains and 80 design chains match in length and parity; both levels reset; every abutted
+       port on its lane pin; 12.88 to 1, 4.32 um channels
+     - PASS
+   * - hand-off (``make handoff``, without ``RECORD``)
+     - 37 files; the top's mean register arrival 683.0 / 534.0 / 448.5 ps at SS / TT / FF
+     - PASS
+
+``make ci`` on a clean clone of ``bc707d6`` with an empty ``HOME`` (``.ci/run``): 15 of 15 passed, in
+26 minutes beside the top's sign-off run.
+
 
 Lane, lane-route-r
 ------------------
@@ -29,7 +150,7 @@ passes in ``make ci``.
    timed_endpoints=30392 exceptions=1 excepted_endpoints=0
    SIGNOFF PASS hte_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Setup is +11.4 ps at SS and hold +0.5 ps at FF; the IR check reads 0.24% (VSS) and 0.28% (VDD) against
+Setup is +11.4 ps at SS and hold +0.5 ps at FF; the IR check reads 0.24% (VDD) and 0.28% (VSS) against
 the lane's 0.4% share. The layout has 37,047 placed cells besides taps and fillers, and 6 SRAMs.
 
 Top, top-eco-b

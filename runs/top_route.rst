@@ -507,7 +507,32 @@ FF). An endpoint on a lane pin that a port stands on gets no cell: the lane pads
      - +3.1 / +3.1
      - +3.0 / +1.5
      - 0
+   * - top-eco-e
+     - ECO, small hold step
+     - 
+     - +3.2 / +3.1
+     - +3.0 / +1.5
+     - 0
 
-top-eco-d is what the flow of the commit that brings these changes builds. Only the ``--only`` runs above
-have judged it; its whole sign-off run has not been made.
+top-eco-d was judged only by the ``--only`` runs above; its whole sign-off run was not made.
+
+Small hold step (top-eco-e). The five reply inputs that flat timing missed on top-eco-d had 27 to 35 ps
+of setup at SS, and the HB1xp67 takes about 31 ps there. A BUFx2 in SLVT takes about half of that for
+about half the hold (a lone cell at 1.5 fF: 20 ps at SS and 12 ps at FF, against 40 and 21 for the
+HB1xp67). The ECO list now has a second list, ``eco_hold_small``, for port-started endpoints under the port
+margin with 25 to 35 ps of setup, and ``flow/hte/eco.tcl`` puts that buffer before each. The list was
+written again from a ``--only slack,electrical`` run on top-eco-d, rebuilt on this machine, which read the
+same figures as before (setup +3.01 ps, hold +1.53 ps): nine port endpoints under the 12 ps margin, three
+of them already with a hold cell, the five reply inputs for the small step, and one left with under
+25 ps of setup (flat timing does not read it under zero).
+
+- top-eco-e (212 hold cells and 5 small steps, 0 router violations, flow setup +3.2 ps, hold +3.1 ps):
+  the whole sign-off run (stopped before its constraint audits ended, *Sign-off runs*) met every setup,
+  hold and slew item: setup +3.0 ps
+  at SS (func) and +154.0 ps (shift), hold +1.5 ps at FF and +14.9 ps at SS. The five reply inputs read
+  hold +12.9 to +18.3 ps at FF (+2.5 to +8.9 ps before) and setup +8.4 to +13.1 ps at SS.
+- Flat timing on its sign-off parasitics with lane-route-r's (``make flat-timing``): PASS in both modes,
+  setup +10.6 ps at SS, hold +11.3 ps at SS and +0.5 ps at FF, the last inside the lanes (the lane's own
+  sign-off reads the same +0.5 ps); every lane crossing meets (+3.0 ps at FF), and the worst reply input
+  in the report reads +2.1 ps at FF (``rpl_key[11]``).
 

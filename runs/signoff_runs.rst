@@ -45,7 +45,7 @@ Top, top-eco-e (whole run, stopped)
 -----------------------------------
 
 ``signoff run signoff/hte.toml --record -j 8`` on top-eco-e from this work tree started at 18:57 UTC.
-It was stopped at 23:19 UTC so that the work could land within the session, with the constraint
+It was stopped at 23:19 UTC, 4 h 22 min in, for lack of time, with the constraint
 audits of both modes at SS (checks sdc, exceptions, clocks and constrained) still running on one thread
 each after 3.5 hours; routing, ir, levels, goals and record had not reported either, since the
 routing check's windows wait for the audits. The audits go port by port, and at the pace of their

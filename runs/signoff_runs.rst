@@ -126,7 +126,8 @@ Own checks, top-eco-e and lane-route-r
      - PASS
 
 ``make ci`` on a clean clone of ``bc707d6`` with an empty ``HOME`` (``.ci/run``): 15 of 15 passed, in
-26 minutes beside the top's sign-off run.
+26 minutes beside the top's sign-off run, and again on a clean clone of ``a9e309f`` (15 of 15, 28
+minutes), whose changes after it are records only.
 
 
 Lane, lane-route-r

@@ -3,7 +3,9 @@
 comma := ,
 space := $(subst ,, )
 
-THREADS := 4
+# Layout sessions run at a pinned thread count: placement and routing repeat exactly only at a fixed count,
+# and every layout of record was made at seven threads. A make call may still set THREADS.
+THREADS := 7
 NLDM := $(PLATFORM_DIR)/lib/NLDM
 SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(foreach group,INVBUF_$(vt)_SS_nldm_220122 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120,\

@@ -2,18 +2,18 @@ name,figure,value
 hte,bench_idle_write_share_pct,87
 hte,bench_lane_mpps,893
 hte,bench_lookup_latency_cycles,6
-hte,cell_area_um2,9779.99
+hte,cell_area_um2,9760.51
 hte,core_area_um2,251949
 hte,die_area_um2,251949
 hte,excepted_endpoints,652
 hte,exceptions,11
-hte,hold_slack_ns,7.2e-05
+hte,hold_slack_ns,0.001526
 hte,max_delays_ns,1
 hte,multicycles,19
 hte,period_ns,1
-hte,power_mw,280.204
-hte,setup_slack_ns,0.013523
-hte,synth_cells,41239
+hte,power_mw,281.93
+hte,setup_slack_ns,0.002999
+hte,synth_cells,41003
 hte,timed_endpoints,55748
 hte,wire_length_um,1.39735e+06
 hte_lane,bench_idle_write_share_pct,87

@@ -1,14 +1,45 @@
 Sign-off runs
 =============
 
-The current runs are those of the layouts that this commit builds: lane-route-r, whose whole run passed
-again on this machine after a rebuild from an empty ``build/``, and top-eco-e, whose whole run with
-``--record`` was stopped before its end (below), so the top's figures in ``signoff.csv`` are still those
-of top-eco-b (commit ``adfc3eb``). The release attempt from a clean
-checkout of ``904d709`` and the older runs below them are kept for their record.
+The current runs are those of the layouts that this commit builds: lane-route-r and top-eco-e. The top's
+figures in ``signoff.csv`` that the checks bench, size, placement, slack and power give were renewed from
+top-eco-e by the partial ``--record`` run below; the rest of its row (the constraint audits' counts and the
+wire length) is still top-eco-b's (commit ``adfc3eb``), whose constraints and top routing top-eco-e keeps.
+The runs of earlier sessions below are kept for their record.
 
-Rebuild
--------
+Rebuild, and the lane again (2026-12-24)
+----------------------------------------
+
+The machine was new again, with an empty ``build/``. ``make top-final THREADS=7`` on commit ``d32949a``
+rebuilt both levels in 14 minutes (02:52 to 03:05 UTC), and the top's ECO stage read the figures of
+top-eco-e again (217 hold cells, func setup +3.2 ps at SS and hold +3.1 ps at FF in the flow's own timing).
+``signoff run signoff/hte_lane.toml -j 14`` on it, alone on the machine, 03:06 to 03:19 UTC: SIGNOFF PASS,
+29 checks, lock passed, record 17 of 17 reproduced (setup +11.4 ps, hold +0.5 ps, power 33.371 mW).
+
+Top, top-eco-e, partial record (2026-12-24)
+-------------------------------------------
+
+``signoff run signoff/hte.toml --record --only bench,size,placement,slack,power -j 14``, 03:20 to 03:38
+UTC, alone on the machine:
+
+::
+
+   PASS  size         2 of 2 items passed, 49 s
+   PASS  placement    4 of 4 items passed, 90 s
+   PASS  bench        16 of 16 items passed, 142 s
+   PASS  slack        36 of 36 items passed, 994 s
+   PASS  power        4 of 4 items passed, 1120 s
+   N/A   record       11 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=41003 cell_area_um2=9760.5 power_mw=281.93 period_ns=1
+            setup_slack_ns=0.002999 hold_slack_ns=0.001526
+   SIGNOFF PARTIAL hte (not signed off)
+
+Against top-eco-b's row: setup +3.0 ps (was +13.5), hold +1.5 ps (was +0.07), power 281.93 mW (280.20),
+cell area 9,760.5 um2 (9,780.0), synthesized cells 41,003 (41,239). It renews these figures so that a
+release run, which can't record, compares with top-eco-e's.
+
+Rebuild (2026-12-23)
+--------------------
 
 The machine was new at the start of this work, with an empty ``build/``. ``make top-final THREADS=7`` on
 commit ``5ecfabb`` rebuilt both levels in 26 minutes (17:56 to 18:22 UTC, the lane in 8), and the layouts

@@ -11,6 +11,7 @@ module hte_tb;
   localparam real PCLK_OFFSET_NS = 3.37;
   localparam int APB_WAIT_LIMIT = 400;
   localparam longint PRESSURE_WINDOW = 3000;
+  localparam int IDLE_WINDOW = 64;
 
   // Lane 0 raises req_ready after the synchronizer (2), the top's reset hold (16), one station (1) and the
   // lane's clear (257); the bench allows one cycle either way for the asynchronous edge
@@ -1703,6 +1704,20 @@ module hte_tb;
     note($sformatf("lanes ready %0d cycles after rst_n rose", lane_ready_rise[0] - rst_rise_cycle));
   endtask
 
+  // A macro is enabled only by a lookup in L1 or by the write engine in an idle slot, so with every lane idle
+  // no macro may be enabled
+  task automatic check_idle_macros();
+    longint start;
+    start = fakeram_activity_pkg::enables;
+    wait_cycles(IDLE_WINDOW);
+    if (fakeram_activity_pkg::enables != start) begin
+      fail($sformatf("%0d macro enables in %0d cycles with every lane idle", fakeram_activity_pkg::enables - start,
+                     IDLE_WINDOW));
+    end else begin
+      note($sformatf("no macro enabled in %0d idle cycles", IDLE_WINDOW));
+    end
+  endtask
+
   // Look up every installed host again, drain, check the counters and report the run
   task automatic finish_run();
     set_sources(SOURCE_OFF, 0);
@@ -1713,6 +1728,7 @@ module hte_tb;
       fail("no flush release after reset");
     end
     if (learning.flush_due) fail("the flush after the last core reset never came");
+    check_idle_macros();
     check_counters();
     foreach (learning.parked[k]) begin
       if (learning.parked[k] > 0) fail($sformatf("glean result for %s never released", key_text(k)));

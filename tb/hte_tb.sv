@@ -12,6 +12,7 @@ module hte_tb;
   localparam int APB_WAIT_LIMIT = 400;
   localparam longint PRESSURE_WINDOW = 3000;
   localparam int IDLE_WINDOW = 64;
+  localparam int BUSY_READS = 160;
 
   // Lane 0 raises req_ready after the synchronizer (2), the top's reset hold (16), one station (1) and the
   // lane's clear (257); the bench allows one cycle either way for the asynchronous edge
@@ -279,6 +280,11 @@ module hte_tb;
   // glean results per lane, for the glean queue bound
   longint recent_glean [LANES][hkey_t];
   longint glean_window = 96;
+
+  // lanes kept looking up every cycle, on their own key or on new misses
+  bit keep_busy [LANES];
+  bit busy_on_misses [LANES];
+  hkey_t busy_key [LANES];
 
   // key pools
   hkey_t hosts [$];
@@ -675,6 +681,18 @@ module hte_tb;
       end
     end
   endfunction
+
+  // Refill the scripts of the busy lanes, so that they take a lookup in every cycle
+  initial begin
+    forever begin
+      @(posedge clk);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (keep_busy[lane] && lane_script[lane].size() < 2) begin
+          queue_lookup(lane, busy_on_misses[lane] ? miss_key() : busy_key[lane], 0, 0);
+        end
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // result checks
@@ -2186,6 +2204,45 @@ module hte_tb;
     finish_run();
   endtask
 
+  // In every cycle six lanes look up a key whose word has a single error, so CNT_ECC_SINGLE carries into its upper
+  // bits about every 43 cycles. A read taken in the cycle of a carry must wait for it: each read lies between the
+  // corrected reads counted before it began and after it ended, and never below the read before it.
+  task automatic busy_counter_reads(input hkey_t key, input int reads);
+    logic [31:0] data;
+    logic [31:0] previous;
+    int floor;
+    int ceiling;
+
+    // start the lookups
+    for (int lane = 0; lane < 6; lane++) begin
+      busy_key[lane] = key;
+      busy_on_misses[lane] = 0;
+      keep_busy[lane] = 1;
+    end
+    wait_cycles(20);
+
+    // read the busy counter
+    previous = '0;
+    for (int i = 0; i < reads; i++) begin
+      floor = ecc_single_min;
+      read_register(REG_CNT_ECC_SINGLE, data);
+      ceiling = ecc_single_max + LANES;
+      if (int'(data) < floor || int'(data) > ceiling) begin
+        fail($sformatf("CNT_ECC_SINGLE read %0d gave %0d, expected %0d to %0d", i, data, floor, ceiling));
+      end
+      if (i > 0 && data < previous) begin
+        fail($sformatf("CNT_ECC_SINGLE went back from %0d to %0d", previous, data));
+      end
+      previous = data;
+    end
+
+    // stop and compare at rest
+    for (int lane = 0; lane < 6; lane++) keep_busy[lane] = 0;
+    wait_cycles(40);
+    check_register(REG_CNT_ECC_SINGLE, ecc_single_min, '1, "CNT_ECC_SINGLE after the busy reads");
+    note($sformatf("%0d reads of a busy CNT_ECC_SINGLE, which now reads %0d", reads, ecc_single_min));
+  endtask
+
   // Lookups of one key in the lanes of mask, lane 7 first and lane 0 last, so that their event pulses meet in
   // the westward sums; repeated every 8 cycles
   task automatic staggered_lookups(input hkey_t key, input logic [7:0] mask, input int batches);
@@ -2281,6 +2338,8 @@ module hte_tb;
     staggered_lookups(host, 8'hFF, 36);
     wait_cycles(50);
     check_register(REG_CNT_ECC_SINGLE, ecc_single_min, '1, "CNT_ECC_SINGLE after lookups");
+    note("CNT_ECC_SINGLE read over and over while six lanes count into it every cycle");
+    busy_counter_reads(host, BUSY_READS);
 
     note("double error in a lookup");
     bucket = fresh_bucket(0);
@@ -3326,6 +3385,9 @@ module hte_tb;
       virus_address[lane] = '0;
       virus_count[lane] = 0;
       virus_phase[lane] = 0;
+      keep_busy[lane] = 0;
+      busy_on_misses[lane] = 0;
+      busy_key[lane] = '0;
     end
     for (int w = 0; w < WAYS; w++) begin
       for (int b = 0; b < BUCKETS; b++) begin

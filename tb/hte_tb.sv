@@ -3031,9 +3031,95 @@ module hte_tb;
     set_sources(SOURCE_OFF, 0);
     settle(3000, "learning again");
 
+    note("every counter away from zero, then a core reset");
+    counters_through_reset();
+
     note("quiet core reset, then a PURGE before the first install");
     reset_then_purge();
     finish_run();
+  endtask
+
+  // The simulator starts every counter at zero, so only a core reset with every counter away from zero shows
+  // that the reset clears each of them
+  task automatic counters_through_reset();
+    const logic [11:0] counter_address [8] = '{REG_CNT_INSTALL, REG_CNT_TABLE_FULL, REG_CNT_REPLY_DROP,
+                                               REG_CNT_CAM_FULL, REG_CNT_RETRY_DROP, REG_CNT_GNQ,
+                                               REG_CNT_ECC_SINGLE, REG_CNT_ECC_DOUBLE};
+    const string counter_name [8] = '{"CNT_INSTALL", "CNT_TABLE_FULL", "CNT_REPLY_DROP", "CNT_CAM_FULL",
+                                      "CNT_RETRY_DROP", "CNT_GNQ", "CNT_ECC_SINGLE", "CNT_ECC_DOUBLE"};
+    hkey_t key;
+    hkey_t key6;
+    hkey_t keys [$];
+    int low;
+    int high;
+    int bucket;
+    logic [127:0] raw;
+    logic [31:0] data;
+
+    // fill the pairs of an IPv6 key
+    ipv6_bucket_pair(key6, low, high);
+    table_write(OP_WRITE, 0, low, 0, {8'b0, 60'b0, half_ipv4(make_key(VRF_FILLER, 1'b0, 128'h61), 13'h61)});
+    table_write(OP_WRITE, 1, high, 1, {8'b0, half_ipv4(make_key(VRF_FILLER, 1'b0, 128'h62), 13'h62), 60'b0});
+    queue_lookup(0, key6, 0, 0);
+    wait_release(key6, 800);
+
+    // look up over a single error
+    bucket = fresh_bucket(0);
+    key = key_in_bucket0(12'h031, 16'h0b05, bucket);
+    claim_key(key);
+    raw = secded_encode(host_word(make_key(VRF_FILLER, 1'b0, 128'h63), 13'h63, '0, '0)) ^ (128'b1 << 33);
+    table_write(OP_WRITE_RAW, 0, bucket, 0, raw);
+    queue_lookup(1, key, 0, 0);
+
+    // look up a subnet key over a double error
+    bucket = fresh_bucket(0);
+    key = key_in_bucket0(12'h010, 16'h0a15, bucket);
+    claim_key(key);
+    raw = secded_encode(host_word(make_key(VRF_FILLER, 1'b0, 128'h64), 13'h64, '0, '0)) ^ (128'b1 << 9) ^
+          (128'b1 << 90);
+    table_write(OP_WRITE_RAW, 0, bucket, 2, raw);
+    queue_lookup(2, key, 0, 0);
+
+    // reply for no entry
+    key = make_key(VRF_SPURIOUS, 1'b0, 128'h0000_0065);
+    timed_replies.push_back('{key: key, vrf: VRF_SPURIOUS, ipv6: 1'b0, address: key_address(key), nh: 13'h0065,
+                              not_before: cycle, keep_nh: 1});
+
+    // drop a key at the retry limit
+    write_register(REG_RETRY_TIMEOUT, 40);
+    write_register(REG_RETRY_LIMIT, 1);
+    key = new_subnet_key(0);
+    ignore_key[key] = 1;
+    queue_lookup(3, key, 0, 0);
+    wait_release(key, 800);
+
+    // overfill the CAM
+    sol_ready_pct = 0;
+    for (int i = 0; i < CAM_ENTRIES + 4; i++) begin
+      keys.push_back(new_subnet_key(i % 3));
+      queue_lookup(4 + i % 4, keys[i], 0, cycle + 2 + i);
+    end
+    wait_cycles(300);
+
+    // read every counter
+    for (int i = 0; i < 8; i++) begin
+      read_register(counter_address[i], data);
+      if (data == '0) fail($sformatf("%s still zero before the core reset", counter_name[i]));
+    end
+
+    // reset with the CAM full
+    assert_core_reset();
+    wait_cycles(20);
+    forget_core();
+    sol_ready_pct = 100;
+    release_core_reset();
+    wait_core_ready(800);
+    for (int i = 0; i < 8; i++) begin
+      check_register(counter_address[i], 0, '1, $sformatf("%s after the core reset", counter_name[i]));
+    end
+    check_register(REG_IRQ_STATUS, 0, '1, "IRQ_STATUS after the core reset");
+    check_register(REG_ECC_LOCATION, 0, '1, "ECC_LOCATION after the core reset");
+    setup_mix_subnets();
   endtask
 
   // A PURGE is no install, so the first install after a core reset must still find no previous macro to avoid.

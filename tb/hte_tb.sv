@@ -13,6 +13,7 @@ module hte_tb;
   localparam longint PRESSURE_WINDOW = 3000;
   localparam int IDLE_WINDOW = 64;
   localparam int BUSY_READS = 160;
+  localparam int HELD_LOOKUPS = 78;
 
   // Lane 0 raises req_ready after the synchronizer (2), the top's reset hold (16), one station (1) and the
   // lane's clear (257); the bench allows one cycle either way for the asynchronous edge
@@ -280,6 +281,9 @@ module hte_tb;
   // glean results per lane, for the glean queue bound
   longint recent_glean [LANES][hkey_t];
   longint glean_window = 96;
+
+  // keys with an install or PURGE held in a lane's write FIFO, which no lookup may answer with GNQ
+  bit write_pending [LANES][hkey_t];
 
   // lanes kept looking up every cycle, on their own key or on new misses
   bit keep_busy [LANES];
@@ -760,7 +764,7 @@ module hte_tb;
       fail($sformatf("lane %0d result after %0d cycles, the latency is %0d", lane, latency, LOOKUP_LATENCY));
     end
     model.candidates(lookup.key, lookup.take, list);
-    queue_full = queue_may_be_full(lane, lookup.key);
+    queue_full = queue_may_be_full(lane, lookup.key) && !write_pending[lane].exists(lookup.key);
     matched = 0;
     all_single = 1;
     any_single = 0;
@@ -775,10 +779,11 @@ module hte_tb;
       any_double |= list[i].double;
       expected = {expected, (i > 0) ? " or " : "", decision_text(list[i])};
     end
+    if (queue_full) expected = {expected, " (glean queue may be full)"};
+    if (write_pending[lane].exists(lookup.key)) expected = {expected, " (its PURGE or install is in the write FIFO)"};
     if (!matched) begin
-      fail($sformatf("lane %0d %s taken at %0d: kind %0d nh %04h, expected %s%s", lane, key_text(lookup.key),
-                     lookup.take, res_kind[lane], res_nh[lane], expected,
-                     queue_full ? " (glean queue may be full)" : ""));
+      fail($sformatf("lane %0d %s taken at %0d: kind %0d nh %04h, expected %s", lane, key_text(lookup.key),
+                     lookup.take, res_kind[lane], res_nh[lane], expected));
     end
     ecc_single_min += all_single;
     ecc_single_max += any_single;
@@ -1657,6 +1662,7 @@ module hte_tb;
     chosen_nh.delete();
     for (int lane = 0; lane < LANES; lane++) begin
       recent_glean[lane].delete();
+      write_pending[lane].delete();
     end
     for (int i = 0; i < SUBNETS; i++) begin
       bench_subnet[i] = '0;
@@ -2201,6 +2207,9 @@ module hte_tb;
     sol_ready_pct = 100;
     settle(3000, "full CAM");
     set_sources(SOURCE_OFF, 0);
+
+    note("a PURGE held in each write FIFO entry of a busy lane 0, with lane 0's glean queue full");
+    purge_held_rounds();
     finish_run();
   endtask
 
@@ -2298,6 +2307,116 @@ module hte_tb;
     if (table_full_expected - purges != 16) begin
       fail($sformatf("the model predicts %0d table-full installs, not 16", table_full_expected - purges));
     end
+  endtask
+
+  // end of the WRITE held in lane 0
+  bit held_write_done = 0;
+
+  // Lane 0 looks up in every cycle, so a WRITE finds no idle slot there and the PURGE behind it stays in lane 0's
+  // write FIFO. Lookups of new keys keep lane 0's glean queue full, and every third lookup is of the purged key,
+  // which must give a glean and never GNQ. Each round sends three commands to the lanes, so over eight rounds
+  // the PURGE takes each of the eight FIFO entries once.
+  task automatic purge_held_rounds();
+    hkey_t keys [$];
+    hkey_t key;
+    logic [119:0] full;
+    logic [127:0] spare_word;
+    int bucket0;
+    int bucket1;
+    int spare;
+    int purges;
+    int waited;
+    longint replied;
+
+    // Pick purged keys in one full bucket pair. A /16 reaches only half of the pairs, so try way-1 buckets until
+    // one pairs with the way-0 bucket.
+    bucket0 = fresh_bucket(0);
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      bucket1 = fresh_bucket(1);
+      if (key_in_buckets(12'h012, 16'h0A40, bucket0, bucket1) != '1) break;
+    end
+    spare = fresh_bucket(1);
+    for (int upper = 16'h0A40; keys.size() < 8 && upper < 16'h0B00; upper++) begin
+      for (int choice = 0; choice < 2 && keys.size() < 8; choice++) begin
+        key = key_in_buckets(12'h012, 16'(upper), bucket0, bucket1, choice);
+        if (key != '1 && !used_key.exists(key)) begin
+          claim_key(key);
+          keys.push_back(key);
+        end
+      end
+    end
+    if (keys.size() < 8) begin
+      fail($sformatf("found only %0d keys for buckets %02h and %02h", keys.size(), bucket0, bucket1));
+      return;
+    end
+    for (int word = 0; word < BUCKET_WORDS; word++) begin
+      full = {half_ipv4(make_key(VRF_FILLER, 1'b0, 128'(16'h4300 + 2 * word)), 13'h43),
+              half_ipv4(make_key(VRF_FILLER, 1'b0, 128'(16'h4301 + 2 * word)), 13'h44)};
+      table_write(OP_WRITE, 0, bucket0, word, {8'b0, full});
+      table_write(OP_WRITE, 1, bucket1, word, {8'b0, full});
+    end
+
+    // Drop the unanswered keys of the glean queue soon, so that they take few CAM entries
+    write_register(REG_RETRY_TIMEOUT, 40);
+    write_register(REG_RETRY_LIMIT, 1);
+    spare_word = {8'b0, host_word(make_key(VRF_FILLER, 1'b0, 128'h4400), 13'h45, '0, '0)};
+    purges = table_full_expected;
+
+    foreach (keys[i]) begin
+      // write the spare word while lane 0 is idle
+      table_write(OP_WRITE, 1, spare, 0, spare_word);
+
+      // hold a WRITE in busy lane 0
+      busy_on_misses[0] = 1;
+      keep_busy[0] = 1;
+      wait_cycles(4);
+      held_write_done = 0;
+      fork
+        begin
+          table_write(OP_WRITE, 1, spare, 1, spare_word);
+          held_write_done = 1;
+        end
+      join_none
+      wait_cycles(300);
+
+      // glean the key in lane 1 and let the reply turn into a PURGE
+      replied = cycle;
+      queue_lookup(1, keys[i], 0, 0);
+      waited = 0;
+      while ((!reply_cycle.exists(keys[i]) || reply_cycle[keys[i]] < replied) && waited < 800) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 800) fail($sformatf("no reply for %s within 800 cycles", key_text(keys[i])));
+      wait_cycles(100);
+
+      // fill lane 0's glean queue around the purged key
+      write_pending[0][keys[i]] = 1;
+      for (int k = 0; k < HELD_LOOKUPS; k++) begin
+        if (k >= 6 && k % 3 == 2) begin
+          queue_lookup(0, keys[i], 0, 0);
+        end else begin
+          key = new_subnet_key(0);
+          ignore_key[key] = 1;
+          queue_lookup(0, key, 0, 0);
+        end
+      end
+      while (lane_script[0].size() > 2) @(posedge clk);
+      wait_cycles(2 * LOOKUP_LATENCY);
+      write_pending[0].delete(keys[i]);
+
+      // free lane 0 and let the WRITE and the PURGE finish
+      keep_busy[0] = 0;
+      wait (held_write_done);
+      wait_release(keys[i], 800);
+      note($sformatf("PURGE %0d of 8 held in lane 0 under %0d lookups", i + 1, HELD_LOOKUPS));
+    end
+    settle(1500, "PURGE held in lane 0");
+    if (table_full_expected - purges != 8) begin
+      fail($sformatf("the model predicts %0d table-full installs, not 8", table_full_expected - purges));
+    end
+    write_register(REG_RETRY_TIMEOUT, 1024);
+    write_register(REG_RETRY_LIMIT, 3);
   endtask
 
   task automatic test_ecc();

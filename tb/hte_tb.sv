@@ -14,6 +14,7 @@ module hte_tb;
   localparam int IDLE_WINDOW = 64;
   localparam int BUSY_READS = 160;
   localparam int HELD_LOOKUPS = 78;
+  localparam int RETRY_DROPS = 300;
 
   // Lane 0 raises req_ready after the synchronizer (2), the top's reset hold (16), one station (1) and the
   // lane's clear (257); the bench allows one cycle either way for the asynchronous edge
@@ -2208,6 +2209,9 @@ module hte_tb;
     settle(3000, "full CAM");
     set_sources(SOURCE_OFF, 0);
 
+    note("drops at the retry limit past 255, so that CNT_RETRY_DROP carries into its upper bits");
+    many_retry_drops(RETRY_DROPS);
+
     note("a PURGE held in each write FIFO entry of a busy lane 0, with lane 0's glean queue full");
     purge_held_rounds();
     finish_run();
@@ -2307,6 +2311,29 @@ module hte_tb;
     if (table_full_expected - purges != 16) begin
       fail($sformatf("the model predicts %0d table-full installs, not 16", table_full_expected - purges));
     end
+  endtask
+
+  // Unanswered keys, one every four cycles, each dropped at RETRY_LIMIT 1. The gap keeps the CAM from filling, so
+  // that every drop counts in CNT_RETRY_DROP.
+  task automatic many_retry_drops(input int count);
+    hkey_t key;
+    logic [31:0] start;
+
+    // glean keys that are never answered
+    read_register(REG_CNT_RETRY_DROP, start);
+    write_register(REG_RETRY_TIMEOUT, 16);
+    write_register(REG_RETRY_LIMIT, 1);
+    for (int i = 0; i < count; i++) begin
+      key = new_subnet_key(i % 3);
+      ignore_key[key] = 1;
+      queue_lookup(i % LANES, key, 0, cycle + 2 + 4 * i);
+    end
+    settle(4 * count + 1500, "drops at the retry limit");
+
+    // count every drop
+    check_register(REG_CNT_RETRY_DROP, start + 32'(count), '1, "CNT_RETRY_DROP after the drops");
+    write_register(REG_RETRY_TIMEOUT, 1024);
+    write_register(REG_RETRY_LIMIT, 3);
   endtask
 
   // end of the WRITE held in lane 0

@@ -3177,11 +3177,11 @@ module hte_tb;
     set_sources(SOURCE_OFF, 0);
     settle(3000, "learning again");
 
-    note("every counter away from zero, then a core reset");
-    counters_through_reset();
-
     note("quiet core reset, then a PURGE before the first install");
     reset_then_purge();
+
+    note("every counter away from zero, then a core reset");
+    counters_through_reset();
     finish_run();
   endtask
 

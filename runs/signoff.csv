@@ -15,7 +15,7 @@ hte,power_mw,281.93
 hte,setup_slack_ns,0.002999
 hte,synth_cells,41003
 hte,timed_endpoints,55748
-hte,wire_length_um,1.39735e+06
+hte,wire_length_um,1.36917e+06
 hte_lane,bench_idle_write_share_pct,87
 hte_lane,bench_lane_mpps,893
 hte_lane,bench_lookup_latency_cycles,6

@@ -1,11 +1,159 @@
 Sign-off runs
 =============
 
-The current runs are those of the layouts that this commit builds: lane-route-r and top-eco-e. The top's
-figures in ``signoff.csv`` that the checks bench, size, placement, slack and power give were renewed from
-top-eco-e by the partial ``--record`` run below; the rest of its row (the constraint audits' counts and the
-wire length) is still top-eco-b's (commit ``adfc3eb``), whose constraints and top routing top-eco-e keeps.
-The runs of earlier sessions below are kept for their record.
+The current runs are the release runs of commit ``090f85f`` (lane-route-r and top-eco-e), below. The
+top's figures in ``signoff.csv`` come from two runs on top-eco-e with ``--record --only``: bench, size,
+placement, slack and power before the release, and the routing check's wire length after it. The rest
+of its row (the constraint audits' counts) is top-eco-b's, which the release run reproduced. The runs of
+earlier sessions below are kept for their record.
+
+Release 1.0, commit 090f85f
+---------------------------
+
+A clean clone of commit ``090f85f`` in a folder of its own, with no ``build/``, ran ``make signoff
+SIGNOFF_LANE_FLAGS=--release SIGNOFF_TOP_FLAGS=--release SIGNOFF_CORES=14`` from 03:39 UTC, alone on the
+machine but for the bench work of the mutant checks (four threads at most). The commit before it pins
+the layout's thread count at seven, so no ``THREADS`` setting was given. The rebuild took 14 minutes,
+and its DEF, netlists and lane views have the same SHA-256 digests as those of the work tree (lane-route-r
+and top-eco-e). The lane's release run, 03:53 to 04:07 UTC:
+
+::
+
+   PASS  slack        36 of 36 items passed, 169 s
+   PASS  routing      6 of 6 items passed, 571 s
+   PASS  drc          3 of 3 items passed, 607 s
+   PASS  mutants      2 of 2 items passed, 690 s
+   PASS  ir           2 of 2 items passed, 882 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS hte_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run, 04:07 to 07:37 UTC:
+
+::
+
+   PASS  bench        16 of 16 items passed, 168 s
+   PASS  gatesim      24 of 24 items passed, 446 s
+   PASS  mutants      2 of 2 items passed, 916 s
+   PASS  lvs          7 of 7 items passed, 1004 s
+   PASS  power        4 of 4 items passed, 1355 s
+   FAIL  electrical   12 of 13 items passed, 1702 s
+           fail port_buffers: 1144 ports meet logic with no buffer or pad between ... [open: tool: ...]
+   FAIL  parasitics   0 of 3 items passed, 1705 s
+           fail SS: 1144 of 64701 loaded nets have no or partial parasitics ... [open: tool: ...]
+   PASS  slack        36 of 36 items passed, 1709 s
+   PASS  ir           2 of 2 items passed, 1828 s
+   PASS  drc          3 of 3 items passed, 2122 s
+   PASS  exceptions   3 of 3 items passed, 12110 s
+   PASS  constrained  19 of 19 items passed, 12110 s
+   PASS  clocks       16 of 16 items passed, 12110 s
+   PASS  sdc          21 of 21 items passed, 12112 s
+   PASS  routing      6 of 6 items passed, 12575 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   FAIL  record       18 of 19 items passed, 0 s
+           fail wire_length_um: 1.3692e+06, recorded as 1.3974e+06 (within 2.79e+04)
+   figures: ... wire_length_um=1.3692e+06 power_mw=281.93 period_ns=1 setup_slack_ns=0.002999
+            hold_slack_ns=0.001526 timed_endpoints=55748 exceptions=11 excepted_endpoints=652
+   SIGNOFF FAIL hte (not signed off): 27 passed; failed: parasitics, electrical, record
+
+The run took 3 h 30 min (12,586 s). The release bars leave no item open, so the two tool rows fail it.
+They failed the same way in signoff 1.6d as before: 1,144 ports that stand on lane pins counted as
+unbuffered, and their 1,144 nets as unannotated at SS, TT and FF, out of 64,701 loaded nets. The record
+failed on one figure. The partial record run before it (below) renewed the figures of bench, size, placement, slack
+and power, but not the routing check's wire length, which was still top-eco-b's and lay 2.02% from
+top-eco-e's (28,200 um against 27,900 allowed). Every other check passed. The constraint audits of both
+modes, one thread each and port by port over the 1,972 ports, took about 3 h 15 min of the run. Slack
+and power read as in the partial record run (below), and the audits' counts (11 exceptions, 19
+multicycles, 652 excepted endpoints, 55,748 timed endpoints) equal the recorded ones.
+
+``signoff run signoff/hte.toml --record --only routing -j 8`` on top-eco-e in the work tree then wrote
+the wire length into ``signoff.csv``, 07:42 to 07:53 UTC:
+
+::
+
+   PASS  routing      6 of 6 items passed, 600 s
+   N/A   record       1 figures were written to runs/signoff.csv, not compared
+   figures: wire_length_um=1.3692e+06
+
+A release run from a clean checkout of a later commit with the same layouts would compare all 19 of the
+top's figures with the record of top-eco-e; none has been made.
+
+The own checks ran in the same clone on the release runs' data, from 06:22 UTC, beside the top's constraint
+audits rather than after them (``scripts/signoff.sh`` with its own-check steps named), so that they ended
+within the session. ``make signoff`` ran the same steps again after the top's run, 07:37 to 08:03 UTC,
+and each passed again with the same figures. The whole ``make signoff`` ended at 08:03 UTC, 4 h 24 min
+after it started, with ``11 passed, 1 failed`` (the top's release run) and exit 2 from make.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 54 20
+
+   * - Check
+     - Result
+     - Verdict
+   * - flat timing
+     - func setup +10.6 ps at SS, hold +11.3 ps at SS and +0.5 ps at FF; shift setup +162.5 ps
+     - PASS
+   * - clock groups
+     - all 157 register pairs within 30 ps at SS, worst 14.0 ps
+     - PASS
+   * - power ratio
+     - 1.236 (virus 128.8 mW, workload 104.2 mW at TT)
+     - PASS
+   * - IR drop at 1.25 times the virus power
+     - VDD lane 0.357% + top 0.869% = 1.226%, VSS 0.423% + 0.887% = 1.310%
+     - PASS
+   * - SLVT share
+     - lane 4.7%, top 3.6%, design 4.5%
+     - PASS
+   * - scan shift
+     - 8 lane chains; 80 chains at the top
+     - PASS
+   * - reset from unknown state
+     - both levels
+     - PASS
+   * - abutted ports
+     - 1,144 ports on their lane pins
+     - PASS
+   * - strip check
+     - 13 of 13, 12.88 to 1
+     - PASS
+
+``make handoff RECORD=1`` in the same clone, at 06:12 UTC once the top's run had written its parasitics,
+collected 37 files in 30 s and recorded ``runs/handoff_manifest.txt`` with commit ``090f85f``.
+
+Bench checks for the surviving mutants
+--------------------------------------
+
+The release runs left five mutants alive: lane 5 (a PURGE held in write FIFO entry 6 read as another
+command) and lane 99 (SRAM 3 enabled in every cycle), and top 92 (a counter read that does not wait for
+a pending carry), 100 (the reset value of station 6's ``ready_out`` stuck at 1) and 104 (the upper bits
+of ``CNT_RETRY_DROP`` not reset). The bench now reads a busy ``CNT_ECC_SINGLE`` 160 times against the
+model's count, checks all eight counters after a core reset, drops 300 keys at the retry limit, holds a
+PURGE in each write FIFO entry of a busy lane with its glean queue full, and checks that no SRAM is
+enabled while every lane is idle (the SRAM model counts its enables). Each new check was seen to fail on
+its mutant, applied by hand to a scratch copy of the RTL, and the whole bench passes on the RTL.
+
+``signoff run ... --only bench,mutants -j 4`` at both levels on ``2df71a9``:
+
+::
+
+   hte_lane  mutants  all: 30 of 30 caught; control: 20 of 20 caught (1 set aside)
+   hte       mutants  all: 30 of 30 caught; control: 19 of 20 caught
+             note: survivor 100 (control): rtl/top/hte_station.sv:198: the value after
+             'ready_out <= 1'b0;' stuck at 1, in the logic of g_station[6].u_station.ready_out
+
+Mutant 100 can't be seen at the ports. Station 6 leaves reset a cycle after lane 5 and station 5 do,
+and lane 5 holds ``req_ready`` low for its 256-cycle table clear, so station 6's wrong ``ready_out``
+never passes station 5. It stays listed as a weakness. ``--only gatesim,bench`` at the lane and
+``--only gatesim`` at the top passed on this bench with the work tree's netlists (24 of 24 each).
+
+CI
+--
+
+``make ci`` through ``.ci/run`` with an empty ``HOME`` on clean clones: ``090f85f``, 15 of 15 in 1,005 s;
+``634a02a`` (the new bench checks), 15 of 15 in 949 s. Both ran beside the top's release run.
 
 Rebuild, and the lane again (2026-12-24)
 ----------------------------------------

@@ -423,6 +423,29 @@ recorded in ``runs/``, and those marked planned have not been made yet.
        +8.4 to +13.1 ps of setup, and flat timing passes (+0.5 ps at FF,
        inside the lanes).
      - *Top routing* (Flat margins, top-eco-e), ``tests/top_fixes_bad.sh``
+   * - 40
+     - The bench let five mutants live in the release runs: a PURGE held in
+       write FIFO entry 6 read as another command, SRAM 3 enabled in every
+       cycle, a counter read that does not wait for a pending carry, the
+       upper bits of ``CNT_RETRY_DROP`` left out of the reset, and the reset
+       value of station 6's ``ready_out`` stuck at 1.
+     - medium
+     - The bench holds a PURGE in each FIFO entry of a busy lane with its
+       glean queue full, checks that idle lanes enable no SRAM, reads a busy
+       counter against the model, drops 300 keys at the retry limit and
+       checks every counter after a core reset. Four are caught (lane 30 of
+       30 and 20 of 20, top 30 of 30 and 19 of 20). Station 6's
+       ``ready_out`` can't reach a port and stays listed.
+     - *Sign-off runs* (Bench checks for the surviving mutants)
+   * - 41
+     - The layouts of record were made at seven threads, but the tool
+       include defaulted to four, so ``make signoff`` from a clean checkout
+       without a ``THREADS`` setting would have built other layouts than
+       those its figures come from.
+     - medium
+     - The include pins seven threads. The release rebuild without a
+       setting gave the same DEF, netlists and views, digest for digest.
+     - *Sign-off runs* (Release 1.0)
 
 Rows 20 and 21 come from the protocol models (see the *Protocol models*), which also confirmed fourteen scenarios that the bench
 run ``+test=model`` replays.

@@ -371,12 +371,11 @@ too.
 Known limits and open items
 ---------------------------
 
-The lane is signed off (*Sign-off runs*, lane-route-r). The top's whole sign-off run on top-eco-e
-met every setup, hold and slew item and passed the deck, lvs, power and every check of function, and was
-open only on the two tool rows below when it was stopped; its constraint audits (sdc, exceptions, clocks,
-constrained), routing and IR had not reported, and passed on top-eco-b, with the same constraints. Flat
-timing, the IR drop over both levels, the power ratio and the other own checks pass on
-the same data. Each item below is listed in ``signoff/pending`` or in the README.
+Release 1.0 was made from a clean checkout of commit ``090f85f`` (*Sign-off runs*, Release 1.0). The
+lane passed its release bars. The top's release run passed every check but the two tool rows below,
+which the release bars allow nothing to leave open. Flat timing, the IR drop over both levels, the power
+ratio and the other own checks pass on the same data. Each item below is listed in ``signoff/pending``
+or in the README.
 
 .. list-table::
    :header-rows: 1
@@ -392,9 +391,10 @@ the same data. Each item below is listed in ``signoff/pending`` or in the README
    * - parasitics of the same 1,144 nets
      - no wire to extract, since the port's shape overlaps the lane pin (tool row)
      - top sign-off
-   * - release 1.0
-     - not made
-     - 
+   * - top mutant 100, the reset value of station 6's ``ready_out`` stuck at 1
+     - survives the bench, because lane 5 holds ``req_ready`` low through its table clear until after
+       station 6 leaves reset, so the value never reaches a port
+     - ``--only bench,mutants`` on ``2df71a9``
 
 These limits hold by design. The SRAM has a typical view only, which timing derates by 10%, and its power
 is an estimate. A copy of the table holds 3,072 IPv4 hosts, the low end of the accepted range. The routed

@@ -4,8 +4,8 @@ Sign-off runs
 The current runs are the release runs of commit ``090f85f`` (lane-route-r and top-eco-e), below. The
 top's figures in ``signoff.csv`` come from two runs on top-eco-e with ``--record --only``: bench, size,
 placement, slack and power before the release, and the routing check's wire length after it. The rest
-of its row (the constraint audits' counts) is top-eco-b's, which the release run reproduced. The runs of
-earlier sessions below are kept for their record.
+of its row (the constraint audits' counts) is top-eco-b's, which the release run reproduced. The earlier
+runs below are kept for their record.
 
 Release 1.0, commit 090f85f
 ---------------------------
@@ -81,7 +81,7 @@ top's figures with the record of top-eco-e; none has been made.
 
 The own checks ran in the same clone on the release runs' data, from 06:22 UTC, beside the top's constraint
 audits rather than after them (``scripts/signoff.sh`` with its own-check steps named), so that they ended
-within the session. ``make signoff`` ran the same steps again after the top's run, 07:37 to 08:03 UTC,
+in time for the records. ``make signoff`` ran the same steps again after the top's run, 07:37 to 08:03 UTC,
 and each passed again with the same figures. The whole ``make signoff`` ended at 08:03 UTC, 4 h 24 min
 after it started, with ``11 passed, 1 failed`` (the top's release run) and exit 2 from make.
 

@@ -34,3 +34,6 @@ equivalence = rm -rf $(4) && mkdir -p $(4)/in && \
   $(if $(7),cp $(7) $(4)/in/ &&) \
   sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach lib,$(addprefix in/,$(notdir $(7))) $(SLOW_LIBS),'$(lib)'))|" tools/eqcheck/$(patsubst hte,top,$(1:hte_%=%)).yaml > $(4)/job.yaml && \
   cd $(realpath $(dir $(4)))/$(notdir $(4)) && eqcheck --config job.yaml 2>&1 | tee eqcheck.log
+
+# Changed registers of an ECO: $(call register_check,RELEASED,CHANGED,LIST,JOB_DIR)
+register_check = tools/register_check.sh $(1) $(2) $(3) $(4) $(LANE)/views/hte_lane_ss.lib $(SLOW_LIBS)

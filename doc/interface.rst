@@ -847,7 +847,7 @@ them and installs the replies.
        for the key moves it to INSTALL.
    * - WAIT
      - A reply for the key moves the entry to INSTALL. When the timer
-       reaches ``RETRY_TIMEOUT`` cycles without a reply, the entry goes back
+       has counted ``COUNT`` ticks (see `Retry timing`_) without a reply, the entry goes back
        to REQUEST if fewer than ``RETRY_LIMIT`` requests have transferred
        for it. Otherwise a drop release follows, ``CNT_RETRY_DROP`` counts,
        and the entry is FREE.
@@ -876,14 +876,46 @@ Other events:
 - The entry becomes FREE when its forward release is loaded at the west end,
   before the release reaches the east pins. A later glean of the key opens a
   new entry.
-- A new ``RETRY_TIMEOUT`` applies from the next time an entry enters WAIT,
-  and a new ``RETRY_LIMIT`` from the next expiry.
+- A new ``RETRY_TIMEOUT`` (both fields) applies from the next time an entry
+  enters WAIT, and a new ``RETRY_LIMIT`` from the next expiry. An entry that
+  is already waiting keeps the count and scale that it took on entering WAIT.
 
-An entry stays in WAIT for exactly ``RETRY_TIMEOUT`` cycles. After a
-transfer on ``sol_*`` in cycle ``t``, the retry is offered no earlier than
-cycle ``t + RETRY_TIMEOUT + 3``. The order in which entries in REQUEST are
-offered on ``sol_*`` is not specified. ``sol_vrf``, ``sol_ipv6`` and
-``sol_key`` carry no meaning while ``sol_valid`` is 0.
+The order in which entries in REQUEST are offered on ``sol_*`` is not
+specified. ``sol_vrf``, ``sol_ipv6`` and ``sol_key`` carry no meaning while
+``sol_valid`` is 0.
+
+Retry timing
+~~~~~~~~~~~~
+
+``RETRY_TIMEOUT`` has two fields, ``COUNT`` ([15:0], 0 acts as 1) and
+``SCALE`` ([19:16]). The retry timers count ticks. Every entry with scale
+``S`` ticks once every 2^S cycles, and all entries share one free-running
+prescaler, so the ticks of one scale fall in the same cycles for every entry.
+The prescaler starts at the end of the core reset. At ``SCALE`` = 0 every
+cycle is a tick.
+
+- ``SCALE`` = 0 (the reset value) behaves as release 1.0, cycle for cycle. An
+  entry stays in WAIT for exactly ``COUNT`` cycles. After a transfer on
+  ``sol_*`` in cycle ``t``, the retry is offered no earlier than cycle
+  ``t + COUNT + 3``, and in that cycle when ``sol_ready`` is 1 and no other
+  entry is offered first.
+- ``SCALE`` = S above 0: the timer starts at ``COUNT`` and counts down at each
+  tick from the cycle the entry enters WAIT. The entry leaves WAIT two cycles
+  after its ``COUNT``-th tick, so it waits ``COUNT`` ticks to within one tick:
+  from (``COUNT`` - 1) x 2^S + 2 to ``COUNT`` x 2^S + 1 cycles, depending on
+  where the ticks fall. The retry is offered two cycles after the entry
+  leaves WAIT. With ``sol_ready`` held at 1 and one key pending, successive
+  retry transfers of the key are the smallest multiple of 2^S apart that is
+  at least (``COUNT`` - 1) x 2^S + 5 cycles: exactly ``COUNT`` x 2^S for
+  ``SCALE`` of 3 and above.
+
+The longest wait is 65,535 x 2^15 cycles, about 2.1 s at 1.0 GHz. Choose the
+wait and ``RETRY_LIMIT`` for the rate of unresolved keys that the block must
+absorb. An entry lives for up to ``RETRY_LIMIT`` waits, so the CAM frees at
+most 16 / (``RETRY_LIMIT`` x wait) unanswered keys a second: about 1,800 at
+3 ms and a limit of 3, and about 5 at 1 s. A glean that finds every entry in
+use is dropped (``CNT_CAM_FULL``) and gets a drop release. A reply that comes
+after its key was dropped matches no entry and counts in ``CNT_REPLY_DROP``.
 
 Install slot choice
 ~~~~~~~~~~~~~~~~~~~
@@ -949,13 +981,15 @@ domain and is reset by the core reset only.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4854_4501
-     - block identifier
+     - 0x4854_4502
+     - block identifier, [7:0] revision (0x01 in release 1.0)
    * - 0x004
      - ``RETRY_TIMEOUT``
      - RW
      - 1024
-     - [15:0] cycles in WAIT before a retry (0 acts as 1)
+     - [15:0] ``COUNT``, ticks in WAIT before a retry (0 acts as 1);
+       [19:16] ``SCALE``, a tick is 2^``SCALE`` cycles (see `Retry timing`_);
+       bits 19:16 read 0 and ignore writes in release 1.0
    * - 0x008
      - ``RETRY_LIMIT``
      - RW
@@ -1273,7 +1307,7 @@ Latencies
    * - ``rst_n`` rises, ``reqN_ready`` rises
      - about 276 + N
    * - solicitation request transferred, retry offered
-     - at least ``RETRY_TIMEOUT`` + 3
+     - at least ``COUNT`` + 3 at ``SCALE`` 0; see `Retry timing`_
    * - grants to one lane on the glean bus
      - one in 16 cycles with an empty drop queue, fewer while drop releases
        wait, every lane in turn

@@ -162,7 +162,8 @@ Pending-key CAM
 ~~~~~~~~~~~~~~~
 
 The CAM has 16 entries in flops. Each holds the key {VRF, IPv6 flag,
-address}, the next hop of the reply, a retry count and a 16-bit timer. In one
+address}, the next hop of the reply, a retry count, a 16-bit timer and the
+4-bit tick scale that the timer counts in. In one
 cycle the registered reply key and the registered glean key are both matched
 against all 16 entries, and the reply is also compared with the glean of the
 same cycle.
@@ -181,8 +182,8 @@ same cycle.
        A reply for the key: INSTALL.
    * - WAIT
      - A reply for the key: INSTALL, with priority over the timer. The timer
-       reaches ``RETRY_TIMEOUT``: REQUEST again, or after ``RETRY_LIMIT``
-       requests a drop release and FREE.
+       reaches 0: REQUEST again, or after ``RETRY_LIMIT`` requests a drop
+       release and FREE.
    * - INSTALL
      - The install command has been sent and every lane has reported
        ``wr_done`` for it: forward release with the reply's next hop, and
@@ -205,6 +206,33 @@ A transfer on ``sol_*`` changes the entry only if it is still in REQUEST,
 because the request offered on the pins stays there until taken, even after
 the reply has arrived, and must not pull an entry out of INSTALL or act on a
 reused entry.
+
+Retry timers
+~~~~~~~~~~~~
+
+Release 1.0 counted the timers in core cycles, so no wait could exceed 65,535
+cycles (65.5 us). The CPU answers a solicitation request through its software
+in milliseconds, and a reply after the key was dropped is discarded. Release
+1.1 counts the timers in ticks of one shared prescaler, a free-running 15-bit
+counter that the core reset clears. An entry with scale ``S`` ticks in the
+cycles in which the low ``S`` bits of the prescaler are all ones, so its ticks
+are exactly 2^S cycles apart, and at ``S`` = 0 every cycle is a tick.
+
+When an entry enters WAIT it takes the count and the scale of
+``RETRY_TIMEOUT`` from one register stage, which loads them together. The
+timer starts at ``COUNT`` - 1 at scale 0, as in release 1.0, and at ``COUNT``
+above 0, because the first tick comes 0 to 2^S - 1 cycles after the entry
+enters WAIT. A tick decrements the timer of a waiting entry whose timer is not
+0. The expiry is the timer at 0 in WAIT, as before, and is not qualified by
+the tick: the expiry feeds the entry state, the drop queue and the 16-entry
+key pick, which are among the top's longest paths, so the tick only gates the
+decrement. The wait is therefore ``COUNT`` ticks to within one tick, and
+exactly release 1.0's at scale 0.
+
+Each entry keeps its own 4-bit scale, so a rewrite of ``RETRY_TIMEOUT``
+during a wait changes neither the count nor the scale of the wait under way.
+The change adds 87 registers (the prescaler, 16 entry scales, the staged
+scale and the register field) and touches no other state.
 
 Drop-release queue
 ~~~~~~~~~~~~~~~~~~
@@ -753,27 +781,29 @@ Sizes
      - Plan, cells
      - Synthesis, cells
      - Synthesis, registers
-     - Placed, cells
+     - Routed, cells
    * - ``hte_lane`` (each, 6 SRAMs)
      - 24,000
      - 27,198
      - 7,086
-     - 31,449
+     - 37,047
    * - ``hte`` own logic
      - 22,000
      - 40,325
      - 12,059
-     - 49,990
+     - 61,805
    * - total (48 SRAMs)
      - 214,000
      - 257,909
      - 68,747
-     - 301,582
+     - 358,181
 
 The synthesis figures are lane-synth-2 and top-synth-1 (run record *First
-synthesis counts*), and the placed figures lane-place-d and top-place-f.
-The requirement estimates 24,000 cells a lane, 17,000 for the top and 209,000
-placed cells in all. The placed design is about 44% above that. The lane is
+synthesis counts*), and the routed figures lane-route-r and top-eco-e, the
+layouts of release 1.0, without fillers and taps. Routing adds the scan
+inverters, hold cells, repair buffers and clock buffers to the synthesized
+logic. The requirement estimates 24,000 cells a lane, 17,000 for the top and
+209,000 placed cells in all. The routed design is about 71% above that. The lane is
 larger mainly in its registers (the read and corrected words, the write FIFO
 and the subnet table), and the top in the occupancy map, the CAM and the band
 stations. The specification's limit for the top's own cells is 44,000, which
@@ -782,12 +812,13 @@ its synthesis count meets.
 Verification
 ------------
 
-The self-checking testbench is written from the *Host table engine
-interface* by an engineer other than the RTL authors, with a reference model.
-Each lane is tested where it stands in the top, with no bench of its own.
-The runs below are defined, and their results go into ``runs/``. None is
-recorded yet. Every run prints its progress, its figures and a final
-pass or fail line, and has a watchdog.
+The self-checking testbench and its reference model are written from the
+*Host table engine interface*, apart from the RTL, and check what the ports
+show against the interface's rules. Each lane is tested where it stands in
+the top, with no bench of its own. Every run prints its progress, its figures
+and a final pass or fail line, and has a watchdog. The runs' results stand in
+the sign-off records (``runs/signoff_runs.rst``), and their figures in
+``runs/signoff.csv``.
 
 .. list-table:: Bench runs
    :header-rows: 1

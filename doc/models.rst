@@ -94,13 +94,14 @@ Pipeline model
 ``models/hte_cam_pipeline.m`` has one rule per clock cycle. Each cycle reads
 the registers as they stood at the clock edge and writes all new values at
 its end. The inputs of a cycle are chosen freely: a reply on the pins, a
-glean grant, ``sol_ready``, whether every lane has a credit, and whether the
-fabric returns ``dn`` for the oldest install in flight. The state holds the
-reply register, the glean bus register and the glean register (``gv``), the
-CAM entries with their retry counts and timers, the solicitation output
-register, the install command register, the forward release register, the
-list of installs in flight, the drop queue, the occupancy of the table
-slots and the table itself.
+glean grant, ``sol_ready``, whether every lane has a credit, whether the
+fabric returns ``dn`` for the oldest install in flight, the prescaler tick of
+each entry, and whether an entry that enters WAIT has a ``SCALE`` above 0.
+The state holds the reply register, the glean bus register and the glean
+register (``gv``), the CAM entries with their retry counts and timers, the
+solicitation output register, the install command register, the forward
+release register, the list of installs in flight, the drop queue, the
+occupancy of the table slots and the table itself.
 
 The stalls and bypasses are the ones the design states. A reply equal to
 the glean that allocates in the same cycle installs at once. A reply wins
@@ -109,6 +110,31 @@ A solicitation acceptance moves an entry to WAIT only if it is still in
 REQUEST with the same key. The arbiter serves the forward release first,
 then the install when every lane has a credit, then the drop queue. A
 glean is granted only while the drop queue has room for it.
+
+Retry timer of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 the retry timers count ticks of the shared prescaler instead
+of core cycles (*Host table engine interface*, Retry timing). The model
+takes the tick of every entry in every cycle as a free input. The ticks of
+one cycle form the input ``ticks``, one bit per entry, and an expiry, a
+retry and a reply in one cycle are searched with every pattern of ticks.
+The message model lets a timer expire at any time and needs no change.
+
+An entry that enters WAIT loads its timer with ``RETRY_TIMEOUT`` - 1 when
+its ``SCALE`` is 0, as in release 1.0, and with ``RETRY_TIMEOUT`` when its
+``SCALE`` is above 0. The model chooses between the two freely at each
+acceptance, which is why the timer now runs from 0 to ``RETRY_TIMEOUT``. A
+timer above 0 counts down only in a cycle in which the tick of its entry is
+1 and no reply hits the entry. The expiry does not wait for the tick. An
+entry in WAIT whose timer is 0 goes back to REQUEST, or is dropped at the
+retry limit, in that cycle whatever its tick, and a reply in the same cycle
+still wins.
+
+The clock rule holds the tick of an entry outside WAIT at 1, and ``SCALE``
+at 0 in a cycle that accepts no solicitation. Neither input changes anything
+there, and leaving them free would only fire the rule again for the same
+successor.
 
 .. list-table:: Pipeline model sizes
    :header-rows: 1
@@ -124,7 +150,7 @@ glean is granted only while the drop queue has room for it.
      - 2
      - 2
      - 1
-     - drop queue 3, retry limit 2, retry timeout 2 cycles, 2 installs in flight
+     - drop queue 3, retry limit 2, retry timeout 2 ticks, 2 installs in flight
    * - ``hte_cam_pipeline_cam_full``
      - 2
      - 1
@@ -182,11 +208,22 @@ Without inputs neither model has a cycle, so a stuck state (message model)
 or a state whose only successor is itself (pipeline model) that is not
 quiescent is reported as a deadlock.
 
+The drain of the pipeline model runs at ``SCALE`` 0, with the tick of every
+entry at 1 in every cycle. This keeps the drain deterministic and free of
+cycles, as the check needs. With a free tick, a drain that never ticks would
+leave an entry in WAIT for ever, which is no fault because the free-running
+prescaler always brings the tick. A drain with fewer ticks passes only
+through states that the search also reaches with the inputs running, and the
+drain is checked from each of those.
+
 Results
 -------
 
-The figures are from the last run of ``make model`` on the shared machine
-with 4 threads each.
+The figures are from one run of ``make -C models THREADS=4`` (the ``all``
+target) on the shared machine, with the pipeline model of release 1.1. The
+whole run took 7 min 48 s. The verifier reports whole seconds, so a time of 0
+is below one second. The main size of the pipeline model has 214,296 states,
+against 120,566 for the release 1.0 model.
 
 .. list-table:: Last run
    :header-rows: 1
@@ -199,30 +236,31 @@ with 4 threads each.
    * - ``hte_messages``
      - 21,855,936
      - 152,385,356
-     - 169
+     - 180
      - no error
    * - ``hte_messages_cam_full``
      - 8,203,928
      - 56,069,560
-     - 63
+     - 57
      - no error
    * - ``hte_messages_delete``
      - 2,572,112
      - 16,354,448
-     - 15
+     - 14
      - no error
    * - ``hte_cam_pipeline``
-     - 120,566
-     - 10,208,574
-     - 12
+     - 214,296
+     - 27,813,559
+     - 79
      - no error
    * - ``hte_cam_pipeline_cam_full``
-     - 5,816
-     - 472,039
+     - 6,056
+     - 643,039
      - 1
      - no error
 
-Every broken variant stopped on its expected error:
+Every broken variant stopped on its expected error, in the same run. The
+states and rules are those searched up to the error.
 
 .. list-table:: Broken variants
    :header-rows: 1
@@ -230,66 +268,135 @@ Every broken variant stopped on its expected error:
    * - target
      - guard removed
      - error reported
+     - states
+     - rules fired
+     - time (s)
    * - ``broken_messages_1``
      - lane suppression of a key with an install or PURGE in its FIFO
      - stale glean opens a new entry after the release
+     - 60,205
+     - 259,783
+     - 0
    * - ``broken_messages_2``
      - ``wr_done`` may pass an earlier glean of its lane
      - stale glean opens a new entry after the release
+     - 55,766
+     - 247,796
+     - 0
    * - ``broken_messages_3``
      - ``wr_done`` does not wait for lookups that read the old word
      - forward release before a glean result for its key
+     - 15,650
+     - 59,606
+     - 0
    * - ``broken_messages_4``
      - ``dn`` after the first lane's ``wr_done``
      - forward release before every lane's ``wr_done``
+     - 6,161
+     - 21,144
+     - 0
    * - ``broken_messages_5``
      - a glean matches only entries in REQUEST or WAIT
      - one CAM entry per key
+     - 577
+     - 1,446
+     - 0
    * - ``broken_messages_6``
      - a reply reopens an entry in ISSUED
      - reply changed an entry that is already installing
+     - 555
+     - 1,561
+     - 0
    * - ``broken_messages_7``
      - solicitation acceptance in any state
      - solicitation acceptance changed an entry not in REQUEST
+     - 266
+     - 731
+     - 0
    * - ``broken_messages_8``
      - a CPU command passes the lane's write FIFO (delete size)
      - settled lanes hold the same table as the install unit
+     - 11,032
+     - 44,880
+     - 0
    * - ``broken_messages_9``
      - drop queue room counts gleans in flight only
      - drop queue overflow
+     - 1,481,946
+     - 8,581,002
+     - 9
    * - ``broken_messages_10``
      - CAM full discards the glean (CAM-full size)
      - every parked key has a release on its way
+     - 442
+     - 1,201
+     - 0
    * - ``broken_messages_11``
      - no ``wr_done`` for PURGE
      - deadlock
+     - 1,924,587
+     - 11,220,254
+     - 13
    * - ``broken_pipeline_1``
      - no compare of the reply with the same-cycle glean
      - reply in the cycle its key is allocated did not install
+     - 145
+     - 4,227
+     - 0
    * - ``broken_pipeline_2``
      - timer expiry over a reply in the same cycle
      - reply for a pending key did not install
+     - 6,219
+     - 285,251
+     - 1
    * - ``broken_pipeline_3``
      - solicitation acceptance in any state
      - solicitation acceptance changed an entry not in REQUEST
+     - 5,036
+     - 194,021
+     - 1
    * - ``broken_pipeline_4``
      - occupancy marked when the install is taken
      - two installs in one slot
+     - 5,009
+     - 303,534
+     - 1
    * - ``broken_pipeline_5``
      - a glean does not match an entry in ISSUED
      - one CAM entry per key
+     - 1,600
+     - 84,474
+     - 0
    * - ``broken_pipeline_6``
      - a reply reopens an entry in ISSUED
      - reply changed an entry that is already installing
+     - 1,007
+     - 39,589
+     - 0
    * - ``broken_pipeline_7``
      - CAM full discards the glean (CAM-full size)
      - every glean has a release on its way
+     - 409
+     - 18,578
+     - 0
    * - ``broken_pipeline_8``
      - forward release takes the next hop of the reply register
      - forward release carries another next hop than the table
+     - 6,751
+     - 471,181
+     - 1
    * - ``broken_pipeline_9``
      - no drop at the retry limit
      - deadlock
+     - 137
+     - 3,833
+     - 0
+   * - ``broken_pipeline_10``
+     - expiry waits for the tick, and in the tick cycle wins over a reply
+     - reply for a pending key did not install
+     - 5,457
+     - 265,655
+     - 0
 
 Findings
 --------
@@ -358,4 +465,14 @@ model that a glean of an installed key arrives no later than its entry's
 ``dn``, and allows any number of cycles between an install leaving and its
 ``dn``. The drop-queue rule of the RTL is not modelled, as stated above.
 Three keys with two entries in the pipeline model took about four minutes
-on its own, without broken variants, and is not part of ``make model``.
+on its own with the release 1.0 timer, without broken variants, is not part
+of ``make model`` and has not been run with the tick.
+
+The pipeline model does not tie the tick to ``SCALE`` or to the prescaler.
+It searches any pattern of ticks, among them patterns the prescaler cannot
+make, such as two entries of one scale that tick in different cycles or an
+entry at ``SCALE`` 0 without a tick. ``SCALE`` is kept only as the choice
+of load. The model runs with a retry timeout of 2 only, so ``COUNT`` 0 and
+the full 16-bit timer are not searched, and it does not check how many
+cycles an entry waits (*Host table engine interface*, Retry timing). That
+wait must be covered by the testbench.

@@ -10,7 +10,7 @@ BUILD ?= ../build/model
 MESSAGES := hte_messages hte_messages_cam_full hte_messages_delete
 PIPELINE := hte_cam_pipeline hte_cam_pipeline_cam_full
 BROKEN := $(addprefix broken_messages_,1 2 3 4 5 6 7 8 9 10 11) \
-          $(addprefix broken_pipeline_,1 2 3 4 5 6 7 8 9)
+          $(addprefix broken_pipeline_,1 2 3 4 5 6 7 8 9 10)
 
 .PHONY: all messages pipeline broken check_rumur clean $(MESSAGES) $(PIPELINE) $(BROKEN)
 
@@ -145,6 +145,9 @@ broken_pipeline_8: check_rumur
 
 broken_pipeline_9: check_rumur
 	$(call fails,$@,hte_cam_pipeline,,stuttering,9,deadlock)
+
+broken_pipeline_10: check_rumur
+	$(call fails,$@,hte_cam_pipeline,,stuttering,10,reply for a pending key did not install)
 
 clean:
 	rm -rf $(BUILD)

@@ -9,6 +9,7 @@ const
   FLIGHT_DEPTH : 2;
   RETRY_LIMIT : 2;
   RETRY_TIMEOUT : 2;
+  TICK_PATTERNS : 1 << ENTRIES;
 
   -- Broken variants for the checks. The Makefile sets a nonzero value to remove one guard.
   MUTANT : 0;
@@ -21,12 +22,14 @@ const
   CAM_FULL_SILENT : 7;
   FORWARD_NH_FROM_REPLY : 8;
   NO_LIMIT_EXPIRY : 9;
+  EXPIRY_ON_TICK : 10;
 
 type
   entry_t : 0..ENTRIES-1;
   key_t : scalarset(KEYS);
   nh_t : 0..NH_VALUES-1;
   slot_t : 0..SLOTS-1;
+  ticks_t : 0..TICK_PATTERNS-1;
 
   cam_state_t : enum { FREE, REQUEST, WAIT, INSTALL, ISSUED };
   cam_entry_t : record
@@ -34,7 +37,7 @@ type
     key : key_t;
     nh : nh_t;
     sent : 0..RETRY_LIMIT;
-    timer : 0..RETRY_TIMEOUT-1;
+    timer : 0..RETRY_TIMEOUT;
   end;
 
   op_t : enum { OP_INSTALL, OP_PURGE };
@@ -141,6 +144,21 @@ begin
   return exists i : 0..DROP_DEPTH-1 do i < drop_count & drop[i] = k end;
 end;
 
+-- Bit e of the tick pattern is the prescaler tick of entry e.
+function tick(ticks : ticks_t; e : entry_t) : boolean;
+begin
+  return ((ticks >> e) & 1) = 1;
+end;
+
+-- Load the timer for the captured SCALE
+function timer_start(scaled : boolean) : 0..RETRY_TIMEOUT;
+begin
+  if scaled | RETRY_TIMEOUT = 0 then
+    return RETRY_TIMEOUT;
+  end;
+  return RETRY_TIMEOUT - 1;
+end;
+
 function quiescent() : boolean;
 begin
   return (forall e : entry_t do cam[e].state = FREE end)
@@ -233,10 +251,16 @@ end;
 
 ruleset reply_valid : boolean; reply_key : key_t; reply_nh : nh_t;
         grant : boolean; grant_key : key_t;
-        sol_ready : boolean; credit_ok : boolean; dn_now : boolean do
+        sol_ready : boolean; credit_ok : boolean; dn_now : boolean;
+        ticks : ticks_t; scaled : boolean do
 
+-- The guard holds the tick of an entry outside WAIT at 1, and SCALE at 0 outside an acceptance,
+-- because neither changes anything there and each would only repeat a successor.
 rule "clock"
-  (!draining | (!reply_valid & !grant & sol_ready & credit_ok & dn_now))
+  (!scaled | (sol.valid & sol_ready))
+  & (forall e : entry_t do cam[e].state != WAIT -> tick(ticks, e) end)
+  & (!draining | (!reply_valid & !grant & sol_ready & credit_ok & dn_now
+                  & ticks = TICK_PATTERNS-1 & !scaled))
   & (!grant | (glean_possible(grant_key) & drop_free() > gleans_in_flight()))
   & !(grant & in_table(grant_key) & dn_now)
   & !(draining & quiescent())
@@ -393,18 +417,23 @@ begin
     end;
   end;
 
-  -- Retry timers
+  -- Count on the tick, expire at 0 whatever the tick
   for e : entry_t do
-    if old[e].state = WAIT & (!hit[e] | MUTANT = EXPIRY_OVER_REPLY) then
+    if old[e].state = WAIT & (!hit[e] | MUTANT = EXPIRY_OVER_REPLY
+                              | (MUTANT = EXPIRY_ON_TICK & tick(ticks, e))) then
       if old[e].timer > 0 then
-        cam[e].timer := old[e].timer - 1;
-      elsif old[e].sent < RETRY_LIMIT then
-        cam[e].state := REQUEST;
-        undefine cam[e].timer;
-        undefine cam[e].nh;
-      elsif MUTANT != NO_LIMIT_EXPIRY then
-        push_drop(old[e].key);
-        free_entry(e);
+        if tick(ticks, e) then
+          cam[e].timer := old[e].timer - 1;
+        end;
+      elsif MUTANT != EXPIRY_ON_TICK | tick(ticks, e) then
+        if old[e].sent < RETRY_LIMIT then
+          cam[e].state := REQUEST;
+          undefine cam[e].timer;
+          undefine cam[e].nh;
+        elsif MUTANT != NO_LIMIT_EXPIRY then
+          push_drop(old[e].key);
+          free_entry(e);
+        end;
       end;
     end;
   end;
@@ -424,7 +453,7 @@ begin
     if (old[sol.entry].state = REQUEST & old[sol.entry].key = sol.key & !hit[sol.entry])
        | (MUTANT = SOL_ANY_STATE & old[sol.entry].state != FREE & cam[sol.entry].state != FREE) then
       cam[sol.entry].state := WAIT;
-      cam[sol.entry].timer := RETRY_TIMEOUT - 1;
+      cam[sol.entry].timer := timer_start(scaled);
       if cam[sol.entry].sent < RETRY_LIMIT then
         cam[sol.entry].sent := cam[sol.entry].sent + 1;
       end;
@@ -507,8 +536,9 @@ end;
 
 end;
 
--- Drain check. With the inputs stopped and every ready high, the model is deterministic and has no
--- cycles, so a state whose only successor is itself is reported as a deadlock.
+-- Drain check. With the inputs stopped, every ready high and the tick of SCALE 0 in every cycle, the
+-- model is deterministic and has no cycles, so a state whose only successor is itself is reported as
+-- a deadlock.
 rule "inputs stop"
   !draining
 ==>

@@ -299,3 +299,58 @@ signoff: lane-final lane-abstract top-final
 
 # Hand-off views
 include scripts/handoff/handoff.mk
+
+# Release 1.1: functional ECO of the retry timer
+# The patches in eco/ go onto a copy of the released RTL and testbench, which is synthesized. Only the
+# registers that eco/registers.txt lists may differ from release 1.0, and the released top's routed
+# database then takes their new cones (flow/hte_eco/). Release 1.0's own targets are left as they are.
+.PHONY: eco-sources eco-synth eco-registers eco-cones eco-edit eco-route eco-final eco-signoff eco-picture
+ECO := build/hte_eco
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TOP_SOURCES := $(addprefix $(ECO_SRC)/,$(TOP_SOURCES))
+ECO_LAYOUT_INPUTS := flow/hte/settings.tcl $(LANE)/views/hte_lane.lef $(LANE)/views/hte_lane_ss.lib $(LANE)/views/hte_lane_ff.lib \
+  constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan.sdc constraints/hte_scan_func.sdc constraints/hte_shift.sdc $(COMMON_FLOW)
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+eco-sources:
+	$(call stage,$(ECO_SRC)/patched.txt,$(TOP_SOURCES) $(sort $(wildcard tb/*.sv tb/models/*.sv)) $(ECO_PATCHES) scripts/eco/apply_patches.sh,\
+	  scripts/eco/apply_patches.sh $(ECO_SRC) $(ECO_PATCHES))
+
+eco-synth: eco-sources lane-abstract
+	$(call stage,$(ECO)/1_synth.v,$(ECO_TOP_SOURCES) constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan.sdc constraints/hte_scan_func.sdc tools/synth.tcl $(LANE)/views/hte_lane_ss.lib,\
+	  $(call synthesize,hte,$(ECO),constraints/hte_func.sdc,$(ECO_TOP_SOURCES)))
+
+# Stop unless only the listed registers changed
+eco-registers: eco-synth top-synth
+	$(call stage,$(ECO)/registers/passed,$(TOP)/1_synth.v $(ECO)/1_synth.v eco/registers.txt scripts/eco/cut_registers.py tools/eqcheck/registers.yaml,\
+	  $(call register_check,$(TOP)/1_synth.v,$(ECO)/1_synth.v,eco/registers.txt,$(ECO)/registers))
+
+eco-cones: eco-registers top-final
+	$(call stage,$(ECO)/eco_cones.tcl,$(ECO)/registers/passed $(ECO)/1_synth.v $(TOP)/6_final.v $(LANE)/views/hte_lane.lef eco/registers.txt scripts/eco/cones.py,\
+	  python3 scripts/eco/cones.py eco/registers.txt $(ECO)/1_synth.v $(TOP)/6_final.v $(ECO)/eco_cones.tcl \
+	    $(addprefix --lef ,$(CELL_LEFS) $(LANE)/views/hte_lane.lef) $(addprefix --liberty ,$(filter-out %fakeram_256x128.lib,$(SLOW_LIBS))) \
+	    | tee $(ECO)/logs/eco_cones.log)
+
+eco-edit: eco-cones
+	$(call stage,$(ECO)/7_1_edit.odb,$(TOP)/6_final.odb $(ECO)/eco_cones.tcl $(ECO_LAYOUT_INPUTS) flow/hte_eco/edit.tcl,\
+	  ECO_START=$(TOP)/6_final.odb $(call layout_env,hte,$(ECO)) $(call layout,flow/hte_eco/edit.tcl,$(ECO)/logs/7_1_edit.log))
+
+eco-route: eco-edit
+	$(call stage,$(ECO)/7_2_route.odb,$(ECO)/7_1_edit.odb $(TOP)/hte_shift_at_func_period.sdc $(ECO_LAYOUT_INPUTS) flow/hte_eco/route.tcl,\
+	  $(call layout_env,hte,$(ECO)) $(call layout,flow/hte_eco/route.tcl,$(ECO)/logs/7_2_route.log))
+
+eco-final: eco-route
+	$(call stage,$(ECO)/7_final.odb,$(ECO)/7_2_route.odb $(ECO_LAYOUT_INPUTS) flow/hte_eco/finish.tcl,\
+	  $(call layout_env,hte,$(ECO)) $(call layout,flow/hte_eco/finish.tcl,$(ECO)/logs/7_final.log))
+	$(call stage,$(ECO)/7_final.gds,$(ECO)/7_final.def $(LANE)/6_final.gds $(LANE)/views/hte_lane.lef flow/gds.py,\
+	  $(call stream,$(ECO)/7_final.def,hte,$(ECO)/7_final.gds,$(ECO)/logs/7_final_gds.log,$(LANE)/views/hte_lane.lef,$(LANE)/6_final.gds))
+	@python3 scripts/eco/frozen_toml.py $(ECO)/reports/eco_removed.txt $(ECO)/hte_eco_frozen.toml
+	@cmp -s $(ECO)/hte_eco_frozen.toml signoff/hte_eco_frozen.toml || \
+	  { cp $(ECO)/hte_eco_frozen.toml signoff/hte_eco_frozen.toml; echo "signoff/hte_eco_frozen.toml regenerated: commit it"; }
+	$(call picture,$(ECO)/7_final.def,$(ECO)/reports/7_final.png,0.6,PICTURE_LEF=$(LANE)/views/hte_lane.lef)
+	$(call picture,$(ECO)/7_final.def,$(ECO)/reports/7_final_west.png,0.12,PICTURE_LEF=$(LANE)/views/hte_lane.lef PICTURE_AREA="0 0 300 140")
+
+# Sign-off of the ECO'd top, the whole run
+eco-signoff: eco-final lane-final lane-abstract
+	signoff run signoff/hte_eco.toml --out build/signoff/hte_eco

@@ -1,0 +1,696 @@
+# Retry-timer ECO: netlist edit and placement
+
+source flow/platform.tcl
+source flow/checks.tcl
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set start_db $::env(ECO_START)
+set views build/hte_lane/views
+
+read_platform_lefs
+read_lef $views/hte_lane.lef
+read_platform_libs {ss ff}
+read_liberty -corner ss $views/hte_lane_ss.lib
+read_liberty -corner ff $views/hte_lane_ff.lib
+read_db $start_db
+set_platform_rc
+source flow/hte/settings.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+source $results/eco_cones.tcl
+
+# Escape a synthesized name as the database holds it
+proc db_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+proc find_inst {name} {
+  global block
+  set inst [$block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    fail "eco: no instance $name in the released database"
+  }
+  return $inst
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    fail "eco: [$inst getName] has no pin $pin"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    fail "eco: [$inst getName]/$pin drives no net"
+  }
+  return $net
+}
+
+# Record the released placement
+# Every cell of the start stays where it is. The fillers alone go, and come back after the edit.
+remove_fillers
+set released [dict create]
+foreach inst [$block getInsts] {
+  dict set released [$inst getName] [list [$inst getPlacementStatus] {*}[$inst getLocation] [$inst getOrient]]
+}
+puts "eco: [dict size $released] cells in the released top without its fillers"
+
+# Create the new nets
+set new_nets [dict create]
+proc new_net {name} {
+  global block new_nets
+  if {![dict exists $new_nets $name]} {
+    set net [odb::dbNet_create $block "eco_net_[string map {[ _ ] _} $name]"]
+    if {$net eq "NULL"} {
+      fail "eco: can't create the net of $name"
+    }
+    dict set new_nets $name $net
+  }
+  dict get $new_nets $name
+}
+
+# Resolve a reference of the edit to a net of the database
+# A register's reference is its inverted output QN, as in synthesis: the scan flops keep that polarity. An old
+# net is one of the released layout that carries the same function as the synthesized net it stands for.
+proc resolve {kind name} {
+  global block
+  switch $kind {
+    new {
+      return [new_net $name]
+    }
+    register {
+      return [output_net [find_inst $name] QN]
+    }
+    old {
+      set net [$block findNet [db_name $name]]
+      if {$net eq "NULL"} {
+        fail "eco: no net $name in the released database"
+      }
+      return $net
+    }
+    default {
+      fail "eco: a cone reaches $kind $name, which the edit can't join"
+    }
+  }
+}
+
+# Create the new registers as scan flops
+# Synthesis maps every register to DFFHQN, whose scan twin SDFH has the same drive and output.
+set new_registers {}
+set changed_registers {}
+foreach entry $eco_registers {
+  lassign $entry name kind master data output
+  if {![regexp {^DFFHQNx([1-3])_(ASAP7_75t_\w+)$} $master -> drive suffix]} {
+    fail "eco: register $name is a $master, which has no scan twin"
+  }
+  if {$kind eq "new"} {
+    if {[$block findInst [db_name $name]] ne "NULL"} {
+      fail "eco: the new register $name is in the released database already"
+    }
+    set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_$suffix] [db_name $name]]
+    [$inst findITerm QN] connect [new_net $output]
+    lappend new_registers $inst
+  } else {
+    set inst [find_inst $name]
+    lappend changed_registers $inst
+  }
+}
+puts "eco: [llength $new_registers] new registers, [llength $changed_registers] changed registers"
+
+# Create the cone cells
+set new_cells {}
+foreach entry $eco_cells {
+  lassign $entry name master pins
+  set cell_master [$db findMaster $master]
+  if {$cell_master eq "NULL"} {
+    fail "eco: no master $master"
+  }
+  set inst [odb::dbInst_create $block $cell_master "eco_[string trim $name _]"]
+  if {$inst eq "NULL"} {
+    fail "eco: can't create the cell of $name"
+  }
+  foreach pin $pins {
+    lassign $pin pin_name kind what
+    [$inst findITerm $pin_name] connect [resolve $kind $what]
+  }
+  lappend new_cells $inst
+}
+puts "eco: [llength $new_cells] cone cells created"
+
+# Join the data inputs
+# The old data net of each changed register is kept aside for the sweep below.
+set old_data {}
+foreach entry $eco_registers {
+  lassign $entry name kind master data output
+  set inst [find_inst $name]
+  set iterm [$inst findITerm D]
+  if {$kind ne "new"} {
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      lappend old_data $old
+      $iterm disconnect
+    }
+  }
+  $iterm connect [resolve {*}$data]
+}
+
+# Sweep the logic that the changed registers no longer read
+# A cell goes once none of its outputs has a reader. Registers, clock cells, macros and ports stay. Nets are
+# followed by name, because a swept net is destroyed.
+set removed {}
+set touched {}
+set todo [lmap net $old_data {$net getName}]
+while {[llength $todo] > 0} {
+  set todo [lassign $todo name]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set readers 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr readers
+    } elseif {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$readers > 0} {
+    lappend touched $name
+    continue
+  }
+  if {$driver eq ""} {
+    odb::dbNet_destroy $net
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if {[[$driver getMaster] isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} {
+    lappend touched $name
+    continue
+  }
+  set live 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] ne $name} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isInputSignal]} {
+          set live 1
+        }
+      }
+    }
+  }
+  if {$live} {
+    lappend touched $name
+    continue
+  }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [[$iterm getNet] getName]
+    }
+  }
+  lappend removed [list [$driver getName] $master]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  lappend todo {*}$inputs
+}
+set channel [open $reports/eco_removed.txt w]
+puts $channel "# cells of release 1.0 that the edit removed, with their masters"
+foreach entry [lsort -index 0 $removed] {
+  puts $channel [join $entry " "]
+}
+close $channel
+puts "eco: [llength $removed] cells of release 1.0 swept"
+
+# Put each new leaf net's readers behind a buffer of their own
+# An old register output that the new cones read gets one new load, so the old paths from it keep their load.
+set leaf_buffers {}
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set new_set [dict create]
+foreach inst [concat $new_cells $new_registers] {
+  dict set new_set [$inst getName] 1
+}
+set leaf_nets [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && ![string match eco_net_* [$net getName]]} {
+      dict lappend leaf_nets [$net getName] $iterm
+    }
+  }
+}
+dict for {name iterms} $leaf_nets {
+  if {[llength $iterms] < 4} {
+    lappend touched $name
+    continue
+  }
+  set net [$block findNet $name]
+  set buffer [odb::dbInst_create $block $buffer_master "eco_leaf_[llength $leaf_buffers]"]
+  set branch [odb::dbNet_create $block "eco_leaf_[llength $leaf_buffers]_net"]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  lappend leaf_buffers $buffer
+  lappend new_cells $buffer
+  dict set new_set [$buffer getName] 1
+  lappend touched $name
+}
+puts "eco: [dict size $leaf_nets] old nets read by the new cones, [llength $leaf_buffers] of them through a buffer of their own"
+
+# Find where each new cell should stand
+# Old cells hold their places. Each new cell goes to the mean of the cells it shares nets with, found by
+# repeated averaging, which settles the cones between the registers that they join.
+set movable [concat $new_cells $new_registers]
+set neighbours [dict create]
+set fixed_x {}
+set fixed_y {}
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+foreach inst $movable {
+  set list {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} {
+        continue
+      }
+      if {[dict exists $new_set [$other_inst getName]]} {
+        lappend list [list new [$other_inst getName]]
+      } elseif {[string match eco_net_* [$net getName]] || [$other isOutputSignal]} {
+        lassign [centre $other_inst] x y
+        lappend list [list fixed $x $y]
+        lappend fixed_x $x
+        lappend fixed_y $y
+      }
+    }
+  }
+  dict set neighbours [$inst getName] $list
+}
+# The new cells stay 2 um inside the west block's edge.
+set west_limit [expr {[tcl::mathfunc::min {*}[lmap inst [macro_insts] {[$inst getBBox] xMin}]] - 2.0 * $units}]
+set mean_x [expr {min([tcl::mathop::+ {*}$fixed_x] / [llength $fixed_x], $west_limit)}]
+set mean_y [expr {[tcl::mathop::+ {*}$fixed_y] / [llength $fixed_y]}]
+set position [dict create]
+foreach inst $movable {
+  dict set position [$inst getName] [list $mean_x $mean_y]
+}
+for {set round 0} {$round < 60} {incr round} {
+  set next [dict create]
+  dict for {name list} $neighbours {
+    if {[llength $list] == 0} {
+      dict set next $name [dict get $position $name]
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $list {
+      if {[lindex $entry 0] eq "new"} {
+        lassign [dict get $position [lindex $entry 1]] x y
+      } else {
+        lassign [lrange $entry 1 2] x y
+      }
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    dict set next $name [list [expr {min($sum_x / [llength $list], $west_limit)}] [expr {$sum_y / [llength $list]}]]
+  }
+  set position $next
+}
+foreach inst $movable {
+  lassign [dict get $position [$inst getName]] x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Hang the new registers on clock leaves of their own
+# Each group of up to 16 new registers, taken in order along x, gets a buffer of the same cell as the nearest
+# leaf of the west block's register tree, on that leaf's own input net, so the new registers see the depth,
+# cell and wire of the leaves around them.
+proc leaf_driver {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  fail "eco: the clock net of [$inst getName] has no driver"
+}
+set leaves [dict create]
+foreach inst $changed_registers {
+  set leaf [leaf_driver $inst]
+  if {[regexp {^BUF} [[$leaf getMaster] getName]]} {
+    dict set leaves [$leaf getName] $leaf
+  }
+}
+if {[dict size $leaves] == 0} {
+  fail "eco: no clock leaf buffer drives the changed registers"
+}
+set ordered [lsort -command {apply {{a b} {
+  expr {[lindex [dict get $::position [$a getName]] 0] < [lindex [dict get $::position [$b getName]] 0] ? -1 : 1}
+}}} $new_registers]
+set clock_leaves {}
+set group_size 16
+for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
+  set group [lrange $ordered $first [expr {$first + $group_size - 1}]]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $group {
+    lassign [dict get $position [$inst getName]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $group]}]
+  set y [expr {$sum_y / [llength $group]}]
+  set nearest ""
+  set best 1e18
+  dict for {name leaf} $leaves {
+    lassign [centre $leaf] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  set index [llength $clock_leaves]
+  set leaf [odb::dbInst_create $block [$nearest getMaster] "eco_clock_leaf_$index"]
+  set leaf_net [odb::dbNet_create $block "eco_clock_leaf_${index}_net"]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect [[$nearest findITerm A] getNet]
+  [$leaf findITerm Y] connect $leaf_net
+  foreach inst $group {
+    [$inst findITerm CLK] connect $leaf_net
+  }
+  $leaf setLocation [expr {int($x)}] [expr {int($y)}]
+  $leaf setPlacementStatus PLACED
+  lappend clock_leaves $leaf
+  lappend touched [[[$nearest findITerm A] getNet] getName]
+  puts [format "eco: clock leaf %d (%s) beside %s drives %d new registers" $index [[$nearest getMaster] getName] [$nearest getName] [llength $group]]
+}
+
+# Give each group its scan enable
+# A buffer on the scan enable net of the nearest old scan flop feeds the group's SE pins.
+set enable_buffers {}
+set index 0
+foreach leaf $clock_leaves {
+  set loads {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  lassign [centre $leaf] x y
+  set nearest ""
+  set best 1e18
+  foreach inst $changed_registers {
+    lassign [centre $inst] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $inst
+    }
+  }
+  set enable_net [[$nearest findITerm SE] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master "eco_scan_enable_$index"]
+  set branch [odb::dbNet_create $block "eco_scan_enable_${index}_net"]
+  [$buffer findITerm A] connect $enable_net
+  [$buffer findITerm Y] connect $branch
+  foreach inst $loads {
+    [$inst findITerm SE] connect $branch
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  lappend enable_buffers $buffer
+  lappend touched [$enable_net getName]
+  incr index
+}
+
+# Join the new registers to the scan chain that ends nearest them
+# The chain's last flop feeds the new registers in order of distance, and the last of them takes the chain's
+# way to its scan_out port. Chains that come out of a lane are passed over.
+proc chain_tail {chain} {
+  global block
+  set term [$block findBTerm "scan_out\[$chain\]"]
+  set net [$term getNet]
+  set reader ""
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      fail "eco: scan_out\[$chain\] has no driving flop"
+    }
+    set inst [$driver getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      return [list $inst $net $reader]
+    }
+    set reader [$inst findITerm A]
+    if {$reader eq "NULL"} {
+      return {}
+    }
+    set net [$reader getNet]
+  }
+}
+# Trace a clock pin back to its port through buffers and clock gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set terms [$net getBTerms]
+    if {[llength $terms] > 0} {
+      return [[lindex $terms 0] getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set sum_x 0.0
+set sum_y 0.0
+foreach inst $new_registers {
+  lassign [dict get $position [$inst getName]] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set new_x [expr {$sum_x / [llength $new_registers]}]
+set new_y [expr {$sum_y / [llength $new_registers]}]
+set chain ""
+set best 1e18
+for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr index} {
+  set tail [chain_tail $index]
+  if {[llength $tail] == 0} {
+    continue
+  }
+  lassign $tail last
+  if {[clock_root [$last findITerm CLK]] ne "clk"} {
+    continue
+  }
+  lassign [centre $last] x y
+  set distance [expr {abs($x - $new_x) + abs($y - $new_y)}]
+  if {$distance < $best} {
+    set best $distance
+    set chain $index
+  }
+}
+if {$chain eq ""} {
+  fail "eco: no scan chain of clk ends at a flop"
+}
+lassign [chain_tail $chain] last last_net reader
+if {$reader eq ""} {
+  fail "eco: scan chain $chain reaches scan_out\[$chain\] with no buffer to splice before"
+}
+set remaining $new_registers
+set order {}
+lassign [centre $last] x y
+while {[llength $remaining] > 0} {
+  set best 1e18
+  set pick 0
+  for {set i 0} {$i < [llength $remaining]} {incr i} {
+    lassign [dict get $position [[lindex $remaining $i] getName]] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set pick $i
+    }
+  }
+  set inst [lindex $remaining $pick]
+  set remaining [lreplace $remaining $pick $pick]
+  lappend order $inst
+  lassign [dict get $position [$inst getName]] x y
+}
+$reader disconnect
+set previous $last_net
+foreach inst $order {
+  [$inst findITerm SI] connect $previous
+  set previous [[$inst findITerm QN] getNet]
+}
+$reader connect $previous
+lappend touched [$last_net getName]
+puts "eco: [llength $order] new registers joined to scan chain $chain after [$last getName]"
+
+# Legalize the new cells alone
+# Every cell of the start is locked while the new cells take free sites, and set back after.
+set all_new [concat $new_cells $new_registers $clock_leaves $enable_buffers]
+foreach inst [$block getInsts] {
+  if {[dict exists $released [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $released $name]} {
+    $inst setPlacementStatus [lindex [dict get $released $name] 0]
+  }
+}
+check_placement -verbose
+
+# Check that the new cells stay in the west block
+set west_edge [tcl::mathfunc::min {*}[lmap inst [macro_insts] {[$inst getBBox] xMin}]]
+set east_most 0
+set outside 0
+foreach inst $all_new {
+  set east_most [expr {max($east_most, [[$inst getBBox] xMax])}]
+  if {[[$inst getBBox] xMax] > $west_edge} {
+    incr outside
+    lassign [dict get $position [$inst getName]] want_x want_y
+    lassign [$inst getLocation] x y
+    puts [format "eco: %s at (%.1f, %.1f) um, wanted (%.1f, %.1f)" [$inst getName] [expr {double($x) / $units}] \
+      [expr {double($y) / $units}] [expr {$want_x / $units}] [expr {$want_y / $units}]]
+  }
+}
+puts [format "eco: new cells reach x = %.2f um, the lanes start at %.2f um" [expr {double($east_most) / $units}] [expr {double($west_edge) / $units}]]
+if {$east_most > $west_edge} {
+  fail "eco: $outside new cells stand east of the west block"
+}
+
+# Check that no released cell moved
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $released $name]} {
+    lassign [dict get $released $name] status x y orient
+    lassign [$inst getLocation] now_x now_y
+    if {$now_x != $x || $now_y != $y || [$inst getOrient] ne $orient} {
+      incr moved
+    }
+  }
+}
+if {$moved > 0} {
+  fail "eco: $moved released cells moved"
+}
+puts "eco: [llength $all_new] new cells placed, no released cell moved"
+
+# Repair the new nets' slew and load before routing
+# Every released cell and every net that no new cell is on is held, so repair can only size and buffer the
+# new cells.
+set ::clock_tree_built 1
+read_constraints constraints/hte_func.sdc {STA-1122 STA-9735}
+set_propagated_clock [all_clocks]
+set_platform_dont_use
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+estimate_parasitics -placement
+set held_nets {}
+set held_cells {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} {
+    continue
+  }
+  set new 0
+  foreach iterm [$net getITerms] {
+    if {![dict exists $released [[$iterm getInst] getName]]} {
+      set new 1
+      break
+    }
+  }
+  if {!$new} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $released [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+puts "eco: [llength $held_nets] nets and [llength $held_cells] cells held for repair"
+repair_design
+puts [format "eco: after slew repair, setup WNS %.1f ps, TNS %.1f ps at SS" [worst_slack -max -corner ss] [total_negative_slack -max -corner ss]]
+
+# Repair setup on the new cells
+# The cones come from synthesis unrepaired, so the timers' decrement and the scaled start value miss the
+# period by about 200 ps at placement until they are sized and restructured.
+weigh_timing_against_area 10
+repair_timing -setup -setup_margin 10
+puts [format "eco: after setup repair, setup WNS %.1f ps, TNS %.1f ps at SS" [worst_slack -max -corner ss] [total_negative_slack -max -corner ss]]
+foreach inst [$block getInsts] {
+  if {[dict exists $released [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $released $name]} {
+    $inst setPlacementStatus [lindex [dict get $released $name] 0]
+  }
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+estimate_parasitics -placement
+puts [format "eco: before routing, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
+  [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
+
+# Write the lists for the later stages
+set channel [open $results/eco_lists.tcl w]
+set live_touched {}
+foreach name [lsort -unique $touched] {
+  if {[$block findNet $name] ne "NULL"} {
+    lappend live_touched $name
+  }
+}
+puts $channel "set eco_touched_nets {$live_touched}"
+puts $channel "set eco_scan_chain $chain"
+close $channel
+
+set channel [open $results/eco_released.txt w]
+foreach name [lsort [dict keys $released]] {
+  if {[$block findInst $name] ne "NULL"} {
+    puts $channel $name
+  }
+}
+close $channel
+
+# Save
+write_db $results/7_1_edit.odb
+puts "eco: saved $results/7_1_edit.odb"

@@ -1,0 +1,156 @@
+# Retry-timer ECO: routing and repair
+
+source flow/platform.tcl
+source flow/checks.tcl
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set views build/hte_lane/views
+
+read_platform_lefs
+read_lef $views/hte_lane.lef
+read_platform_libs {ss ff}
+read_liberty -corner ss $views/hte_lane_ss.lib
+read_liberty -corner ff $views/hte_lane_ff.lib
+read_db $results/7_1_edit.odb
+set ::clock_tree_built 1
+read_constraints constraints/hte_func.sdc {STA-1122 STA-9735}
+set_propagated_clock [all_clocks]
+set_platform_rc
+source flow/hte/settings.tcl
+set_platform_dont_use
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+weigh_timing_against_area 10
+set block [ord::get_db_block]
+set rules $platform_dir/rcx_patterns.rules
+use_extraction_rules $rules
+source $results/eco_lists.tcl
+
+proc use_mode {mode} {
+  read_constraints constraints/hte_$mode.sdc {STA-9735}
+  set_propagated_clock [all_clocks]
+}
+
+# Read the released cells
+set released [dict create]
+set channel [open $results/eco_released.txt]
+foreach name [split [string trim [read $channel]] "\n"] {
+  dict set released $name 1
+}
+close $channel
+
+# Free the wires of every net whose pins changed
+# Their old wiring runs to pins that the edit took away, or stops short of the new readers.
+set freed 0
+foreach name $eco_touched_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr freed
+  }
+}
+puts "eco: wires of $freed changed nets freed"
+
+# Route the new and changed nets
+# The router keeps every sound wire and routes the rest.
+detailed_route -output_drc $reports/7_2_route_drc.rpt -verbose 1
+extract_parasitics -for_timing -ext_model_file $rules
+use_mode func
+puts [format "eco: routed, setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps at FF, %.1f ps at SS" \
+  [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff] [worst_slack -min -corner ss]]
+
+# Hold every released cell and every net with no new cell on it
+proc hold_released {} {
+  global block released held_nets held_cells
+  set held_nets {}
+  set held_cells {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    set new 0
+    foreach iterm [$net getITerms] {
+      if {![dict exists $released [[$iterm getInst] getName]]} {
+        set new 1
+        break
+      }
+    }
+    if {!$new} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $released [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
+    }
+  }
+  puts "eco: [llength $held_nets] nets and [llength $held_cells] cells held"
+}
+
+proc free_released {} {
+  global held_nets held_cells
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  foreach inst $held_cells {
+    $inst setDoNotTouch 0
+  }
+}
+
+# Repair the new cells on extracted parasitics in both modes
+# The rounds follow the routed top's own: functional setup and hold with 4 ps of hold margin, then shift hold
+# timed at the functional period and at its own, with 3 ps.
+hold_released
+repair_routed -setup_margin 5 -hold_margin 4 -extract_args [list -ext_model_file $rules]
+read_constraints $results/../hte/hte_shift_at_func_period.sdc {STA-9735}
+set_propagated_clock [all_clocks]
+repair_routed -skip_design -hold_margin 3 -extract_args [list -ext_model_file $rules]
+use_mode shift
+repair_routed -skip_design -hold_margin 3 -extract_args [list -ext_model_file $rules]
+use_mode func
+free_released
+
+# Report routed timing
+extract_parasitics -for_timing -ext_model_file $rules
+foreach mode {func shift} {
+  use_mode $mode
+  report_checks -path_delay max -corner ss -group_path_count 20 > $reports/7_2_route_setup_ss_$mode.txt
+  report_checks -path_delay min -corner ff -group_path_count 20 > $reports/7_2_route_hold_ff_$mode.txt
+  puts [format "eco: %s setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps at FF, %.1f ps at SS" $mode \
+    [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff] [worst_slack -min -corner ss]]
+}
+use_mode func
+
+# Route again the nets whose wiring loops
+# The repair rounds mend wires piece by piece, and one net of the first ECO route came out with a loop on M2.
+tee -variable wiring {count_wiring_faults}
+set looped 0
+foreach {line name} [regexp -all -inline -line {^Loop (\S+) } $wiring] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr looped
+  }
+}
+if {$looped > 0} {
+  puts "eco: $looped nets with a wiring loop routed again"
+  detailed_route -output_drc $reports/7_2_route_drc.rpt -verbose 1
+  set faults [count_wiring_faults]
+  if {$faults > 0} {
+    fail "eco: $faults wiring faults are left"
+  }
+}
+detailed_route -check_only -output_drc $reports/7_2_route_drc.rpt
+set channel [open $reports/7_2_route_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $channel]]
+close $channel
+puts "eco: $violations router violations"
+
+# Save
+write_db $results/7_2_route.odb
+puts "eco: saved $results/7_2_route.odb"

@@ -36,7 +36,11 @@ cd "$(realpath "$job")"
 echo "register check: eqcheck in $job"
 status=0
 eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$?
-grep -E "Verdict|diagnosis: points that differ" eqcheck.log || true
+grep -E "Verdict" eqcheck.log || true
+if [ $status -eq 1 ]; then
+  differ=$(sed -n 's/.*points that differ[^:]*: //p' eqcheck.log | head -1)
+  echo "register check: changed but not listed: ${differ:-see $job/eqcheck.log}"
+fi
 if [ $status -ne 0 ]; then
   echo "register check: FAIL, a register that $list does not name has changed, or the proof did not end (eqcheck exit $status)"
   exit 1

@@ -290,12 +290,22 @@ abutted-ports-bad:
 	tests/abutted_ports_bad.sh
 
 # Sign-off from a clean checkout
-# Both levels are built to GDS first, then scripts/signoff.sh runs each step even after a failure.
-# SIGNOFF_LANE_FLAGS and SIGNOFF_TOP_FLAGS pass options such as --release to each level's run.
+# Release 1.1: release 1.0's levels are built to GDS, the ECO is applied to its top, and scripts/signoff.sh
+# runs the lane's sign-off, the ECO'd top's, the own checks on the ECO'd data and the comparison of the
+# rebuilt release 1.0 with its hand-off manifest, each step even after a failure. signoff-1.0 signs off
+# release 1.0's own top instead. SIGNOFF_LANE_FLAGS and SIGNOFF_TOP_FLAGS pass options such as --release to
+# each level's run.
 SIGNOFF_LANE_FLAGS ?=
 SIGNOFF_TOP_FLAGS ?=
-signoff: lane-final lane-abstract top-final
-	SIGNOFF_LANE_FLAGS="$(SIGNOFF_LANE_FLAGS)" SIGNOFF_TOP_FLAGS="$(SIGNOFF_TOP_FLAGS)" scripts/signoff.sh
+.PHONY: signoff-1.0 xcheck-eco
+signoff: lane-final lane-abstract top-final eco-final
+	SIGNOFF_RELEASE=1.1 SIGNOFF_LANE_FLAGS="$(SIGNOFF_LANE_FLAGS)" SIGNOFF_TOP_FLAGS="$(SIGNOFF_TOP_FLAGS)" scripts/signoff.sh
+
+signoff-1.0: lane-final lane-abstract top-final
+	SIGNOFF_RELEASE=1.0 SIGNOFF_LANE_FLAGS="$(SIGNOFF_LANE_FLAGS)" SIGNOFF_TOP_FLAGS="$(SIGNOFF_TOP_FLAGS)" scripts/signoff.sh
+
+xcheck-eco: eco-sources
+	SOURCE_DIR=$(ECO_SRC) scripts/xcheck/run_xcheck.sh hte_lane hte
 
 # Hand-off views
 include scripts/handoff/handoff.mk
@@ -304,7 +314,7 @@ include scripts/handoff/handoff.mk
 # The patches in eco/ go onto a copy of the released RTL and testbench, which is synthesized. Only the
 # registers that eco/registers.txt lists may differ from release 1.0, and the released top's routed
 # database then takes their new cones (flow/hte_eco/). Release 1.0's own targets are left as they are.
-.PHONY: eco-sources eco-synth eco-registers eco-cones eco-edit eco-route eco-final eco-signoff eco-picture
+.PHONY: eco-synth-ci early-eco-ci eco-equiv eco-sources eco-synth eco-registers eco-cones eco-edit eco-route eco-final eco-signoff eco-picture
 ECO := build/hte_eco
 ECO_SRC := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -326,18 +336,24 @@ eco-registers: eco-synth top-synth
 	$(call stage,$(ECO)/registers/passed,$(TOP)/1_synth.v $(ECO)/1_synth.v eco/registers.txt scripts/eco/cut_registers.py tools/eqcheck/registers.yaml,\
 	  $(call register_check,$(TOP)/1_synth.v,$(ECO)/1_synth.v,eco/registers.txt,$(ECO)/registers))
 
+# Reuse released nets of the same function, each proved so
 eco-cones: eco-registers top-final
-	$(call stage,$(ECO)/eco_cones.tcl,$(ECO)/registers/passed $(ECO)/1_synth.v $(TOP)/6_final.v $(LANE)/views/hte_lane.lef eco/registers.txt scripts/eco/cones.py,\
-	  python3 scripts/eco/cones.py eco/registers.txt $(ECO)/1_synth.v $(TOP)/6_final.v $(ECO)/eco_cones.tcl \
-	    $(addprefix --lef ,$(CELL_LEFS) $(LANE)/views/hte_lane.lef) $(addprefix --liberty ,$(filter-out %fakeram_256x128.lib,$(SLOW_LIBS))) \
-	    | tee $(ECO)/logs/eco_cones.log)
+	$(call stage,$(ECO)/eco_cones.tcl,$(ECO)/registers/passed $(ECO)/1_synth.v $(TOP)/6_final.v $(LANE)/views/hte_lane.lef eco/registers.txt scripts/eco/cones.py scripts/eco/match_miter.py scripts/eco/match_cones.sh tools/match_check.sh tools/eqcheck/match.yaml,\
+	  scripts/eco/match_cones.sh eco/registers.txt $(ECO)/1_synth.v $(TOP)/6_final.v $(ECO)/eco_cones.tcl $(ECO)/matching \
+	    -- $(addprefix --lef ,$(CELL_LEFS) $(LANE)/views/hte_lane.lef) $(addprefix --liberty ,$(filter-out %fakeram_256x128.lib,$(SLOW_LIBS))) \
+	    -- $(LANE)/views/hte_lane_ss.lib $(SLOW_LIBS) | tee $(ECO)/logs/eco_cones.log)
 
 eco-edit: eco-cones
 	$(call stage,$(ECO)/7_1_edit.odb,$(TOP)/6_final.odb $(ECO)/eco_cones.tcl $(ECO_LAYOUT_INPUTS) flow/hte_eco/edit.tcl,\
 	  ECO_START=$(TOP)/6_final.odb $(call layout_env,hte,$(ECO)) $(call layout,flow/hte_eco/edit.tcl,$(ECO)/logs/7_1_edit.log))
 
-eco-route: eco-edit
-	$(call stage,$(ECO)/7_2_route.odb,$(ECO)/7_1_edit.odb $(TOP)/hte_shift_at_func_period.sdc $(ECO_LAYOUT_INPUTS) flow/hte_eco/route.tcl,\
+# Stop unless the edited netlist is equal to the synthesized one
+eco-equiv: eco-edit
+	$(call stage,$(ECO)/equiv/passed,$(ECO)/7_1_edit.odb $(ECO)/1_synth.v tools/netlist_equiv.sh tools/eqcheck/netlist.yaml scripts/eco/drop_port.py,\
+	  tools/netlist_equiv.sh $(ECO)/1_synth.v $(ECO)/7_1_edit.v $(ECO)/equiv $(LANE)/views/hte_lane_ss.lib $(SLOW_LIBS))
+
+eco-route: eco-equiv
+	$(call stage,$(ECO)/7_2_route.odb,$(ECO)/equiv/passed $(ECO)/7_1_edit.odb $(TOP)/hte_shift_at_func_period.sdc $(ECO_LAYOUT_INPUTS) flow/hte_eco/route.tcl,\
 	  $(call layout_env,hte,$(ECO)) $(call layout,flow/hte_eco/route.tcl,$(ECO)/logs/7_2_route.log))
 
 eco-final: eco-route
@@ -354,3 +370,13 @@ eco-final: eco-route
 # Sign-off of the ECO'd top, the whole run
 eco-signoff: eco-final lane-final lane-abstract
 	signoff run signoff/hte_eco.toml --out build/signoff/hte_eco
+
+# Early sign-off of the patched top for CI, on its synthesized netlist without the lane's views
+ECO_CI := build/hte_eco_ci
+
+eco-synth-ci: eco-sources
+	$(call stage,$(ECO_CI)/1_synth.v,$(ECO_TOP_SOURCES) constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan.sdc constraints/hte_scan_func.sdc tools/synth.tcl,\
+	  $(call synthesize,hte,$(ECO_CI),constraints/hte_func.sdc,$(ECO_TOP_SOURCES)))
+
+early-eco-ci: eco-synth-ci
+	signoff run signoff/hte_eco.toml --early $(ECO_CI)/1_synth.v --out build/signoff/early_ci_hte_eco

@@ -589,22 +589,6 @@ if {$east_most > $west_edge} {
   fail "eco: $outside new cells stand east of the west block"
 }
 
-# Check that no released cell moved
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $released $name]} {
-    lassign [dict get $released $name] status x y orient
-    lassign [$inst getLocation] now_x now_y
-    if {$now_x != $x || $now_y != $y || [$inst getOrient] ne $orient} {
-      incr moved
-    }
-  }
-}
-if {$moved > 0} {
-  fail "eco: $moved released cells moved"
-}
-puts "eco: [llength $all_new] new cells placed, no released cell moved"
 
 # Repair the new nets' slew and load before routing
 # Every released cell and every net that no new cell is on is held, so repair can only size and buffer the
@@ -640,6 +624,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $held_nets] nets and [llength $held_cells] cells held for repair"
+foreach inst [$block getInsts] {
+  if {[dict exists $released [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 repair_design
 puts [format "eco: after slew repair, setup WNS %.1f ps, TNS %.1f ps at SS" [worst_slack -max -corner ss] [total_negative_slack -max -corner ss]]
 
@@ -649,11 +638,6 @@ puts [format "eco: after slew repair, setup WNS %.1f ps, TNS %.1f ps at SS" [wor
 weigh_timing_against_area 10
 repair_timing -setup -setup_margin 10
 puts [format "eco: after setup repair, setup WNS %.1f ps, TNS %.1f ps at SS" [worst_slack -max -corner ss] [total_negative_slack -max -corner ss]]
-foreach inst [$block getInsts] {
-  if {[dict exists $released [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -667,6 +651,23 @@ foreach net $held_nets {
 foreach inst $held_cells {
   $inst setDoNotTouch 0
 }
+# Check that no released cell moved
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $released $name]} {
+    lassign [dict get $released $name] status x y orient
+    lassign [$inst getLocation] now_x now_y
+    if {$now_x != $x || $now_y != $y || [$inst getOrient] ne $orient} {
+      incr moved
+    }
+  }
+}
+if {$moved > 0} {
+  fail "eco: $moved released cells moved"
+}
+puts "eco: [llength $all_new] new cells placed and repaired, no released cell moved"
+
 estimate_parasitics -placement
 puts [format "eco: before routing, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
   [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
@@ -686,11 +687,13 @@ close $channel
 set channel [open $results/eco_released.txt w]
 foreach name [lsort [dict keys $released]] {
   if {[$block findInst $name] ne "NULL"} {
-    puts $channel $name
+    puts $channel [list $name {*}[dict get $released $name]]
   }
 }
 close $channel
 
 # Save
+# The netlist goes to the equivalence check with the synthesized one before routing.
+write_verilog $results/7_1_edit.v
 write_db $results/7_1_edit.odb
 puts "eco: saved $results/7_1_edit.odb"

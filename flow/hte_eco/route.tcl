@@ -33,10 +33,48 @@ proc use_mode {mode} {
 # Read the released cells
 set released [dict create]
 set channel [open $results/eco_released.txt]
-foreach name [split [string trim [read $channel]] "\n"] {
-  dict set released $name 1
+foreach line [split [string trim [read $channel]] "\n"] {
+  dict set released [lindex $line 0] [lrange $line 1 end]
 }
 close $channel
+
+# Lock the released cells in their places
+# The routed repair legalizes the cells it adds, and left free it had moved eleven released neighbours by a
+# site (eco-trial-2), which the frozen placement does not allow.
+proc lock_released {} {
+  global block released
+  foreach inst [$block getInsts] {
+    if {[dict exists $released [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
+proc unlock_released {} {
+  global block released
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $released $name]} {
+      $inst setPlacementStatus [lindex [dict get $released $name] 0]
+    }
+  }
+}
+
+proc count_moved {} {
+  global block released
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $released $name]} {
+      lassign [dict get $released $name] status x y orient
+      lassign [$inst getLocation] now_x now_y
+      if {$now_x != $x || $now_y != $y || [$inst getOrient] ne $orient} {
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
 
 # Free the wires of every net whose pins changed
 # Their old wiring runs to pins that the edit took away, or stops short of the new readers.
@@ -56,7 +94,11 @@ puts "eco: wires of $freed changed nets freed"
 
 # Route the new and changed nets
 # The router keeps every sound wire and routes the rest.
+# The router also shifts cells by a site or two for pin access, which it leaves locked cells out of.
+lock_released
 detailed_route -output_drc $reports/7_2_route_drc.rpt -verbose 1
+unlock_released
+puts "eco: [count_moved] released cells moved after routing"
 extract_parasitics -for_timing -ext_model_file $rules
 use_mode func
 puts [format "eco: routed, setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps at FF, %.1f ps at SS" \
@@ -106,14 +148,22 @@ proc free_released {} {
 # The rounds follow the routed top's own: functional setup and hold with 4 ps of hold margin, then shift hold
 # timed at the functional period and at its own, with 3 ps.
 hold_released
+lock_released
 repair_routed -setup_margin 5 -hold_margin 4 -extract_args [list -ext_model_file $rules]
+puts "eco: [count_moved] released cells moved after the functional repair"
 read_constraints $results/../hte/hte_shift_at_func_period.sdc {STA-9735}
 set_propagated_clock [all_clocks]
 repair_routed -skip_design -hold_margin 3 -extract_args [list -ext_model_file $rules]
 use_mode shift
 repair_routed -skip_design -hold_margin 3 -extract_args [list -ext_model_file $rules]
 use_mode func
+unlock_released
 free_released
+set moved [count_moved]
+if {$moved > 0} {
+  fail "eco: $moved released cells moved in repair"
+}
+puts "eco: no released cell moved"
 
 # Report routed timing
 extract_parasitics -for_timing -ext_model_file $rules
@@ -139,13 +189,19 @@ foreach {line name} [regexp -all -inline -line {^Loop (\S+) } $wiring] {
 }
 if {$looped > 0} {
   puts "eco: $looped nets with a wiring loop routed again"
+  lock_released
   detailed_route -output_drc $reports/7_2_route_drc.rpt -verbose 1
+  unlock_released
   set faults [count_wiring_faults]
   if {$faults > 0} {
     fail "eco: $faults wiring faults are left"
   }
 }
 detailed_route -check_only -output_drc $reports/7_2_route_drc.rpt
+set moved [count_moved]
+if {$moved > 0} {
+  fail "eco: $moved released cells moved"
+}
 set channel [open $reports/7_2_route_drc.rpt]
 set violations [regexp -all -line {^violation type} [read $channel]]
 close $channel

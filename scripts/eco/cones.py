@@ -10,8 +10,12 @@ import sys
 
 STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]+)\s*\)")
-WIDTH = 1024
+WIDTH = 4096
+# Each eighth of the patterns leans its own way: a plain draw, or the AND or OR of 3, 5 or 7 draws, so that
+# ones come with a share of 1/8, 7/8, 1/32, 31/32, 1/128 or 127/128. Rare values, such as a long borrow
+# chain or a full address compare, show only where most inputs lean one way.
 MASK = (1 << WIDTH) - 1
+LEANS = (("plain", 1), ("plain", 1), ("and", 3), ("or", 3), ("and", 5), ("or", 5), ("and", 7), ("or", 7))
 
 
 def read_list(path):
@@ -219,10 +223,15 @@ class Sources:
 
     def draw(self, key):
         if key not in self.cache:
-            uniform = self.random.getrandbits(WIDTH // 2)
-            sparse = self.random.getrandbits(WIDTH // 4) & self.random.getrandbits(WIDTH // 4) & self.random.getrandbits(WIDTH // 4)
-            dense = self.random.getrandbits(WIDTH // 4) | self.random.getrandbits(WIDTH // 4) | self.random.getrandbits(WIDTH // 4)
-            self.cache[key] = uniform | (sparse << (WIDTH // 2)) | (dense << (3 * WIDTH // 4))
+            segment = WIDTH // len(LEANS)
+            value = 0
+            for index, (kind, count) in enumerate(LEANS):
+                bits = self.random.getrandbits(segment)
+                for _ in range(count - 1):
+                    other = self.random.getrandbits(segment)
+                    bits = bits & other if kind == "and" else bits | other
+                value |= bits << (index * segment)
+            self.cache[key] = value
         return self.cache[key]
 
     def register(self, name, pin):
@@ -246,7 +255,14 @@ def main():
     parser.add_argument("--top", default="hte")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--liberty", action="append", default=[])
+    parser.add_argument("--matches", help="file for the matched pairs, one a line")
+    parser.add_argument("--reject", help="synthesized nets that a proof found unlike their match")
     args = parser.parse_args()
+
+    rejected = set()
+    if args.reject:
+        with open(args.reject) as handle:
+            rejected = {line.strip() for line in handle if line.strip() and not line.startswith("#")}
 
     entries = read_list(args.list)
     functions = read_liberty(args.liberty)
@@ -273,7 +289,7 @@ def main():
             continue
         value = old.value(net)
         ones = bin(value).count("1")
-        if ones < 32 or ones > WIDTH - 32:
+        if ones < WIDTH // 64 or ones > WIDTH - WIDTH // 64:
             continue
         rank = 1 if re.match(r"(BUF|HB)", master) else 0
         if value not in signatures or rank < signatures[value][0]:
@@ -317,7 +333,7 @@ def main():
         if master not in functions or master.startswith("ICG"):
             sys.exit(f"error: {name} ({master}) drives a cone")
         value = new.value(net)
-        if value in signatures and not master.startswith("TIE"):
+        if value in signatures and not master.startswith("TIE") and net not in rejected:
             leaves[net] = ("old", signatures[value][1])
             continue
         cone[name] = cells[name]
@@ -357,9 +373,16 @@ def main():
             handle.write(f"  {{{{{name}}} {targets[name]} {master} {{{reference(pins['D'])}}} {{{pins['QN']}}}}}\n")
         handle.write("}\n")
 
+    if args.matches:
+        with open(args.matches, "w") as handle:
+            for net, (kind, what) in sorted(leaves.items()):
+                if kind == "old":
+                    handle.write(f"{net} {what}\n")
+
     kinds = {}
     for kind, _ in leaves.values():
         kinds[kind] = kinds.get(kind, 0) + 1
+    print(f"cones: {len(rejected)} matches rejected by proof")
     print(f"cones: {len(targets)} registers ({len(new_registers)} new), {len(cone)} cells in their cones, "
           f"{len(leaves)} leaf nets ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))})")
     masters = {}

@@ -29,7 +29,6 @@ def main():
         'start = "build/hte/6_final.def"',
         'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]',
         "except = [",
-        '  "FILLER*",',
         '  "u_learn.u_cam.prescaler*", "u_learn.u_cam.scale*", "u_learn.u_cam.timeout_scale*", "u_regs.scale_q*",',
         '  "eco_clock_leaf_*",',
     ]
@@ -37,7 +36,7 @@ def main():
         lines.append("  " + ", ".join(quoted(name) for name in removed[start:start + 6]) + ",")
     lines.append("]")
     lines.append(
-        'reason = "The fillers are taken out for the edit and put back after it. The 87 new registers of the '
+        'reason = "The 87 new registers of the '
         'tick scale and the prescaler hang on clock leaf buffers of their own (eco_clock_leaf_*), siblings of '
         'the west block\'s register leaves. The other names are the cells of release 1.0 that only the changed '
         f'registers read, removed with the cones that replace them ({len(removed)} cells)."')

@@ -29,6 +29,11 @@ step() {
 step signoff-lane signoff run signoff/hte_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_hte_lane
 step signoff-top signoff run signoff/hte.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_hte
 
+# release 1.1: the patched copy's function at the top, and its reset from unknown state
+step eco-sources make eco-sources
+step signoff-eco signoff run signoff/hte_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_hte_eco
+step xcheck-eco env SOURCE_DIR=build/eco/src scripts/xcheck/run_xcheck.sh hte
+
 # reset from unknown state, with its bad-input test
 step xcheck scripts/xcheck/run_xcheck.sh hte_lane hte
 step xcheck-bad tests/xcheck_bad.sh
@@ -59,8 +64,12 @@ step hold-swaps-bad tests/hold_swaps_bad.sh
 # the top's ECO list, written from good and damaged sign-off tables and slew reports
 step top-fixes-bad tests/top_fixes_bad.sh
 
-# early sign-off of both levels
+# digest comparison with a hand-off manifest, on good and damaged digests
+step compare-digests-bad tests/compare_digests_bad.sh
+
+# early sign-off of both levels and of the patched top
 step early make early-ci
+step early-eco make early-eco-ci
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

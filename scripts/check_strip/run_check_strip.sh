@@ -1,21 +1,23 @@
 #!/usr/bin/env bash
 # Strip floorplan check of the top
 #
-# Usage: scripts/check_strip/run_check_strip.sh [place|final]
+# Usage: scripts/check_strip/run_check_strip.sh [place|final|eco]
 # The final stage reads both levels' routed DEFs. The placed stage reads the top's placed DEF and the lane's
-# routed DEF, or its placed one before the lane is routed. By default the final stage is taken once both
-# routed DEFs exist. CHECK_DESIGN, CHECK_LANE_DESIGN, CHECK_LANE_LEF and CHECK_SETTINGS replace the inputs,
-# and CHECK_DIR the build folder.
+# routed DEF, or its placed one before the lane is routed. The eco stage reads the ECO'd top
+# (build/hte_eco/7_final.def) with the lane's routed DEF, judges it as a routed top and writes to
+# build/own_checks/check_strip_eco. By default the final stage is taken once both routed DEFs exist.
+# CHECK_DESIGN, CHECK_LANE_DESIGN, CHECK_LANE_LEF and CHECK_SETTINGS replace the inputs, and CHECK_DIR the
+# build folder.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 export PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 
-work=${CHECK_DIR:-build/own_checks/check_strip}
 stage=${1:-}
 if [ -z "$stage" ]; then
   if [ -r build/hte/6_final.def ] && [ -r build/hte_lane/6_final.def ]; then stage=final; else stage=place; fi
 fi
+work=${CHECK_DIR:-build/own_checks/check_strip$([ "$stage" = eco ] && echo _eco)}
 
 fail() {
   echo "$1"
@@ -24,10 +26,16 @@ fail() {
 }
 
 # Choose the layouts
+judged=$stage
 case $stage in
   final)
     top=build/hte/6_final.def
     lane=build/hte_lane/6_final.def
+    ;;
+  eco)
+    top=build/hte_eco/7_final.def
+    lane=build/hte_lane/6_final.def
+    judged=final
     ;;
   place)
     top=build/hte/5_place.def
@@ -36,7 +44,7 @@ case $stage in
     ;;
   *) fail "unknown stage $stage" ;;
 esac
-export CHECK_STAGE=$stage
+export CHECK_STAGE=$judged
 export CHECK_DESIGN=${CHECK_DESIGN:-$top}
 export CHECK_LANE_DESIGN=${CHECK_LANE_DESIGN:-$lane}
 export CHECK_LANE_LEF=${CHECK_LANE_LEF:-build/hte_lane/views/hte_lane.lef}

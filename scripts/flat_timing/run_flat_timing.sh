@@ -1,22 +1,24 @@
 #!/usr/bin/env bash
 # Flat timing of the top with its lanes
 #
-# Usage: scripts/flat_timing/run_flat_timing.sh [place|final]
+# Usage: scripts/flat_timing/run_flat_timing.sh [place|final|eco]
 # The placed stage times both levels' placed netlists with placement estimates and ideal clocks, the final
 # stage the final netlists and extracted parasitics that both levels' whole sign-off runs leave, with
-# propagated clocks. By default the final stage is taken once both routed netlists exist. FLAT_SDC_FUNC and
-# FLAT_SDC_SHIFT replace a mode's constraints, FLAT_TOP_RUN and FLAT_LANE_RUN the sign-off runs' folders,
-# and CHECK_DIR the build folder.
+# propagated clocks. The eco stage is the final stage of release 1.1, with the ECO'd top's sign-off run
+# (build/signoff/hte_eco) in place of the top's, and its results go to build/own_checks/flat_timing_eco. By
+# default the final stage is taken once both routed netlists exist. FLAT_SDC_FUNC and FLAT_SDC_SHIFT replace
+# a mode's constraints, FLAT_TOP_RUN and FLAT_LANE_RUN the sign-off runs' folders, and CHECK_DIR the build
+# folder.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 export PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 
-work=${CHECK_DIR:-build/own_checks/flat_timing}
 stage=${1:-}
 if [ -z "$stage" ]; then
   if [ -r build/hte/6_final.v ] && [ -r build/hte_lane/6_final.v ]; then stage=final; else stage=place; fi
 fi
+work=${CHECK_DIR:-build/own_checks/flat_timing$([ "$stage" = eco ] && echo _eco)}
 
 fail() {
   echo "$1"
@@ -52,9 +54,9 @@ case $stage in
     export FLAT_TOP_SPEF_SS=$work/hte_ss.spef FLAT_TOP_SPEF_FF=$work/hte_ff.spef
     export FLAT_LANE_SPEF_SS=$work/hte_lane_ss.spef FLAT_LANE_SPEF_FF=$work/hte_lane_ff.spef
     ;;
-  final)
+  final|eco)
     # Take the netlist that the sign-off run wrote beside its parasitics, so that both come from one layout.
-    top_run=${FLAT_TOP_RUN:-build/signoff/hte}
+    top_run=${FLAT_TOP_RUN:-build/signoff/$([ "$stage" = eco ] && echo hte_eco || echo hte)}
     lane_run=${FLAT_LANE_RUN:-build/signoff/hte_lane}
     export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-$top_run/layout/final.v} FLAT_LANE_NETLIST=${FLAT_LANE_NETLIST:-$lane_run/layout/final.v}
     export FLAT_CLOCKS=propagated

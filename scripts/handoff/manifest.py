@@ -29,6 +29,8 @@ def main():
     parser.add_argument("--dir", required=True, help="hand-off folder")
     parser.add_argument("--notes", help="file of notes, one a line")
     parser.add_argument("--failed", help="file of failed items, one a line")
+    parser.add_argument("--release", help="release of the hand-off, written when given")
+    parser.add_argument("--target", default="handoff", help="make target that wrote the hand-off")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -57,9 +59,11 @@ def main():
     # Write the manifest
     with open(args.out, "w") as out:
         out.write("# Hand-off manifest\n\n")
+        if args.release:
+            out.write(f"release  {args.release}\n")
         out.write(f"commit   {commit}{' with uncommitted changes' if changes else ''}\n")
         stamp = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
-        out.write(f"written  {stamp} by make handoff into {args.dir}\n")
+        out.write(f"written  {stamp} by make {args.target} into {args.dir}\n")
         if failed:
             out.write(f"status   INCOMPLETE, not for hand-off: {len(failed)} items failed\n")
         else:

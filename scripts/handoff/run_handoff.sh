@@ -5,16 +5,42 @@
 # HANDOFF_DIR names the output folder, HANDOFF_LEVELS the levels, HANDOFF_LANE and HANDOFF_TOP their build
 # folders, and HANDOFF_SIGNOFF the folder of the whole sign-off runs. RECORD=1 copies a complete manifest to
 # runs/handoff_manifest.txt.
+# HANDOFF_RELEASE=1.1 hands off release 1.1 into build/handoff_1.1: the ECO'd top from build/hte_eco
+# (7_final.*, its own scan_chains.txt) with the parasitics of its sign-off run (hte_eco), and the lane as
+# released in 1.0. The lane's layout and views must then match the digests of runs/handoff_manifest.txt, and
+# RECORD=1 copies the manifest to runs/handoff_manifest_1.1.txt.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 export PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 export PYTHONDONTWRITEBYTECODE=1
 
-out=${HANDOFF_DIR:-build/handoff}
+release=${HANDOFF_RELEASE:-1.0}
+released=runs/handoff_manifest.txt
+case $release in
+  1.0)
+    out_default=build/handoff
+    top_default=build/hte
+    top_stem=6_final
+    top_run=hte
+    record_file=$released
+    ;;
+  1.1)
+    out_default=build/handoff_1.1
+    top_default=build/hte_eco
+    top_stem=7_final
+    top_run=hte_eco
+    record_file=runs/handoff_manifest_1.1.txt
+    ;;
+  *)
+    echo "HANDOFF FAIL: unknown release '$release', give HANDOFF_RELEASE=1.0 or 1.1"
+    exit 1
+    ;;
+esac
+out=${HANDOFF_DIR:-$out_default}
 levels=${HANDOFF_LEVELS:-hte_lane hte}
 lane_dir=${HANDOFF_LANE:-build/hte_lane}
-top_dir=${HANDOFF_TOP:-build/hte}
+top_dir=${HANDOFF_TOP:-$top_default}
 signoff=${HANDOFF_SIGNOFF:-build/signoff}
 record=${RECORD:-0}
 corners="ss tt ff"
@@ -33,6 +59,10 @@ mkdir -p "$out" "$work" || { echo "HANDOFF FAIL: cannot make $out"; exit 1; }
 : > "$work/failed.txt"
 : > "$work/notes.txt"
 echo "handoff: levels $levels into $out, sign-off runs from $signoff"
+if [ "$release" = 1.1 ]; then
+  echo "release 1.1: hte from $top_dir/$top_stem.* with the sign-off run $signoff/$top_run, hte_lane as released in 1.0" |
+    tee -a "$work/notes.txt"
+fi
 
 # Note a failed item and go on
 fail() {
@@ -90,7 +120,7 @@ deliver() {
 
 # Copy the GDS after a look at its header record
 collect_gds() {
-  local source=$build/6_final.gds
+  local source=$build/$stem.gds
   need "$source" || return 1
   if [ "$(head -c 4 "$source" | od -An -tx1 | tr -d ' \n')" != 00060002 ]; then
     echo "  $source does not begin with a GDS header record"
@@ -101,7 +131,7 @@ collect_gds() {
 
 # Copy the DEF of the level, whole
 collect_def() {
-  local source=$build/6_final.def
+  local source=$build/$stem.def
   need "$source" || return 1
   starts_with "$source" "^DESIGN $level ;" || return 1
   if [ "$(tail -n 1 "$source")" != "END DESIGN" ]; then
@@ -113,7 +143,7 @@ collect_def() {
 
 # Copy the netlist
 collect_netlist() {
-  local source=$build/6_final.v
+  local source=$build/$stem.v
   need "$source" || return 1
   starts_with "$source" "^module $level " 5 || return 1
   deliver "$source" "$level.v"
@@ -137,9 +167,9 @@ lane_views() {
 # placement otherwise, which the manifest then notes.
 top_views() {
   local views=$lane_dir/views
-  need "$build/6_final.odb" "$views/hte_lane.lef" $(for corner in $corners; do echo "$views/hte_lane_$corner.lib"; done) || return 1
+  need "$build/$stem.odb" "$views/hte_lane.lef" $(for corner in $corners; do echo "$views/hte_lane_$corner.lib"; done) || return 1
   for corner in $corners; do
-    local spef=$signoff/hte/parasitics/${corner^^}.spef parasitics="" log=$work/hte_views_$corner.log
+    local spef=$signoff/$run/parasitics/${corner^^}.spef parasitics="" log=$work/hte_views_$corner.log
     if [ -r "$spef" ]; then
       parasitics=$spef
       echo "hte views at ${corner^^}: parasitics of the sign-off run, $spef" >> "$work/notes.txt"
@@ -147,7 +177,7 @@ top_views() {
       echo "hte views at ${corner^^}: parasitics estimated from placement, because $spef is missing" >> "$work/notes.txt"
     fi
     echo "  views at ${corner^^}, log $log"
-    VIEW_CORNER=$corner VIEW_DIR=$dest VIEW_LANE_DIR=$views VIEW_SPEF=$parasitics VIEW_DATABASE=$build/6_final.odb \
+    VIEW_CORNER=$corner VIEW_DIR=$dest VIEW_LANE_DIR=$views VIEW_SPEF=$parasitics VIEW_DATABASE=$build/$stem.odb \
       timeout 1800 tools/layout.sh scripts/handoff/top_views.tcl "$log"
     local status=$?
     grep '^views: ' "$log" | sed 's/^/  /'
@@ -166,9 +196,9 @@ top_views() {
 collect_spef() {
   local missing=0
   for corner in $corners; do
-    local source=$signoff/$level/parasitics/${corner^^}.spef
+    local source=$signoff/$run/parasitics/${corner^^}.spef
     if ! need "$source"; then
-      echo "  no ${corner^^} parasitics for $level: the whole sign-off run of $level writes them to $signoff/$level/parasitics (set HANDOFF_SIGNOFF to its folder)"
+      echo "  no ${corner^^} parasitics for $level: the whole sign-off run of $run writes them to $signoff/$run/parasitics (set HANDOFF_SIGNOFF to its folder)"
       missing=1
       continue
     fi
@@ -221,8 +251,8 @@ power_plan() {
   need "$dest/$level.lef" || return 1
   local bumps=()
   if [ "$level" = hte ]; then
-    need "$build/6_final.def" signoff/hte_power_sources.toml || return 1
-    bumps=(--def "$build/6_final.def" --sources signoff/hte_power_sources.toml)
+    need "$build/$stem.def" signoff/hte_power_sources.toml || return 1
+    bumps=(--def "$build/$stem.def" --sources signoff/hte_power_sources.toml)
     deliver signoff/hte_power_sources.toml hte_power_sources.toml || return 1
   fi
   python3 scripts/handoff/power_plan.py --level "$level" --lef "$dest/$level.lef" "${bumps[@]}" \
@@ -230,11 +260,27 @@ power_plan() {
   [ "${PIPESTATUS[0]}" -eq 0 ]
 }
 
+# Compare the lane with its release 1.0 hand-off
+# Release 1.1 changes the top alone, so the lane's layout and views must be release 1.0's, digest for digest.
+# The GDS is left out, because its header holds the time it was streamed, and so are the parasitics, which a
+# new sign-off run of the lane writes again.
+lane_as_released() {
+  local pairs=()
+  for file in hte_lane.def hte_lane.v hte_lane.lef; do
+    pairs+=("hte_lane/$file=$dest/$file")
+  done
+  for corner in $corners; do
+    pairs+=("hte_lane/hte_lane_$corner.lib=$dest/hte_lane_$corner.lib" "hte_lane/hte_lane_$corner.arrival=$dest/hte_lane_$corner.arrival")
+  done
+  python3 scripts/handoff/compare_digests.py "$released" "${pairs[@]}" | sed 's/^/  /'
+  [ "${PIPESTATUS[0]}" -eq 0 ]
+}
+
 # Collect each level
 for level in $levels; do
   case $level in
-    hte_lane) build=$lane_dir ;;
-    hte) build=$top_dir ;;
+    hte_lane) build=$lane_dir; stem=6_final; run=hte_lane ;;
+    hte) build=$top_dir; stem=$top_stem; run=$top_run ;;
     *) fail "unknown level $level"; continue ;;
   esac
   dest=$out/$level
@@ -252,24 +298,29 @@ for level in $levels; do
   item "pin list" pin_list
   item "scan report" scan_report
   item "supply pins and bumps" power_plan
+  if [ "$release" = 1.1 ] && [ "$level" = hte_lane ]; then
+    item "layout and views as in release 1.0" lane_as_released
+  fi
 done
 
 # Write the manifest
 echo "manifest: $out/MANIFEST.txt"
+release_options=()
+[ "$release" = 1.0 ] || release_options=(--release "$release" --target handoff-eco)
 python3 scripts/handoff/manifest.py --dir "$out" --notes "$work/notes.txt" --failed "$work/failed.txt" \
-  --out "$out/MANIFEST.txt" | sed 's/^/  /'
+  ${release_options[@]+"${release_options[@]}"} --out "$out/MANIFEST.txt" | sed 's/^/  /'
 [ "${PIPESTATUS[0]}" -eq 0 ] || fail "manifest"
 sed -n 's/^note     /  note: /p' "$out/MANIFEST.txt" 2> /dev/null
 
 failures=$(wc -l < "$work/failed.txt")
 seconds=$(( $(date +%s) - start ))
 if [ "$failures" -ne 0 ]; then
-  [ "$record" = 1 ] && echo "runs/handoff_manifest.txt left as it was, because the hand-off is incomplete"
+  [ "$record" = 1 ] && echo "$record_file left as it was, because the hand-off is incomplete"
   echo "HANDOFF FAIL: $failures items failed in $seconds s: $(paste -s -d ';' "$work/failed.txt" | sed 's/;/; /g')"
   exit 1
 fi
 if [ "$record" = 1 ]; then
-  cp "$out/MANIFEST.txt" runs/handoff_manifest.txt && echo "recorded the manifest in runs/handoff_manifest.txt" ||
+  cp "$out/MANIFEST.txt" "$record_file" && echo "recorded the manifest in $record_file" ||
     { echo "HANDOFF FAIL: cannot copy the manifest into runs/"; exit 1; }
 fi
 echo "HANDOFF PASS: $(grep -c -E '^ +[0-9]+  [0-9a-f]{64}  ' "$out/MANIFEST.txt") files in $out in $seconds s"

@@ -1,22 +1,26 @@
 #!/usr/bin/env bash
 # Static IR drop of the lane and the top at 1.25 times the virus power
 #
-# Usage: scripts/ir_drop/run_ir_drop.sh [place|final]
+# Usage: scripts/ir_drop/run_ir_drop.sh [place|final|eco]
 # Each level's database is analyzed with the cell power of the flat virus run that
 # scripts/power_ratio/run_power_ratio.sh leaves in its build folder (IR_POWER_DIR). By default the routed
-# databases are taken once both exist, else the placed ones with their grids. IR_SOURCES replaces the top's
-# bump points, IR_TOP_DATABASE the top's database and CHECK_DIR the build folder.
+# databases are taken once both exist, else the placed ones with their grids. The eco stage analyzes the
+# ECO'd top (build/hte_eco/7_final.odb) with the routed lane, at the virus power of the power ratio's eco
+# stage, and writes to build/own_checks/ir_drop_eco. The ECO left the top's grid and bumps as they were, so
+# the top's bump points serve both releases. IR_SOURCES replaces the top's bump points, IR_TOP_DATABASE the
+# top's database and CHECK_DIR the build folder.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 export PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 
-work=${CHECK_DIR:-build/own_checks/ir_drop}
-power=${IR_POWER_DIR:-build/own_checks/power_ratio}
 stage=${1:-}
 if [ -z "$stage" ]; then
   if [ -r build/hte/6_final.odb ] && [ -r build/hte_lane/6_final.odb ]; then stage=final; else stage=place; fi
 fi
+suffix=$([ "$stage" = eco ] && echo _eco)
+work=${CHECK_DIR:-build/own_checks/ir_drop$suffix}
+power=${IR_POWER_DIR:-build/own_checks/power_ratio$suffix}
 factor=1.25
 
 # Limits at 1.25 times the virus power
@@ -39,14 +43,19 @@ need() {
 }
 
 case $stage in
-  place) database=5_place.odb; echo "note: the levels are not routed, so their placed databases are analyzed with their grids" ;;
-  final) database=6_final.odb ;;
+  place)
+    lane_database=build/hte_lane/5_place.odb
+    top_file=build/hte/5_place.odb
+    echo "note: the levels are not routed, so their placed databases are analyzed with their grids"
+    ;;
+  final) lane_database=build/hte_lane/6_final.odb; top_file=build/hte/6_final.odb ;;
+  eco) lane_database=build/hte_lane/6_final.odb; top_file=build/hte_eco/7_final.odb ;;
   *) fail "unknown stage $stage" ;;
 esac
 views=build/hte_lane/views
 sources=${IR_SOURCES:-build/hte/power_sources.toml}
-top_database=${IR_TOP_DATABASE:-build/hte/$database}
-need build/hte_lane/$database "$top_database" "$views/hte_lane.lef" "$views/hte_lane_tt.lib" "$sources" \
+top_database=${IR_TOP_DATABASE:-$top_file}
+need "$lane_database" "$top_database" "$views/hte_lane.lef" "$views/hte_lane_tt.lib" "$sources" \
   "$power/virus_instances.tsv" "$power/virus_levels.tsv" "$power/virus_window.txt"
 mkdir -p "$work" || fail "cannot make $work"
 rm -f "$work"/*.png "$work"/*.csv
@@ -56,7 +65,7 @@ for level in hte_lane hte; do
 
   # Analyze the level
   log=$work/$level.log
-  level_database=$([ $level = hte ] && echo "$top_database" || echo build/$level/$database)
+  level_database=$([ $level = hte ] && echo "$top_database" || echo "$lane_database")
   echo "analyzing $level, $level_database (log $log)"
   start=$(date +%s)
   IR_LEVEL=$level IR_WORK=$work IR_DATABASE=$level_database IR_FACTOR=$factor \

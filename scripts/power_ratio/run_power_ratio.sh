@@ -1,9 +1,12 @@
 #!/usr/bin/env bash
 # Standard-cell power of the virus against the sustained workload
 #
-# Usage: scripts/power_ratio/run_power_ratio.sh [place|final]
+# Usage: scripts/power_ratio/run_power_ratio.sh [place|final|eco]
 # Both bench runs are simulated on the level netlists of the stage, the top's with the lane's in every lane
-# instance. The activity of a window of each run is dumped and the power is computed at TT from it.
+# instance. The activity of a window of each run is dumped and the power is computed at TT from it. The eco
+# stage is the final stage of release 1.1: the ECO'd top's sign-off run (build/signoff/hte_eco) with the
+# lane's, simulated with the patched package and testbench of build/eco/src, and its results go to
+# build/own_checks/power_ratio_eco. SOURCE_DIR replaces the folder that holds rtl/ and tb/.
 # POWER_WINDOW_VIRUS and POWER_WINDOW_WORKLOAD ("BEGIN END" in ns) replace the windows that are found from
 # the runs' own progress lines, CHECK_DIR the build folder, and POWER_JUDGE_ONLY=1 judges the power files
 # already in the build folder. POWER_TESTBENCH and POWER_REFERENCE replace the testbench and its reference
@@ -13,11 +16,11 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 export PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 
-work=${CHECK_DIR:-build/own_checks/power_ratio}
 stage=${1:-}
 if [ -z "$stage" ]; then
   if [ -r build/hte/6_final.v ] && [ -r build/hte_lane/6_final.v ]; then stage=final; else stage=place; fi
 fi
+work=${CHECK_DIR:-build/own_checks/power_ratio$([ "$stage" = eco ] && echo _eco)}
 minimum_ratio=1.1
 window_cycles=2000
 runs=(virus workload)
@@ -45,11 +48,16 @@ if [ "${POWER_JUDGE_ONLY:-0}" != 1 ]; then
   case $stage in
     place) top_netlist=build/hte/5_place.v; lane_netlist=build/hte_lane/5_place.v ;;
     final) top_netlist=build/signoff/hte/layout/final.v; lane_netlist=build/signoff/hte_lane/layout/final.v ;;
+    eco) top_netlist=build/signoff/hte_eco/layout/final.v; lane_netlist=build/signoff/hte_lane/layout/final.v ;;
     *) fail "unknown stage $stage" ;;
   esac
-  testbench=${POWER_TESTBENCH:-tb/hte_tb.sv}
-  reference=${POWER_REFERENCE:-tb/hte_ref_pkg.sv}
-  need "$top_netlist" "$lane_netlist" rtl/hte_pkg.sv "$reference" "$testbench" tb/models/fakeram_256x128.sv
+  sources=${SOURCE_DIR:-$([ "$stage" = eco ] && echo build/eco/src)}
+  sources=${sources:+${sources%/}/}
+  package=${sources}rtl/hte_pkg.sv
+  memory=${sources}tb/models/fakeram_256x128.sv
+  testbench=${POWER_TESTBENCH:-${sources}tb/hte_tb.sv}
+  reference=${POWER_REFERENCE:-${sources}tb/hte_ref_pkg.sv}
+  need "$top_netlist" "$lane_netlist" "$package" "$reference" "$testbench" "$memory"
   cp "$top_netlist" "$work/hte.v" && cp "$lane_netlist" "$work/hte_lane.v" || fail "cannot copy the netlists"
   echo "power ratio, $stage: top $top_netlist, lane $lane_netlist, testbench $testbench"
 
@@ -67,7 +75,7 @@ if [ "${POWER_JUDGE_ONLY:-0}" != 1 ]; then
     top_spef=$work/hte.spef
     lane_spef=$work/hte_lane.spef
   else
-    top_spef=${POWER_TOP_SPEF:-build/signoff/hte/parasitics/TT.spef}
+    top_spef=${POWER_TOP_SPEF:-build/signoff/$([ "$stage" = eco ] && echo hte_eco || echo hte)/parasitics/TT.spef}
     lane_spef=${POWER_LANE_SPEF:-build/signoff/hte_lane/parasitics/TT.spef}
   fi
   need "$top_spef" "$lane_spef"
@@ -86,8 +94,8 @@ if [ "${POWER_JUDGE_ONLY:-0}" != 1 ]; then
     done
   } | sed -E 's/^(\s*)buf \((QN?), int_fwire_(IQN?)\);/\1buf #0.05 (\2, int_fwire_\3);/' > "$work/cells.v" ||
     fail "cannot write the cell models"
-  printf '%s\n' "$work/cells.v" tb/models/fakeram_256x128.sv "$work/hte_lane.v" "$work/hte.v" \
-    rtl/hte_pkg.sv "$reference" "$testbench" > "$work/files.f"
+  printf '%s\n' "$work/cells.v" "$memory" "$work/hte_lane.v" "$work/hte.v" \
+    "$package" "$reference" "$testbench" > "$work/files.f"
 
   for run in "${runs[@]}"; do
 

@@ -2,13 +2,17 @@
 # Reset check from unknown state
 #
 # Usage: scripts/xcheck/run_xcheck.sh [hte_lane] [hte]
-# RTL_DIR selects another copy of rtl/ and CHECK_DIR the build folder.
+# SOURCE_DIR names the folder that holds rtl/ and tb/, the repository by default. With SOURCE_DIR set (as
+# build/eco/src for the patched sources of release 1.1) the results go to build/checks/xcheck_eco. RTL_DIR
+# selects another copy of rtl/ alone and CHECK_DIR the build folder.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
-rtl=${RTL_DIR:-rtl}
-work=${CHECK_DIR:-build/checks/xcheck}
+sources=${SOURCE_DIR:-}
+sources=${sources:+${sources%/}/}
+rtl=${RTL_DIR:-${sources}rtl}
+work=${CHECK_DIR:-build/checks/xcheck${sources:+_eco}}
 levels=("$@")
 [ ${#levels[@]} -eq 0 ] && levels=(hte_lane hte)
 mkdir -p "$work"
@@ -21,7 +25,7 @@ files=$work/files.f
   echo "$rtl/lane/hte_lane_pkg.sv"
   ls "$rtl"/lane/*.sv | grep -v '/hte_lane_pkg\.sv$'
   ls "$rtl"/top/*.sv
-  ls tb/models/*.sv
+  ls "${sources}"tb/models/*.sv
   echo scripts/xcheck/hte_xcheck_tb.sv
 } > "$files"
 missing=0

@@ -4,11 +4,15 @@ include = ["signoff/hte.limits.toml", "signoff/hte_power_sources.toml", "signoff
 patience = 6
 design = "designs/hte_eco.json"
 
+# The ECO's build folder; a trial layout is signed off with -D eco=FOLDER
+[vars]
+eco = "build/hte_eco"
+
 # The synthesized netlist of the patched RTL, so that equivalence is proved against the change
 [files]
-synth = "build/hte_eco/1_synth.v"
-def = "build/hte_eco/7_final.def"
-gds = "build/hte_eco/7_final.gds"
+synth = "$eco/1_synth.v"
+def = "$eco/7_final.def"
+gds = "$eco/7_final.gds"
 
 [[mode]]
 name = "func"

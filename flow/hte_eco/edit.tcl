@@ -333,7 +333,9 @@ foreach inst $movable {
 # Hang the new registers on clock leaves of their own
 # Each group of up to 16 new registers, taken in order along x, gets a buffer of the same cell as the nearest
 # leaf of the west block's register tree, on that leaf's own input net, so the new registers see the depth,
-# cell and wire of the leaves around them.
+# cell and wire of the leaves around them. Each input net takes one new leaf at most: with five on one net,
+# the added load clocked that branch's registers 5.8 ps later at FF, and flat timing read hold at
+# u_learn.u_cam.asked[3] from sol_ready at -0.6 ps (eco-trial-3).
 proc leaf_driver {inst} {
   set net [[$inst findITerm CLK] getNet]
   foreach iterm [$net getITerms] {
@@ -347,7 +349,15 @@ set leaves [dict create]
 foreach inst $changed_registers {
   set leaf [leaf_driver $inst]
   if {[regexp {^BUF} [[$leaf getMaster] getName]]} {
+    set tap [[[$leaf findITerm A] getNet] getName]
+    set tree_prefix [regsub {^clkbuf_leaf_\d+_} [$leaf getName] {}]
     dict set leaves [$leaf getName] $leaf
+  }
+}
+# Every other leaf of the same register tree stands in for a group too.
+foreach inst [$block getInsts] {
+  if {[string match "clkbuf_leaf_*_$tree_prefix" [$inst getName]]} {
+    dict set leaves [$inst getName] $inst
   }
 }
 if {[dict size $leaves] == 0} {
@@ -357,6 +367,7 @@ set ordered [lsort -command {apply {{a b} {
   expr {[lindex [dict get $::position [$a getName]] 0] < [lindex [dict get $::position [$b getName]] 0] ? -1 : 1}
 }}} $new_registers]
 set clock_leaves {}
+set used_parents [dict create]
 set group_size 16
 for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
   set group [lrange $ordered $first [expr {$first + $group_size - 1}]]
@@ -372,6 +383,10 @@ for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
   set nearest ""
   set best 1e18
   dict for {name leaf} $leaves {
+    set parent [[[$leaf findITerm A] getNet] getName]
+    if {[dict exists $used_parents $parent]} {
+      continue
+    }
     lassign [centre $leaf] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best} {
@@ -379,6 +394,10 @@ for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
       set nearest $leaf
     }
   }
+  if {$nearest eq ""} {
+    fail "eco: no clock leaf input net is left for a new leaf"
+  }
+  dict set used_parents [[[$nearest findITerm A] getNet] getName] 1
   set index [llength $clock_leaves]
   set leaf [odb::dbInst_create $block [$nearest getMaster] "eco_clock_leaf_$index"]
   set leaf_net [odb::dbNet_create $block "eco_clock_leaf_${index}_net"]

@@ -12,7 +12,10 @@ from the change to three-word buckets and from the glean grant throttle,
 rows 20 and 21 from the protocol models, rows 22 to 24 from the top's
 first clock tree and routing runs and the review of the band change that
 followed them, and rows 25 to 31 from the runs that took the top through
-detailed routing and from reading their results.
+detailed routing and from reading their results. Rows 42 to 46 come from the
+review of the release 1.1 plan (the retry-timer ECO) against the released
+project, rows 47 to 49 from reading release 1.0's documents, and rows 50 to
+52 from the ECO's own trial runs.
 
 Bench runs are named by their plusargs. Placement and timing runs are
 recorded in ``runs/``, and those marked planned have not been made yet.
@@ -446,6 +449,105 @@ recorded in ``runs/``, and those marked planned have not been made yet.
      - The include pins seven threads. The release rebuild without a
        setting gave the same DEF, netlists and views, digest for digest.
      - *Sign-off runs* (Release 1.0)
+   * - 42
+     - The plan justified waits of a second by the protocols' retransmit
+       rates. With a 1 s wait and a limit of 3, 16 unanswered keys hold
+       every CAM entry for 3 s and every other glean is dropped, about 5
+       unresolved keys a second for the whole switch.
+     - high
+     - The reason is now the CPU's round trip (milliseconds, beyond the
+       65.5 us of release 1.0). The interface states the CAM's bound of 16 /
+       (``RETRY_LIMIT`` x wait) unanswered keys a second, so that software
+       chooses the wait for its rate.
+     - *Host table engine interface*, Retry timing; bench case of 17
+       unanswered keys against 16 entries
+   * - 43
+     - Tests of ``SCALE`` 0 to 4 on short counts pass with a tick mask built
+       8 bits wide, so ``SCALE`` 15 ticks every 256 cycles and a 1 s setting
+       waits 7.8 ms.
+     - high
+     - The bench runs every ``SCALE`` from 0 to 15 at count 1, with retries
+       exactly 2^``SCALE`` cycles apart and the prescaler's top bit rising
+       and falling.
+     - bench, release 1.1 patch (every ``SCALE``)
+   * - 44
+     - ``SCALE`` applied at once broke the rule that a new ``RETRY_TIMEOUT``
+       applies from the next WAIT: an entry with 60,000 cycle ticks left,
+       after a rewrite to 2 ticks of 32,768 cycles, waits about 1.97 s.
+     - medium
+     - Each entry takes its scale with its count when it enters WAIT (4
+       flops an entry) and decodes its own tick from the shared prescaler.
+     - bench case that rewrites ``RETRY_TIMEOUT`` during a wait
+   * - 45
+     - Qualifying the expiry with the tick adds a gate on the expiry, which
+       feeds the state, the drop queue and the 16-entry key pick, among the
+       top's longest paths, while the ECO locks every other cell. New flops
+       on an existing clock leaf would clock its registers later.
+     - high
+     - The expiry keeps its logic and the tick gates only the decrement. The
+       ECO stops unless only its listed registers change, repairs the new
+       cells alone in both modes, and gives the new flops clock leaves of
+       their own beside the west block's register leaves.
+     - ``make eco-registers`` and ``tests/register_check_bad.sh``; the ECO'd
+       top's slack and clock groups (*ECO of the retry timer*)
+   * - 46
+     - After the ECO the only scan chain report was still the one written
+       at global placement, so the scan shift check and the hand-off would
+       pass on release 1.0's chains while the ECO'd chain 9 is 87 flops
+       longer and of the other inversion parity.
+     - medium
+     - The ECO's last stage walks every chain in its own database and writes
+       ``build/hte_eco/scan_chains.txt``, which the scan shift check, the
+       hand-off and the integration notes use.
+     - scan shift of the ECO'd netlist (*ECO of the retry timer*)
+   * - 47
+     - The specification said that its testbench was written by an engineer
+       other than the RTL's authors, which no record can show.
+     - low
+     - It now says what was done: the bench and its reference model are
+       written from the interface, apart from the RTL.
+     - *Host table engine specification*, Verification
+   * - 48
+     - The specification still said of the bench runs that none was
+       recorded, long after the sign-off runs recorded every one.
+     - low
+     - It points to the sign-off records and ``runs/signoff.csv``.
+     - *Host table engine specification*, Verification
+   * - 49
+     - The specification's size table gave the placed counts of lane-place-d
+       and top-place-f (31,449, 49,990 and 301,582 cells), while the README
+       gave the routed ones (37,047, 61,805 and 358,181).
+     - low
+     - The specification gives the routed counts of lane-route-r and
+       top-eco-e, the layouts of release 1.0.
+     - *Host table engine specification*, Sizes
+   * - 50
+     - Copying the changed registers' whole cones put 2,308 new cells into
+       the west block and removed 1,097: the router left 30,775 violations
+       there after seven rounds (eco-trial-1).
+     - high
+     - The ECO reuses every released net whose function equals a net of the
+       new cones, so it adds only the logic that differs (1,160 cone cells,
+       573 removed), and routes with 0 violations.
+     - *ECO of the retry timer* (eco-trial-1 to 3)
+   * - 51
+     - Nets matched by their values over random patterns are not proved
+       equal. On eco-trial-2, 60 timer bits, four read-data bits and the
+       four ``SCALE`` bits took a reused net that differed on a long borrow
+       chain or an address compare, and sign-off's equivalence check failed.
+     - high
+     - Every reused pair is proved equal, all at once, and each pair that
+       differs is rejected for the next round (4 rounds, 42 rejected). The
+       edited netlist is proved equal to the synthesized one before routing.
+     - ``make eco-cones`` and ``make eco-equiv``; sign-off's equiv and rtl
+       on eco-trial-3
+   * - 52
+     - The routed repair and the router shifted 11 released cells by a site
+       or so, which the frozen placement forbids (eco-trial-2).
+     - medium
+     - Released cells are locked through every repair and route of the ECO,
+       and each stage fails if a released cell moved.
+     - sign-off's frozen check on eco-trial-3
 
 Rows 20 and 21 come from the protocol models (see the *Protocol models*), which also confirmed fourteen scenarios that the bench
 run ``+test=model`` replays.

@@ -12,6 +12,13 @@ engine specification*.
 The block is not signed off at the top as it stands. Read `Known limits and open items`_ before you take
 any figure below as final.
 
+Release 1.1 changes the retry timers of the pending-key CAM (*Host table engine interface*, Retry
+timing) by an ECO on the routed top of release 1.0 (top-eco-e). The ECO'd top (eco-trial-4) keeps the
+outline, the ports with their pins and pin order, the place of every cell that it did not replace, and
+the clock tree apart from the 87 new registers and their six clock leaves, which sign-off's frozen check
+confirms. The lane and its views are release 1.0's. The placement, pin and clock figures below are
+therefore top-eco-e's, and `Release 1.1 figures`_ gives those that the ECO moved.
+
 Placement
 ---------
 
@@ -229,10 +236,14 @@ keeps the table.
      - Clock
      - Flops of
      - Length
-   * - 0 to 14
+   * - 0 to 8, 10 to 14
      - ``clk``
      - the top
      - 796 or 797
+   * - 9
+     - ``clk``
+     - the top, with the 87 registers of release 1.1 at its end
+     - 884 (797 in release 1.0)
    * - 15
      - ``pclk``
      - the top's APB slave
@@ -242,7 +253,8 @@ keeps the table.
      - lane ``N``, its chain ``k``
      - 885 or 886
 
-The lengths are those of the top-eco-e and lane-route-r layouts, 68,730 flops in all. Some chains
+The lengths are those of the ECO'd top (``build/hte_eco/scan_chains.txt``, walked in its own database)
+and of lane-route-r, 68,817 flops in all. Some chains
 invert, and the scan report of the hand-off marks them and gives each chain's flops in shift order. A scan
 shift simulation passed through every chain of both levels on the routed netlists (*Sign-off runs*,
 section Own checks).

@@ -891,8 +891,11 @@ Retry timing
 ``SCALE`` ([19:16]). The retry timers count ticks. Every entry with scale
 ``S`` ticks once every 2^S cycles, and all entries share one free-running
 prescaler, so the ticks of one scale fall in the same cycles for every entry.
-The prescaler starts at the end of the core reset. At ``SCALE`` = 0 every
-cycle is a tick.
+The prescaler starts at the end of the core reset, so the phase of the ticks
+is fixed from then on but is not visible at the pins. You can learn it from a
+retry, which is offered four cycles after a tick. At ``SCALE`` = 0 every cycle
+is a tick. A tick in the cycle in which the entry enters WAIT (the cycle after
+the transfer) counts, and one in the cycle of the transfer does not.
 
 - ``SCALE`` = 0 (the reset value) behaves as release 1.0, cycle for cycle. An
   entry stays in WAIT for exactly ``COUNT`` cycles. After a transfer on

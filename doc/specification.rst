@@ -837,13 +837,17 @@ the sign-off records (``runs/signoff_runs.rst``), and their figures in
        upper bits
    * - ``+test=limits``
      - full glean queue, CAM, drop queue, table and write FIFO, retry expiry
-       and retry limit
+       and retry limit; in release 1.1 also every ``SCALE`` from 0 to 15 at
+       count 1, exact waits at ``SCALE`` 0, waits within one tick on short
+       counts, rewrites of ``RETRY_TIMEOUT`` during a wait, replies across
+       the expiring tick and 17 unanswered keys against 16 entries
    * - ``+test=ecc``
      - single and double errors in lookups and read-modify-writes, lost
        half-word giving GNQ
    * - ``+test=cpu``
-     - registers, CPU write and install to one word, read-back, subnets,
-       delete, a mixed IPv4 and IPv6 bucket
+     - registers (in release 1.1 the ``ID`` revision 0x02 and
+       ``RETRY_TIMEOUT[19:16]``), CPU write and install to one word,
+       read-back, subnets, delete, a mixed IPv4 and IPv6 bucket
    * - ``+test=reset_core``
      - core reset alone in mid-traffic, with APB accesses during it and in
        the first cycle after

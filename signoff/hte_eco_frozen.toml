@@ -5,7 +5,7 @@ start = "build/hte/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "u_learn.u_cam.prescaler*", "u_learn.u_cam.scale*", "u_learn.u_cam.timeout_scale*", "u_regs.scale_q*",
-  "eco_clock_branch", "eco_clock_leaf_*",
+  "eco_clock_leaf_*",
   "_43954_", "_44100_", "_53026_", "_53031_", "_53053_", "_53056_",
   "_53057_", "_53061_", "_53066_", "_53068_", "_53070_", "_53071_",
   "_53087_", "_53088_", "_53089_", "_53090_", "_53091_", "_53092_",
@@ -103,4 +103,4 @@ except = [
   "load_slew77592", "load_slew77593", "load_slew77594", "load_slew77680", "load_slew77681", "load_slew77683",
   "load_slew77716", "load_slew77717", "load_slew77718",
 ]
-reason = "The 87 new registers of the tick scale and the prescaler hang on a branch of their own (eco_clock_branch, beside the branches of the west block's register tree) with six leaves (eco_clock_leaf_*). The other names are the cells of release 1.0 that only the changed registers read, removed with the cones that replace them (573 cells)."
+reason = "The 87 new registers of the tick scale and the prescaler hang on clock leaf buffers of their own (eco_clock_leaf_*), siblings of the west block's register leaves. The other names are the cells of release 1.0 that only the changed registers read, removed with the cones that replace them (573 cells)."

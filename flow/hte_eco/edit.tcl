@@ -330,13 +330,11 @@ foreach inst $movable {
   $inst setPlacementStatus PLACED
 }
 
-# Give the new registers a branch of their own on the west register tree
-# A buffer of the tree's branch cell hangs on the tree's root net beside the other branches, and drives one
-# leaf, of the nearest leaf's cell, for each group of up to 16 new registers taken in order along x. The
-# new registers then see the depth and cells of the registers around them. Leaves hung on the branches'
-# own nets slowed those branches: five on one net clocked its registers 5.8 ps later at FF (eco-trial-3,
-# flat hold at u_learn.u_cam.asked[3] -0.6 ps), and one on each of six nets moved another branch by 4 ps
-# (eco-trial-4, hold at u_broadcast.done_q[7] -1.8 ps).
+# Hang the new registers on clock leaves of their own
+# Each group of up to 16 new registers, taken in order along x, gets a buffer of the same cell as the nearest
+# leaf of the west block's register tree, on that leaf's own input net, so the new registers see the depth,
+# cell and wire of the leaves around them. One leaf on each of six branch nets (eco-trial-4) and a branch of
+# their own on the tree's root (eco-trial-5) moved the released registers' clocks more than this does.
 proc leaf_driver {inst} {
   set net [[$inst findITerm CLK] getNet]
   foreach iterm [$net getITerms] {
@@ -350,66 +348,12 @@ set leaves [dict create]
 foreach inst $changed_registers {
   set leaf [leaf_driver $inst]
   if {[regexp {^BUF} [[$leaf getMaster] getName]]} {
-    set tree_prefix [regsub {^clkbuf_leaf_\d+_} [$leaf getName] {}]
     dict set leaves [$leaf getName] $leaf
   }
 }
 if {[dict size $leaves] == 0} {
   fail "eco: no clock leaf buffer drives the changed registers"
 }
-foreach inst [$block getInsts] {
-  if {[string match "clkbuf_leaf_*_$tree_prefix" [$inst getName]]} {
-    dict set leaves [$inst getName] $inst
-  }
-}
-
-proc leaf_driver_of_net {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  fail "eco: clock net [$net getName] has no driver"
-}
-
-proc nearest_leaf {x y} {
-  global leaves
-  set nearest ""
-  set best 1e18
-  dict for {name leaf} $leaves {
-    lassign [centre $leaf] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $leaf
-    }
-  }
-  return $nearest
-}
-
-# Place the branch at the new registers' centre
-set sum_x 0.0
-set sum_y 0.0
-foreach inst $new_registers {
-  lassign [dict get $position [$inst getName]] x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
-}
-set centre_x [expr {$sum_x / [llength $new_registers]}]
-set centre_y [expr {$sum_y / [llength $new_registers]}]
-set sibling [leaf_driver_of_net [[[nearest_leaf $centre_x $centre_y] findITerm A] getNet]]
-set root_net [[$sibling findITerm A] getNet]
-set clock_branch [odb::dbInst_create $block [$sibling getMaster] eco_clock_branch]
-set branch_net [odb::dbNet_create $block eco_clock_branch_net]
-$branch_net setSigType CLOCK
-[$clock_branch findITerm A] connect $root_net
-[$clock_branch findITerm Y] connect $branch_net
-$clock_branch setLocation [expr {int($centre_x)}] [expr {int($centre_y)}]
-$clock_branch setPlacementStatus PLACED
-lappend touched [$root_net getName]
-puts "eco: clock branch ([[$sibling getMaster] getName]) on [$root_net getName] beside [$sibling getName]"
-
-# Hang one leaf on the branch for each group
 set ordered [lsort -command {apply {{a b} {
   expr {[lindex [dict get $::position [$a getName]] 0] < [lindex [dict get $::position [$b getName]] 0] ? -1 : 1}
 }}} $new_registers]
@@ -426,12 +370,21 @@ for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
   }
   set x [expr {$sum_x / [llength $group]}]
   set y [expr {$sum_y / [llength $group]}]
-  set nearest [nearest_leaf $x $y]
+  set nearest ""
+  set best 1e18
+  dict for {name leaf} $leaves {
+    lassign [centre $leaf] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
   set index [llength $clock_leaves]
   set leaf [odb::dbInst_create $block [$nearest getMaster] "eco_clock_leaf_$index"]
   set leaf_net [odb::dbNet_create $block "eco_clock_leaf_${index}_net"]
   $leaf_net setSigType CLOCK
-  [$leaf findITerm A] connect $branch_net
+  [$leaf findITerm A] connect [[$nearest findITerm A] getNet]
   [$leaf findITerm Y] connect $leaf_net
   foreach inst $group {
     [$inst findITerm CLK] connect $leaf_net
@@ -439,7 +392,8 @@ for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
   $leaf setLocation [expr {int($x)}] [expr {int($y)}]
   $leaf setPlacementStatus PLACED
   lappend clock_leaves $leaf
-  puts [format "eco: clock leaf %d (%s, as %s) drives %d new registers" $index [[$nearest getMaster] getName] [$nearest getName] [llength $group]]
+  lappend touched [[[$nearest findITerm A] getNet] getName]
+  puts [format "eco: clock leaf %d (%s) beside %s drives %d new registers" $index [[$nearest getMaster] getName] [$nearest getName] [llength $group]]
 }
 
 # Give each group its scan enable
@@ -602,7 +556,7 @@ puts "eco: [llength $order] new registers joined to scan chain $chain after [$la
 
 # Legalize the new cells alone
 # Every cell of the start is locked while the new cells take free sites, and set back after.
-set all_new [concat $new_cells $new_registers [list $clock_branch] $clock_leaves $enable_buffers]
+set all_new [concat $new_cells $new_registers $clock_leaves $enable_buffers]
 foreach inst [$block getInsts] {
   if {[dict exists $released [$inst getName]]} {
     $inst setPlacementStatus LOCKED

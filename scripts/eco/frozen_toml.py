@@ -30,15 +30,15 @@ def main():
         'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]',
         "except = [",
         '  "u_learn.u_cam.prescaler*", "u_learn.u_cam.scale*", "u_learn.u_cam.timeout_scale*", "u_regs.scale_q*",',
-        '  "eco_clock_branch", "eco_clock_leaf_*",',
+        '  "eco_clock_leaf_*",',
     ]
     for start in range(0, len(removed), 6):
         lines.append("  " + ", ".join(quoted(name) for name in removed[start:start + 6]) + ",")
     lines.append("]")
     lines.append(
         'reason = "The 87 new registers of the '
-        'tick scale and the prescaler hang on a branch of their own (eco_clock_branch, beside the branches of '
-        'the west block\'s register tree) with six leaves (eco_clock_leaf_*). The other names are the cells of release 1.0 that only the changed '
+        'tick scale and the prescaler hang on clock leaf buffers of their own (eco_clock_leaf_*), siblings of '
+        'the west block\'s register leaves. The other names are the cells of release 1.0 that only the changed '
         f'registers read, removed with the cones that replace them ({len(removed)} cells)."')
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")

@@ -13,11 +13,11 @@ The block is not signed off at the top as it stands. Read `Known limits and open
 any figure below as final.
 
 Release 1.1 changes the retry timers of the pending-key CAM (*Host table engine interface*, Retry
-timing) by an ECO on the routed top of release 1.0 (top-eco-e). The ECO'd top (eco-trial-4) keeps the
+timing) by an ECO on the routed top of release 1.0 (top-eco-e). The ECO'd top (eco-trial-3) keeps the
 outline, the ports with their pins and pin order, the place of every cell that it did not replace, and
 the clock tree apart from the 87 new registers and their six clock leaves, which sign-off's frozen check
 confirms. The lane and its views are release 1.0's. The placement, pin and clock figures below are
-therefore top-eco-e's, and `Release 1.1 figures`_ gives those that the ECO moved.
+therefore top-eco-e's, and `Known limits and open items`_ gives those that the ECO moved.
 
 Placement
 ---------
@@ -407,6 +407,12 @@ or in the README.
      - survives the bench, because lane 5 holds ``req_ready`` low through its table clear until after
        station 6 leaves reset, so the value never reaches a port
      - ``--only bench,mutants`` on ``2df71a9``
+
+For release 1.1, the ECO'd top (eco-trial-3) has passed sign-off's frozen, equiv, rtl, placement, lvs,
+drc and slack checks in ``--only`` runs, with the same two tool rows open. Its flat timing misses hold at
+FF by 0.6 ps on ``sol_ready`` into ``u_learn.u_cam.asked[3]``, so give ``sol_ready`` at least 1 ps more
+hold margin than the budget's 0 ps until this is closed. Its whole sign-off run and its hand-off views have
+not been made.
 
 These limits hold by design. The SRAM has a typical view only, which timing derates by 10%, and its power
 is an estimate. A copy of the table holds 3,072 IPv4 hosts, the low end of the accepted range. The routed

@@ -347,6 +347,9 @@ Records
   and b), each in its own table there. The table above stops at top-route-c.
 - ``band_count.rst``: the nets across the west block's edge and the channels, and the band's free tracks,
   before and after the rework.
+- ``eco_retry.rst``: the ECO of release 1.1 on the released top, eco-trial-1 to 5: whole cones that did
+  not route, nets matched by random patterns that sign-off's equivalence refuted, matches proved, and
+  three clock leaf attachments against flat hold at FF.
 - ``signoff_runs.rst``: the whole sign-off runs of lane-route-o and top-route-k with the ``--only`` runs of
   top-eco-b and the own checks, the release attempt at ``904d709``, and the earlier runs.
 - ``layout.png``, ``layout_west.png``: the routed top of top-route-k and its west end; ``ir_final_*.png``:

@@ -7,6 +7,47 @@ placement, slack and power before the release, and the routing check's wire leng
 of its row (the constraint audits' counts) is top-eco-b's, which the release run reproduced. The earlier
 runs below are kept for their record.
 
+Release 1.1 in work, 2026-12-24
+-------------------------------
+
+``make top-final lane-abstract`` on a new machine rebuilt release 1.0 in 14 minutes at seven threads.
+The top's DEF and netlist and the lane's DEF, netlist, LEF and SS Liberty have the digests of
+``handoff_manifest.txt``; the GDS files differ only because their headers carry the time of writing.
+
+The lane's whole sign-off ran again on lane-route-r (``signoff run signoff/hte_lane.toml -j 4``, 18:31
+to 19:07 UTC, beside the top's run)::
+
+  PASS  slack        36 of 36 items passed
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS hte_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ECO'd top eco-trial-3 (commit ``69f32de``'s scripts) had ``signoff run signoff/hte_eco.toml --only
+frozen,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,drc,lvs,corners,parasitics,slack,
+clocks,electrical,sdc,constrained,exceptions,size -j 10`` from 18:07 UTC. By this landing it had
+reported::
+
+  PASS  equiv        6 of 6 items passed, 140 s
+  PASS  frozen       7 of 7 items passed, 326 s
+  PASS  rtl          7 of 7 items passed, 386 s
+  PASS  lvs          7 of 7 items passed, 906 s
+  PASS  grid         7 of 7 items passed, 1415 s
+  FAIL  electrical   12 of 13 items passed, 2363 s
+        fail port_buffers: 1144 ports meet logic with no buffer or pad between: req0_ipv6, ...
+  FAIL  parasitics   0 of 3 items passed, 2365 s
+  PASS  slack        36 of 36 items passed, 2367 s
+  PASS  corners      11 of 11 items passed, 2367 s
+  PASS  drc          3 of 3 items passed, 2595 s
+
+with size, structure, placement, crossings and macros passing too. The worst slacks in its timing tables
+are setup +0.6 ps at SS in func (``rpl_key[4]`` into ``u_learn.reply_address[4]``), +152.4 ps in shift,
+and hold +1.5 ps at FF (``u_release_out.rel_ipv6`` into ``rel_flush``'s scan input, as in release 1.0)
+and +17.3 ps at SS. routing, clocks and the constraint audits (sdc, constrained, exceptions) had not
+reported. Design, bench and coverage passed on eco-trial-4 with the same patched RTL, and
+mutants in CI (30 of 30, 18 of 20 in control logic). Power, IR, gatesim, levels, goals and record were
+not run on the ECO'd top. Own checks on eco-trial-3: clock groups pass (160 pairs within 14.8 ps at SS),
+flat timing misses hold at FF by 0.6 ps (``eco_retry.rst``), and scan shift, reset, abutted ports, the
+strip and the SLVT share pass.
+
 Release 1.0, commit 090f85f
 ---------------------------
 

@@ -44,7 +44,9 @@ and hold +1.5 ps at FF (``u_release_out.rel_ipv6`` into ``rel_flush``'s scan inp
 and +17.3 ps at SS. routing, clocks and the constraint audits (sdc, constrained, exceptions) had not
 reported. Design, bench and coverage passed on eco-trial-4 with the same patched RTL, and
 mutants in CI (30 of 30, 18 of 20 in control logic). Power, IR, gatesim, levels, goals and record were
-not run on the ECO'd top. Own checks on eco-trial-3: clock groups pass (160 pairs within 14.8 ps at SS),
+not run on the ECO'd top. Own checks on eco-trial-3: IR drop passes (VDD lane 0.359% + top 0.867% = 1.226%, VSS 0.427% + 0.886% =
+1.313%, maps ``ir_eco_hte_*.png``), the power ratio passes (1.225: virus 128.700 mW, workload 105.081 mW
+at TT), clock groups pass (160 pairs within 14.8 ps at SS),
 flat timing misses hold at FF by 0.6 ps (``eco_retry.rst``), and scan shift, reset, abutted ports, the
 strip and the SLVT share pass.
 

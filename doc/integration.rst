@@ -58,11 +58,12 @@ obstructs M1 to M9 over the whole strip, so no wire of yours can cross it.
 Pins
 ----
 
-The request pins stand on the north edge above their lane and the result pins on the south edge below
-it, both on M5. The other interfaces use the west and east ends on M4. A budget is the external delay
-that the constraints allow on your side of the path, input delay for an input and output delay for an
-output, measured from the clock edge at the block's registers. Every input goes into a register and every
-output comes from one, except ``sol_ready``, which loads the solicitation register directly.
+The request pins stand on the north edge above their lane, and the result pins and the lane's scan chain
+pins on the south edge below it, all on M5. The other interfaces use the west and east ends on M4. A
+budget is the external delay that the constraints allow on your side of the path, input delay for an input
+and output delay for an output, measured from the clock edge at the block's registers. Every input goes
+into a register and every output comes from one, except ``sol_ready``, which loads the solicitation
+register directly.
 
 .. list-table:: ``hte`` pins by interface
    :header-rows: 1
@@ -111,10 +112,16 @@ output comes from one, except ``sol_ready``, which loads the solicitation regist
      - 84
      - 5 ns, ``pclk``
    * - Reset and test
-     - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``rst_n``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - west
      - M4
-     - 162
+     - 34
+     - see below
+   * - Scan, lane ``N``
+     - ``scan_in[16 + 8N + k]`` in, ``scan_out[16 + 8N + k]`` out (``k`` = 0 to 7)
+     - south, below lane ``N``
+     - M5
+     - 16 a lane
      - see below
    * - Releases
      - ``rel_*`` out
@@ -123,7 +130,7 @@ output comes from one, except ``sol_ready``, which loads the solicitation regist
      - 157
      - 450 ps, ``clk``
 
-That makes 1,144 pins on the north edge, 129 on the south edge, 545 on the west edge and 157 on the east
+That makes 1,144 pins on the north edge, 257 on the south edge, 417 on the west edge and 157 on the east
 edge, which is what the pin list of the top-eco-e layout shows. ``rst_n`` and ``presetn`` are
 asynchronous. Each is bounded to one core period up to its synchronizer and has no hold check.
 ``scan_en`` is static, 0 in functional mode and 1 in scan shift. The scan ports have 2 ns in both modes
@@ -194,24 +201,27 @@ after the top. After ``rst_n`` rises the sequence is as follows:
 
 1. The top leaves reset about 18 cycles later, because it holds its reset for 16 cycles after the
    synchronizer.
-2. Each lane clears its table (256 cycles) and raises ``reqN_ready`` when it is done, about ``276 + N``
-   cycles after the rise. A request before that is not taken.
-3. ``rpl_ready`` rises about 10 cycles after the last lane is ready.
+2. Each lane clears its table (256 cycles) and raises ``reqN_ready`` when it is done, ``276 + N``
+   cycles after the rise, or one more, because the pin is synchronized. A request before that is not
+   taken.
+3. ``rpl_ready`` rises 10 cycles after ``req7_ready``.
 4. APB accesses reach the core once the synchronized core-ready flag is high. Until then they end at once
    with ``apb_pslverr``.
 
 The reset forgets every pending key, while the buffer manager may still hold packets parked for them. The
 first release after every core reset, including the first one after power-up, is therefore a flush
 (``rel_valid`` and ``rel_flush`` at 1, ``rel_drop`` at 0, key and next hop at 0), and no other release
-comes before it. On a flush, drop every packet that you parked for this block.
+comes before it. It leaves 9 cycles after ``rpl_ready`` rises. On a flush, drop every packet that you
+parked for this block.
 
 APB and interrupt
 -----------------
 
 The slave is APB3 with 32-bit registers, clocked by ``pclk`` at 100 MHz. Each access is carried to the
 register file in the ``clk`` domain by a four-phase request and acknowledge handshake through two-flop
-synchronizers, with the address and data held until the acknowledge returns, so an access takes about 6
-``pclk`` cycles and its length is not fixed. The crossing paths are bounded to one core period in the
+synchronizers, with the address and data held until the acknowledge returns, so at 100 MHz an access
+takes 6 ``pclk`` cycles of access phase, including the one with ``apb_pready``, and a refused one 3. Other
+clock ratios change the count. The crossing paths are bounded to one core period in the
 constraints instead of being cut. The sign-off configuration lists the handshake levels and the held
 address, data and read data as crossings, and the crossing check passes 6 of 6 items with them on the
 netlist of the top's whole sign-off run (*Sign-off runs*).

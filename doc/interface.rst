@@ -464,10 +464,13 @@ The slave is APB3 (``psel``, ``penable``, ``pready``, ``pslverr``) with
 32-bit registers at word-aligned byte addresses. An address with
 ``apb_paddr[1:0]`` not 0 is unmapped. Every access is carried to the core
 register file in the ``clk`` domain by a request and acknowledge handshake,
-so a normal access has wait states (about 6 ``pclk`` cycles from the access
-phase to ``apb_pready``), and their count is not fixed. ``apb_pready`` and
-``apb_pslverr`` are one-cycle pulses. ``apb_prdata`` is 0 for writes and
-refused accesses.
+so a normal access has wait states (at 100 MHz, 6 ``pclk`` cycles of access
+phase including the one with ``apb_pready``, and 3 for a refused access;
+other clock ratios change the count). ``apb_pready`` and ``apb_pslverr`` are
+one-cycle pulses. ``apb_prdata`` is 0 for writes and refused accesses.
+
+You may stop ``pclk`` between accesses. The core does not use it, and
+``apb_irq`` follows once ``pclk`` runs again.
 
 ``apb_pslverr`` is 1 in the cycle that ends an access only when the core is
 in reset or clearing its tables (the core-ready flag, synchronised into the
@@ -691,7 +694,7 @@ An IPv4 entry is one half-word with valid = 1, ipv6 = 0, chunk =
 ``key[31:0]`` and lost = 0. For example, VRF 0x001, address 10.0.0.1
 (``0a000001``) and next hop 0x0123 make the half-word ``800428000004246``,
 and a word holding it in half 0 with half 1 empty is stored as
-``00000000_00000000_80042800_0004247a``.
+``00000000_00000008_00428000_0042467a``, which READ returns.
 
 An IPv6 entry takes an aligned word pair, words ``2p`` and ``2p + 1`` of one
 way and bucket. Its four half-words ``q = 2 x (word - 2p) + half`` all have
@@ -901,7 +904,9 @@ the transfer) counts, and one in the cycle of the transfer does not.
   entry stays in WAIT for exactly ``COUNT`` cycles. After a transfer on
   ``sol_*`` in cycle ``t``, the retry is offered no earlier than cycle
   ``t + COUNT + 3``, and in that cycle when ``sol_ready`` is 1 and no other
-  entry is offered first.
+  entry is offered first. An entry in REQUEST is loaded into ``sol_*`` at
+  any edge at which ``sol_valid`` is 0 or ``sol_ready`` is 1, unless another
+  entry is loaded first.
 - ``SCALE`` = S above 0: the timer starts at ``COUNT`` and counts down at each
   tick from the cycle the entry enters WAIT. The entry leaves WAIT two cycles
   after its ``COUNT``-th tick, so it waits ``COUNT`` ticks to within one tick:
@@ -1065,7 +1070,8 @@ domain and is reset by the core reset only.
      - RW
      - 0
      - [3:0] op, [8] way, [23:16] bucket (SUBNET: [19:16] entry), [26:24]
-       word, [27] half, [30:28] lane for READ, and on read [31] busy
+       word (below ``BUCKET_WORDS``; other values are forbidden), [27] half,
+       [30:28] lane for READ, and on read [31] busy
    * - 0x090 to 0x09C
      - ``CMD_DATA0`` to ``CMD_DATA3``
      - RW
@@ -1089,9 +1095,10 @@ Side effects:
 - The counters are 32 bits and wrap. Each adds every event of its cycle, so
   ``CNT_GNQ`` and the ECC counters can grow by up to 8 in one cycle.
 - Writing ``CMD`` stores its fields and starts a command. While a command
-  is busy, a write to ``CMD`` is ignored and the fields stay as they were. A
-  write with an op not listed in `CPU commands`_ stores the fields and starts
-  nothing.
+  is busy, a write to ``CMD`` is ignored and the fields stay as they were.
+  Write ``CMD_DATA0`` to ``CMD_DATA3`` and ``SUBNET_META`` only while busy
+  is 0. A write with an op not listed in `CPU commands`_ stores the fields
+  and starts nothing.
 - ``STATUS[0]`` reads 1 whenever a read of ``STATUS`` succeeds, because an
   access while the core is not ready ends with ``apb_pslverr``.
 
@@ -1099,7 +1106,9 @@ CPU commands
 ~~~~~~~~~~~~
 
 A command goes through the same broadcast pipeline and credits as the
-installs, and every lane applies it. Busy clears, and ``IRQ_STATUS[2]`` sets,
+installs, and every lane applies it. Installs take credits first, so a
+command waits for as long as installs keep every lane's write FIFO full.
+Busy clears, and ``IRQ_STATUS[2]`` sets,
 when every lane has reported ``wr_done`` for it (for READ, also when every
 lane's read response has arrived, so that a late response cannot reach the
 next READ). Once busy has cleared, every lookup taken after that sees the
@@ -1157,12 +1166,15 @@ and the moment its lane enters reset may or may not give a result.
 
 While the core is in reset:
 
-- ``reqN_ready``, ``rpl_ready``, ``resN_valid``, ``sol_valid`` and
-  ``rel_valid`` are 0 (``reqN_ready`` falls when lane ``N`` enters reset).
+- ``reqN_ready``, ``rpl_ready``, ``resN_valid`` and ``sol_valid`` are 0
+  (``reqN_ready`` falls when lane ``N`` enters reset), and so is
+  ``rel_valid`` once the east end is in reset.
 - Lookups in flight give no result, and an offered solicitation request is
   withdrawn.
 - Every pending key is forgotten, along with the glean queues, write FIFOs,
-  releases in flight and commands in flight.
+  releases in flight and commands in flight. A release already in the band
+  still leaves on ``rel_*`` until the east end enters reset, 8 cycles after
+  the top.
 - The registers, counters and occupancy map return to their reset values.
 - Every APB access ends at once with ``apb_pslverr`` = 1 and reads 0. An
   access that is waiting on the core when the reset takes effect ends in the
@@ -1171,15 +1183,16 @@ While the core is in reset:
 After ``rst_n`` rises, each lane writes zeros to every word of its table
 (256 cycles, all macros at once) and marks every subnet entry invalid. Lane
 ``N`` raises ``reqN_ready`` when its own clear ends, so the lanes become
-ready one cycle apart, west first, about 276 + N cycles after the rise.
-``rpl_ready`` rises about 10 cycles after the last lane is ready, and APB
-accesses reach the core again once the synchronised core-ready flag is
-high. A request or an APB access in the first cycle after ``rst_n`` rises
+ready one cycle apart, west first, 276 + N cycles after the rise, or one
+more, because the pin is synchronised. ``rpl_ready`` rises 10 cycles after
+``req7_ready``, and APB accesses reach the core again once the synchronised
+core-ready flag is high. A request or an APB access in the first cycle after ``rst_n`` rises
 therefore finds ``reqN_ready`` low and ends with ``apb_pslverr``.
 
 Parked packets may belong to keys that the reset forgot. The first release
 after every core reset, including the first one after power-up, is a flush,
-and no other release comes before it.
+and no other release comes before it. It leaves 9 cycles after ``rpl_ready``
+rises.
 
 APB reset
 ~~~~~~~~~
@@ -1308,7 +1321,7 @@ Latencies
    * - request taken, result on ``resN_*``
      - 6, fixed (taken at edge E, seen after edge E+6)
    * - ``rst_n`` rises, ``reqN_ready`` rises
-     - about 276 + N
+     - 276 + N, or one more (the pin is synchronised)
    * - solicitation request transferred, retry offered
      - at least ``COUNT`` + 3 at ``SCALE`` 0; see `Retry timing`_
    * - grants to one lane on the glean bus

@@ -678,7 +678,8 @@ Power virus and idle slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The power virus is the bench run ``+test=virus`` of 20,000 cycles: every lane
-looks up at 893 Mpps on keys that invert every bit, a table write goes into
+looks up at 893 Mpps on keys that invert every bit (the VRF and all 128
+address bits invert, and the keys stay IPv4), a table write goes into
 every idle slot, and a reply arrives every cycle. It must draw at least 1.1
 times the standard-cell power of the sustained workload, ``+test=workload``.
 

@@ -5,8 +5,11 @@
 # Both netlists are cut at the listed registers and bring out every matched pair as an output of the same
 # name, and eqcheck compares them. Each pair that differs is added to REJECTED by its synthesized net.
 # Exit 0 when every pair is proved, 1 when some were rejected, 2 when the proof did not end.
+# ECO_TOP and ECO_CLOCKS name the design and its clocks, hte with clk and pclk unless set.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+top=${ECO_TOP:-hte}
+clocks=${ECO_CLOCKS:-"'clk', 'pclk'"}
 
 list=${1:?register list}
 matches=${2:?matches}
@@ -19,7 +22,7 @@ shift 6
 # build the two netlists
 rm -rf "$job"
 mkdir -p "$job/in"
-python3 scripts/eco/match_miter.py "$list" "$matches" "$synthesized" "$released" "$job/in/golden.v" "$job/in/candidate.v" || exit 2
+python3 scripts/eco/match_miter.py "$list" "$matches" "$synthesized" "$released" "$job/in/golden.v" "$job/in/candidate.v" --top "$top" || exit 2
 
 # write the job
 libraries=()
@@ -30,7 +33,7 @@ for library in "$@"; do
   esac
 done
 joined=$(IFS=,; echo "${libraries[*]}" | sed 's/,/, /g')
-sed -e "s|@LIBERTY@|$joined|" tools/eqcheck/match.yaml > "$job/job.yaml"
+sed -e "s|@LIBERTY@|$joined|" -e "s|@TOP@|$top|" -e "s|@CLOCKS@|$clocks|" tools/eqcheck/match.yaml > "$job/job.yaml"
 
 # compare the pairs
 status=0

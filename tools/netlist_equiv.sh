@@ -5,8 +5,11 @@
 # Registers are paired by name. scan_en is held at 0, and scan_out is taken off both netlists, since only
 # the layout's drives it. The checker refuses paths through links and inputs in its own folder, so it runs
 # in the real folder with its inputs one folder below.
+# ECO_TOP and ECO_CLOCKS name the design and its clocks, hte with clk and pclk unless set.
 set -euo pipefail
 cd "$(dirname "$0")/.."
+top=${ECO_TOP:-hte}
+clocks=${ECO_CLOCKS:-"'clk', 'pclk'"}
 
 golden=${1:?synthesized netlist}
 candidate=${2:?layout netlist}
@@ -17,8 +20,8 @@ shift 3
 # take scan_out off both netlists
 rm -rf "$job"
 mkdir -p "$job/in"
-python3 scripts/eco/drop_port.py "$golden" scan_out "$job/in/golden.v"
-python3 scripts/eco/drop_port.py "$candidate" scan_out "$job/in/candidate.v"
+python3 scripts/eco/drop_port.py "$golden" scan_out "$job/in/golden.v" --top "$top"
+python3 scripts/eco/drop_port.py "$candidate" scan_out "$job/in/candidate.v" --top "$top"
 
 # write the job
 libraries=()
@@ -29,7 +32,7 @@ for library in "$@"; do
   esac
 done
 joined=$(IFS=,; echo "${libraries[*]}" | sed 's/,/, /g')
-sed -e "s|@LIBERTY@|$joined|" tools/eqcheck/netlist.yaml > "$job/job.yaml"
+sed -e "s|@LIBERTY@|$joined|" -e "s|@TOP@|$top|" -e "s|@CLOCKS@|$clocks|" tools/eqcheck/netlist.yaml > "$job/job.yaml"
 
 # prove them equal
 cd "$(realpath "$job")"

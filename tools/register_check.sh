@@ -5,8 +5,11 @@
 # Both synthesized netlists are cut at the registers that LIST names, and eqcheck must then prove every
 # other register's next state and every output equal, register by register. The checker refuses paths
 # through links and inputs in its own folder, so it runs in the real folder with its inputs one folder below.
+# ECO_TOP and ECO_CLOCKS name the design and its clocks, hte with clk and pclk unless set.
 set -euo pipefail
 cd "$(dirname "$0")/.."
+top=${ECO_TOP:-hte}
+clocks=${ECO_CLOCKS:-"'clk', 'pclk'"}
 
 released=${1:?released netlist}
 changed=${2:?changed netlist}
@@ -18,7 +21,7 @@ shift 4
 # cut both netlists at the listed registers
 rm -rf "$job"
 mkdir -p "$job/in"
-python3 scripts/eco/cut_registers.py "$list" "$released" "$changed" "$job/in/golden.v" "$job/in/candidate.v"
+python3 scripts/eco/cut_registers.py "$list" "$released" "$changed" "$job/in/golden.v" "$job/in/candidate.v" --top "$top"
 
 # write the job
 libraries=()
@@ -29,7 +32,7 @@ for library in "$@"; do
   esac
 done
 joined=$(IFS=,; echo "${libraries[*]}" | sed 's/,/, /g')
-sed -e "s|@LIBERTY@|$joined|" tools/eqcheck/registers.yaml > "$job/job.yaml"
+sed -e "s|@LIBERTY@|$joined|" -e "s|@TOP@|$top|" -e "s|@CLOCKS@|$clocks|" tools/eqcheck/registers.yaml > "$job/job.yaml"
 
 # prove the rest equal
 cd "$(realpath "$job")"

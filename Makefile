@@ -290,16 +290,16 @@ abutted-ports-bad:
 	tests/abutted_ports_bad.sh
 
 # Sign-off from a clean checkout
-# Release 1.1: release 1.0's levels are built to GDS, the ECO is applied to its top, and scripts/signoff.sh
-# runs the lane's sign-off, the ECO'd top's, the own checks on the ECO'd data and the comparison of the
-# rebuilt release 1.0 with its hand-off manifest, each step even after a failure. signoff-1.0 signs off
-# release 1.0's own top instead. SIGNOFF_LANE_FLAGS and SIGNOFF_TOP_FLAGS pass options such as --release to
+# Release 1.2: release 1.0's levels are built to GDS, the ECOs are applied to its lane and its top, and
+# scripts/signoff.sh runs the ECO'd lane's sign-off, the ECO'd top's, the own checks on the ECO'd data and
+# the comparison of the rebuilt release 1.0 with its hand-off manifest, each step even after a failure.
+# signoff-1.0 signs off release 1.0's own levels instead. SIGNOFF_LANE_FLAGS and SIGNOFF_TOP_FLAGS pass options such as --release to
 # each level's run.
 SIGNOFF_LANE_FLAGS ?=
 SIGNOFF_TOP_FLAGS ?=
 .PHONY: signoff-1.0 xcheck-eco
-signoff: lane-final lane-abstract top-final eco-final
-	SIGNOFF_RELEASE=1.1 SIGNOFF_LANE_FLAGS="$(SIGNOFF_LANE_FLAGS)" SIGNOFF_TOP_FLAGS="$(SIGNOFF_TOP_FLAGS)" scripts/signoff.sh
+signoff: lane-final lane-abstract top-final eco-lane-abstract eco-final
+	SIGNOFF_RELEASE=1.2 SIGNOFF_LANE_FLAGS="$(SIGNOFF_LANE_FLAGS)" SIGNOFF_TOP_FLAGS="$(SIGNOFF_TOP_FLAGS)" scripts/signoff.sh
 
 signoff-1.0: lane-final lane-abstract top-final
 	SIGNOFF_RELEASE=1.0 SIGNOFF_LANE_FLAGS="$(SIGNOFF_LANE_FLAGS)" SIGNOFF_TOP_FLAGS="$(SIGNOFF_TOP_FLAGS)" scripts/signoff.sh
@@ -310,23 +310,82 @@ xcheck-eco: eco-sources
 # Hand-off views
 include scripts/handoff/handoff.mk
 
-# Release 1.1: functional ECO of the retry timer
+# Functional ECOs of both levels
 # The patches in eco/ go onto a copy of the released RTL and testbench, which is synthesized. Only the
-# registers that eco/registers.txt lists may differ from release 1.0, and the released top's routed
-# database then takes their new cones (flow/hte_eco/). Release 1.0's own targets are left as they are.
+# registers that eco/lane_registers.txt and eco/registers.txt list may differ from release 1.0, and the
+# released lane's and top's routed databases then take their new cones (flow/hte_eco/). The ECO'd top is
+# placed with the ECO'd lane's views. Release 1.0's own targets are left as they are.
 .PHONY: eco-synth-ci early-eco-ci eco-equiv eco-sources eco-synth eco-registers eco-cones eco-edit eco-route eco-final eco-signoff eco-picture
 ECO := build/hte_eco
 ECO_SRC := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_TOP_SOURCES := $(addprefix $(ECO_SRC)/,$(TOP_SOURCES))
-ECO_LAYOUT_INPUTS := flow/hte/settings.tcl $(LANE)/views/hte_lane.lef $(LANE)/views/hte_lane_ss.lib $(LANE)/views/hte_lane_ff.lib \
+ECO_LANE_SOURCES := $(addprefix $(ECO_SRC)/,$(LANE_SOURCES))
+LANE_ECO := build/hte_lane_eco
+ECO_VIEWS := $(LANE_ECO)/views
+ECO_LAYOUT_INPUTS := flow/hte/settings.tcl $(ECO_VIEWS)/hte_lane.lef $(ECO_VIEWS)/hte_lane_ss.lib $(ECO_VIEWS)/hte_lane_ff.lib \
   constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan.sdc constraints/hte_scan_func.sdc constraints/hte_shift.sdc $(COMMON_FLOW)
+LANE_ECO_LAYOUT_INPUTS := flow/hte_lane/settings.tcl constraints/hte_lane.sdc constraints/hte_lane_func.sdc constraints/hte_lane_shift.sdc $(COMMON_FLOW)
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+CELL_LIBERTY := $(filter-out %fakeram_256x128.lib,$(SLOW_LIBS))
+LANE_ECO_ENV := ECO_TOP=hte_lane ECO_CLOCKS="'clk'"
+TOP_ECO_ENV := LANE_VIEWS=$(ECO_VIEWS) SHIFT_AT_FUNC_SDC=$(TOP)/hte_shift_at_func_period.sdc
+
+# The lane's ECO, from its patched sources to its views
+.PHONY: eco-lane-synth eco-lane-registers eco-lane-cones eco-lane-edit eco-lane-equiv eco-lane-route eco-lane-final eco-lane-abstract
+
+eco-lane-synth: eco-sources
+	$(call stage,$(LANE_ECO)/1_synth.v,$(ECO_LANE_SOURCES) constraints/hte_lane.sdc constraints/hte_lane_func.sdc tools/synth.tcl,\
+	  $(call synthesize,hte_lane,$(LANE_ECO),constraints/hte_lane_func.sdc,$(ECO_LANE_SOURCES)))
+
+eco-lane-registers: eco-lane-synth lane-synth
+	$(call stage,$(LANE_ECO)/registers/passed,$(LANE)/1_synth.v $(LANE_ECO)/1_synth.v eco/lane_registers.txt scripts/eco/cut_registers.py tools/register_check.sh tools/eqcheck/registers.yaml,\
+	  $(LANE_ECO_ENV) tools/register_check.sh $(LANE)/1_synth.v $(LANE_ECO)/1_synth.v eco/lane_registers.txt $(LANE_ECO)/registers $(SLOW_LIBS))
+
+eco-lane-cones: eco-lane-registers lane-final
+	$(call stage,$(LANE_ECO)/eco_cones.tcl,$(LANE_ECO)/registers/passed $(LANE_ECO)/1_synth.v $(LANE)/6_final.v eco/lane_registers.txt scripts/eco/cones.py scripts/eco/match_miter.py scripts/eco/match_cones.sh tools/match_check.sh tools/eqcheck/match.yaml,\
+	  $(LANE_ECO_ENV) scripts/eco/match_cones.sh eco/lane_registers.txt $(LANE_ECO)/1_synth.v $(LANE)/6_final.v $(LANE_ECO)/eco_cones.tcl $(LANE_ECO)/matching \
+	    -- --top hte_lane $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --liberty ,$(CELL_LIBERTY)) -- $(SLOW_LIBS) | tee $(LANE_ECO)/logs/eco_cones.log)
+
+eco-lane-edit: eco-lane-cones
+	$(call stage,$(LANE_ECO)/7_1_edit.odb,$(LANE)/6_final.odb $(LANE_ECO)/eco_cones.tcl $(LANE_ECO_LAYOUT_INPUTS) flow/hte_eco/edit.tcl,\
+	  ECO_START=$(LANE)/6_final.odb $(call layout_env,hte_lane,$(LANE_ECO)) $(call layout,flow/hte_eco/edit.tcl,$(LANE_ECO)/logs/7_1_edit.log))
+
+eco-lane-equiv: eco-lane-edit
+	$(call stage,$(LANE_ECO)/equiv/passed,$(LANE_ECO)/7_1_edit.odb $(LANE_ECO)/1_synth.v tools/netlist_equiv.sh tools/eqcheck/netlist.yaml scripts/eco/drop_port.py,\
+	  $(LANE_ECO_ENV) tools/netlist_equiv.sh $(LANE_ECO)/1_synth.v $(LANE_ECO)/7_1_edit.v $(LANE_ECO)/equiv $(SLOW_LIBS))
+
+eco-lane-route: eco-lane-equiv
+	$(call stage,$(LANE_ECO)/7_2_route.odb,$(LANE_ECO)/equiv/passed $(LANE_ECO)/7_1_edit.odb $(LANE_ECO_LAYOUT_INPUTS) flow/hte_eco/route.tcl,\
+	  $(call layout_env,hte_lane,$(LANE_ECO)) $(call layout,flow/hte_eco/route.tcl,$(LANE_ECO)/logs/7_2_route.log))
+
+eco-lane-final: eco-lane-route
+	$(call stage,$(LANE_ECO)/7_final.odb,$(LANE_ECO)/7_2_route.odb $(LANE_ECO_LAYOUT_INPUTS) flow/hte_eco/finish.tcl,\
+	  $(call layout_env,hte_lane,$(LANE_ECO)) $(call layout,flow/hte_eco/finish.tcl,$(LANE_ECO)/logs/7_final.log))
+	$(call stage,$(LANE_ECO)/7_final.gds,$(LANE_ECO)/7_final.def flow/gds.py,\
+	  $(call stream,$(LANE_ECO)/7_final.def,hte_lane,$(LANE_ECO)/7_final.gds,$(LANE_ECO)/logs/7_final_gds.log))
+	@python3 scripts/eco/frozen_toml.py hte_lane eco/lane_registers.txt $(LANE_ECO)/reports/eco_removed.txt $(LANE_ECO)/hte_lane_eco_frozen.toml
+	@cmp -s $(LANE_ECO)/hte_lane_eco_frozen.toml signoff/hte_lane_eco_frozen.toml || \
+	  { cp $(LANE_ECO)/hte_lane_eco_frozen.toml signoff/hte_lane_eco_frozen.toml; echo "signoff/hte_lane_eco_frozen.toml regenerated: commit it"; }
+	$(call picture,$(LANE_ECO)/7_final.def,$(LANE_ECO)/reports/7_final.png,0.15)
+
+eco-lane-abstract: eco-lane-final
+	$(call stage,$(ECO_VIEWS)/hte_lane_ss.lib,$(LANE_ECO)/7_final.odb constraints/hte_lane.sdc constraints/hte_lane_func.sdc $(COMMON_FLOW) flow/hte_lane/abstract.tcl,\
+	  VIEW_CORNER=ss VIEW_SOURCE=$(LANE_ECO)/7_final.odb $(call layout_env,hte_lane,$(LANE_ECO)) $(call layout,flow/hte_lane/abstract.tcl,$(LANE_ECO)/logs/7_abstract_ss.log))
+	$(call stage,$(ECO_VIEWS)/hte_lane.lef,$(ECO_VIEWS)/hte_lane_cover.lef flow/hte_lane/lef_windows.py,\
+	  python3 flow/hte_lane/lef_windows.py $(ECO_VIEWS)/hte_lane_cover.lef $(ECO_VIEWS)/hte_lane.lef M5)
+	$(call stage,$(ECO_VIEWS)/hte_lane_tt.lib,$(LANE_ECO)/7_final.odb constraints/hte_lane.sdc constraints/hte_lane_func.sdc $(COMMON_FLOW) flow/hte_lane/abstract.tcl,\
+	  VIEW_CORNER=tt VIEW_SOURCE=$(LANE_ECO)/7_final.odb $(call layout_env,hte_lane,$(LANE_ECO)) $(call layout,flow/hte_lane/abstract.tcl,$(LANE_ECO)/logs/7_abstract_tt.log))
+	$(call stage,$(ECO_VIEWS)/hte_lane_ff.lib,$(LANE_ECO)/7_final.odb constraints/hte_lane.sdc constraints/hte_lane_func.sdc $(COMMON_FLOW) flow/hte_lane/abstract.tcl,\
+	  VIEW_CORNER=ff VIEW_SOURCE=$(LANE_ECO)/7_final.odb $(call layout_env,hte_lane,$(LANE_ECO)) $(call layout,flow/hte_lane/abstract.tcl,$(LANE_ECO)/logs/7_abstract_ff.log))
+
+# The top's ECO
 
 eco-sources:
 	$(call stage,$(ECO_SRC)/patched.txt,$(TOP_SOURCES) $(sort $(wildcard tb/*.sv tb/models/*.sv)) $(ECO_PATCHES) scripts/eco/apply_patches.sh,\
 	  scripts/eco/apply_patches.sh $(ECO_SRC) $(ECO_PATCHES))
 
+# Synthesis reads the released lane's view: the lane's ECO keeps its pins and functions.
 eco-synth: eco-sources lane-abstract
 	$(call stage,$(ECO)/1_synth.v,$(ECO_TOP_SOURCES) constraints/hte.sdc constraints/hte_func.sdc constraints/hte_scan.sdc constraints/hte_scan_func.sdc tools/synth.tcl $(LANE)/views/hte_lane_ss.lib,\
 	  $(call synthesize,hte,$(ECO),constraints/hte_func.sdc,$(ECO_TOP_SOURCES)))
@@ -340,36 +399,42 @@ eco-registers: eco-synth top-synth
 eco-cones: eco-registers top-final
 	$(call stage,$(ECO)/eco_cones.tcl,$(ECO)/registers/passed $(ECO)/1_synth.v $(TOP)/6_final.v $(LANE)/views/hte_lane.lef eco/registers.txt scripts/eco/cones.py scripts/eco/match_miter.py scripts/eco/match_cones.sh tools/match_check.sh tools/eqcheck/match.yaml,\
 	  scripts/eco/match_cones.sh eco/registers.txt $(ECO)/1_synth.v $(TOP)/6_final.v $(ECO)/eco_cones.tcl $(ECO)/matching \
-	    -- $(addprefix --lef ,$(CELL_LEFS) $(LANE)/views/hte_lane.lef) $(addprefix --liberty ,$(filter-out %fakeram_256x128.lib,$(SLOW_LIBS))) \
+	    -- $(addprefix --lef ,$(CELL_LEFS) $(LANE)/views/hte_lane.lef) $(addprefix --liberty ,$(CELL_LIBERTY)) \
 	    -- $(LANE)/views/hte_lane_ss.lib $(SLOW_LIBS) | tee $(ECO)/logs/eco_cones.log)
 
-eco-edit: eco-cones
+# The edit on, the top reads the ECO'd lane's views.
+eco-edit: eco-cones eco-lane-abstract
 	$(call stage,$(ECO)/7_1_edit.odb,$(TOP)/6_final.odb $(ECO)/eco_cones.tcl $(ECO_LAYOUT_INPUTS) flow/hte_eco/edit.tcl,\
-	  ECO_START=$(TOP)/6_final.odb $(call layout_env,hte,$(ECO)) $(call layout,flow/hte_eco/edit.tcl,$(ECO)/logs/7_1_edit.log))
+	  ECO_START=$(TOP)/6_final.odb $(TOP_ECO_ENV) $(call layout_env,hte,$(ECO)) $(call layout,flow/hte_eco/edit.tcl,$(ECO)/logs/7_1_edit.log))
 
 # Stop unless the edited netlist is equal to the synthesized one
 eco-equiv: eco-edit
 	$(call stage,$(ECO)/equiv/passed,$(ECO)/7_1_edit.odb $(ECO)/1_synth.v tools/netlist_equiv.sh tools/eqcheck/netlist.yaml scripts/eco/drop_port.py,\
-	  tools/netlist_equiv.sh $(ECO)/1_synth.v $(ECO)/7_1_edit.v $(ECO)/equiv $(LANE)/views/hte_lane_ss.lib $(SLOW_LIBS))
+	  tools/netlist_equiv.sh $(ECO)/1_synth.v $(ECO)/7_1_edit.v $(ECO)/equiv $(ECO_VIEWS)/hte_lane_ss.lib $(SLOW_LIBS))
 
 eco-route: eco-equiv
 	$(call stage,$(ECO)/7_2_route.odb,$(ECO)/equiv/passed $(ECO)/7_1_edit.odb $(TOP)/hte_shift_at_func_period.sdc $(ECO_LAYOUT_INPUTS) flow/hte_eco/route.tcl,\
-	  $(call layout_env,hte,$(ECO)) $(call layout,flow/hte_eco/route.tcl,$(ECO)/logs/7_2_route.log))
+	  $(TOP_ECO_ENV) $(call layout_env,hte,$(ECO)) $(call layout,flow/hte_eco/route.tcl,$(ECO)/logs/7_2_route.log))
 
 eco-final: eco-route
 	$(call stage,$(ECO)/7_final.odb,$(ECO)/7_2_route.odb $(ECO_LAYOUT_INPUTS) flow/hte_eco/finish.tcl,\
-	  $(call layout_env,hte,$(ECO)) $(call layout,flow/hte_eco/finish.tcl,$(ECO)/logs/7_final.log))
-	$(call stage,$(ECO)/7_final.gds,$(ECO)/7_final.def $(LANE)/6_final.gds $(LANE)/views/hte_lane.lef flow/gds.py,\
-	  $(call stream,$(ECO)/7_final.def,hte,$(ECO)/7_final.gds,$(ECO)/logs/7_final_gds.log,$(LANE)/views/hte_lane.lef,$(LANE)/6_final.gds))
-	@python3 scripts/eco/frozen_toml.py $(ECO)/reports/eco_removed.txt $(ECO)/hte_eco_frozen.toml
+	  $(TOP_ECO_ENV) $(call layout_env,hte,$(ECO)) $(call layout,flow/hte_eco/finish.tcl,$(ECO)/logs/7_final.log))
+	$(call stage,$(ECO)/7_final.gds,$(ECO)/7_final.def $(LANE_ECO)/7_final.gds $(ECO_VIEWS)/hte_lane.lef flow/gds.py,\
+	  $(call stream,$(ECO)/7_final.def,hte,$(ECO)/7_final.gds,$(ECO)/logs/7_final_gds.log,$(ECO_VIEWS)/hte_lane.lef,$(LANE_ECO)/7_final.gds))
+	@python3 scripts/eco/frozen_toml.py hte eco/registers.txt $(ECO)/reports/eco_removed.txt $(ECO)/hte_eco_frozen.toml
 	@cmp -s $(ECO)/hte_eco_frozen.toml signoff/hte_eco_frozen.toml || \
 	  { cp $(ECO)/hte_eco_frozen.toml signoff/hte_eco_frozen.toml; echo "signoff/hte_eco_frozen.toml regenerated: commit it"; }
-	$(call picture,$(ECO)/7_final.def,$(ECO)/reports/7_final.png,0.6,PICTURE_LEF=$(LANE)/views/hte_lane.lef)
-	$(call picture,$(ECO)/7_final.def,$(ECO)/reports/7_final_west.png,0.12,PICTURE_LEF=$(LANE)/views/hte_lane.lef PICTURE_AREA="0 0 300 140")
+	$(call picture,$(ECO)/7_final.def,$(ECO)/reports/7_final.png,0.6,PICTURE_LEF=$(ECO_VIEWS)/hte_lane.lef)
+	$(call picture,$(ECO)/7_final.def,$(ECO)/reports/7_final_west.png,0.12,PICTURE_LEF=$(ECO_VIEWS)/hte_lane.lef PICTURE_AREA="0 0 300 140")
 
 # Sign-off of the ECO'd top, the whole run
-eco-signoff: eco-final lane-final lane-abstract
+eco-signoff: eco-final
 	signoff run signoff/hte_eco.toml --out build/signoff/hte_eco
+
+# Sign-off of the ECO'd lane, the whole run
+.PHONY: eco-lane-signoff
+eco-lane-signoff: eco-lane-abstract
+	signoff run signoff/hte_lane_eco.toml --out build/signoff/hte_lane_eco
 
 # Early sign-off of the patched top for CI, on its synthesized netlist without the lane's views
 ECO_CI := build/hte_eco_ci
@@ -380,3 +445,8 @@ eco-synth-ci: eco-sources
 
 early-eco-ci: eco-synth-ci
 	signoff run signoff/hte_eco.toml --early $(ECO_CI)/1_synth.v --out build/signoff/early_ci_hte_eco
+
+# Early sign-off of the patched lane for CI, on its synthesized netlist
+.PHONY: early-lane-eco-ci
+early-lane-eco-ci: eco-lane-synth
+	signoff run signoff/hte_lane_eco.toml --early $(LANE_ECO)/1_synth.v --out build/signoff/early_ci_hte_lane_eco

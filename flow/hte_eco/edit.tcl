@@ -1,20 +1,23 @@
-# Retry-timer ECO: netlist edit and placement
+# Functional ECO: netlist edit and placement
 
 source flow/platform.tcl
 source flow/checks.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set start_db $::env(ECO_START)
-set views build/hte_lane/views
+set level $::env(LEVEL)
 
 read_platform_lefs
-read_lef $views/hte_lane.lef
 read_platform_libs {ss ff}
-read_liberty -corner ss $views/hte_lane_ss.lib
-read_liberty -corner ff $views/hte_lane_ff.lib
+if {$level eq "hte"} {
+  set views $::env(LANE_VIEWS)
+  read_lef $views/hte_lane.lef
+  read_liberty -corner ss $views/hte_lane_ss.lib
+  read_liberty -corner ff $views/hte_lane_ff.lib
+}
 read_db $start_db
 set_platform_rc
-source flow/hte/settings.tcl
+source flow/$level/settings.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
@@ -25,9 +28,26 @@ proc db_name {name} {
   string map {[ \\[ ] \\]} $name
 }
 
+# A register is found by its name without the suffix that synthesis gives its kind of flop, since a changed
+# register can come out of synthesis as another kind (an enable taken into its data cone, for example).
+proc base_name {name} {
+  regsub {\$_[A-Z0-9_]+_$} $name {} base
+  return $base
+}
+
+set register_names [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    dict set register_names [base_name [string map {\\ {}} [$inst getName]]] $inst
+  }
+}
+
 proc find_inst {name} {
-  global block
+  global block register_names
   set inst [$block findInst [db_name $name]]
+  if {$inst eq "NULL" && [dict exists $register_names [base_name $name]]} {
+    set inst [dict get $register_names [base_name $name]]
+  }
   if {$inst eq "NULL"} {
     fail "eco: no instance $name in the released database"
   }
@@ -53,7 +73,7 @@ set released [dict create]
 foreach inst [$block getInsts] {
   dict set released [$inst getName] [list [$inst getPlacementStatus] {*}[$inst getLocation] [$inst getOrient]]
 }
-puts "eco: [dict size $released] cells in the released top without its fillers"
+puts "eco: [dict size $released] cells in the released $level without its fillers"
 
 # Create the new nets
 set new_nets [dict create]
@@ -88,6 +108,24 @@ proc resolve {kind name} {
       }
       return $net
     }
+    port {
+      set term [$block findBTerm $name]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        fail "eco: no port $name with a net in the released database"
+      }
+      set net [$term getNet]
+      if {![$net isDoNotTouch]} {
+        return $net
+      }
+      # A held port net is joined behind its first buffer, which carries the same value.
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+          return [output_net $inst Y]
+        }
+      }
+      fail "eco: the port net $name is held and has no buffer to join behind"
+    }
     default {
       fail "eco: a cone reaches $kind $name, which the edit can't join"
     }
@@ -104,7 +142,7 @@ foreach entry $eco_registers {
     fail "eco: register $name is a $master, which has no scan twin"
   }
   if {$kind eq "new"} {
-    if {[$block findInst [db_name $name]] ne "NULL"} {
+    if {[$block findInst [db_name $name]] ne "NULL" || [dict exists $register_names [base_name $name]]} {
       fail "eco: the new register $name is in the released database already"
     }
     set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_$suffix] [db_name $name]]
@@ -214,12 +252,12 @@ while {[llength $todo] > 0} {
   lappend todo {*}$inputs
 }
 set channel [open $reports/eco_removed.txt w]
-puts $channel "# cells of release 1.0 that the edit removed, with their masters"
+puts $channel "# released cells that the edit removed, with their masters"
 foreach entry [lsort -index 0 $removed] {
   puts $channel [join $entry " "]
 }
 close $channel
-puts "eco: [llength $removed] cells of release 1.0 swept"
+puts "eco: [llength $removed] released cells swept"
 
 # Put each new leaf net's readers behind a buffer of their own
 # An old register output that the new cones read gets one new load, so the old paths from it keep their load.
@@ -294,8 +332,12 @@ foreach inst $movable {
   }
   dict set neighbours [$inst getName] $list
 }
-# The new cells stay 2 um inside the west block's edge.
-set west_limit [expr {[tcl::mathfunc::min {*}[lmap inst [macro_insts] {[$inst getBBox] xMin}]] - 2.0 * $units}]
+# At the top the new cells stay 2 um inside the west block's edge.
+if {$level eq "hte"} {
+  set west_limit [expr {[tcl::mathfunc::min {*}[lmap inst [macro_insts] {[$inst getBBox] xMin}]] - 2.0 * $units}]
+} else {
+  set west_limit [[$block getDieArea] xMax]
+}
 set mean_x [expr {min([tcl::mathop::+ {*}$fixed_x] / [llength $fixed_x], $west_limit)}]
 set mean_y [expr {[tcl::mathop::+ {*}$fixed_y] / [llength $fixed_y]}]
 set position [dict create]
@@ -332,7 +374,7 @@ foreach inst $movable {
 
 # Hang the new registers on clock leaves of their own
 # Each group of up to 16 new registers, taken in order along x, gets a buffer of the same cell as the nearest
-# leaf of the west block's register tree, on that leaf's own input net, so the new registers see the depth,
+# leaf that clocks the changed registers, on that leaf's own input net, so the new registers see the depth,
 # cell and wire of the leaves around them. One leaf on each of six branch nets (eco-trial-4) and a branch of
 # their own on the tree's root (eco-trial-5) moved the released registers' clocks more than this does.
 proc leaf_driver {inst} {
@@ -344,10 +386,35 @@ proc leaf_driver {inst} {
   }
   fail "eco: the clock net of [$inst getName] has no driver"
 }
+# A leaf behind a clock gate is passed over: the new registers take their enables in their data inputs.
+proc behind_gate {leaf} {
+  set net [[$leaf findITerm A] getNet]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 1
+    }
+    set net [$input getNet]
+  }
+  return 1
+}
 set leaves [dict create]
 foreach inst $changed_registers {
   set leaf [leaf_driver $inst]
-  if {[regexp {^BUF} [[$leaf getMaster] getName]]} {
+  if {[regexp {^BUF} [[$leaf getMaster] getName]] && ![behind_gate $leaf]} {
     dict set leaves [$leaf getName] $leaf
   }
 }
@@ -554,13 +621,30 @@ $reader connect $previous
 lappend touched [$last_net getName]
 puts "eco: [llength $order] new registers joined to scan chain $chain after [$last getName]"
 
-# Legalize the new cells alone
-# Every cell of the start is locked while the new cells take free sites, and set back after.
+# Spread the top's new cells, then legalize the new cells alone
+# Every cell of the start is locked while the new cells move, and set back after. Left at the mean places of
+# their neighbours, 7,700 new cells of the top's picks asked for three times the tracks there, and the
+# router stopped with a million violations; spread by the placer inside the west block, global routing
+# left one track over. The lane's 60 new cells route clean where they stand, while spread over its outline
+# they took 300 more cells of repair and the router left 17,000 violations after seven passes.
 set all_new [concat $new_cells $new_registers $clock_leaves $enable_buffers]
 foreach inst [$block getInsts] {
   if {[dict exists $released [$inst getName]]} {
     $inst setPlacementStatus LOCKED
   }
+}
+if {$level eq "hte"} {
+  set die [$block getDieArea]
+  set region [odb::dbRegion_create $block eco_fence]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$die xMin] [$die yMin] [expr {int($west_limit)}] [$die yMax]
+  set group [odb::dbGroup_create $region eco_fence]
+  foreach inst $all_new {
+    $group addInst $inst
+  }
+  global_placement -skip_initial_place -density 0.6 -routability_driven
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -571,8 +655,8 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Check that the new cells stay in the west block
-set west_edge [tcl::mathfunc::min {*}[lmap inst [macro_insts] {[$inst getBBox] xMin}]]
+# Check that the new cells stay in the west block, or at the lane inside its outline
+set west_edge [expr {$west_limit + ($level eq "hte" ? 2.0 * $units : 0)}]
 set east_most 0
 set outside 0
 foreach inst $all_new {
@@ -585,7 +669,7 @@ foreach inst $all_new {
       [expr {double($y) / $units}] [expr {$want_x / $units}] [expr {$want_y / $units}]]
   }
 }
-puts [format "eco: new cells reach x = %.2f um, the lanes start at %.2f um" [expr {double($east_most) / $units}] [expr {double($west_edge) / $units}]]
+puts [format "eco: new cells reach x = %.2f um, the limit is %.2f um" [expr {double($east_most) / $units}] [expr {double($west_edge) / $units}]]
 if {$east_most > $west_edge} {
   fail "eco: $outside new cells stand east of the west block"
 }
@@ -595,7 +679,7 @@ if {$east_most > $west_edge} {
 # Every released cell and every net that no new cell is on is held, so repair can only size and buffer the
 # new cells.
 set ::clock_tree_built 1
-read_constraints constraints/hte_func.sdc {STA-1122 STA-9735}
+read_constraints constraints/${level}_func.sdc {STA-1122 STA-9735}
 set_propagated_clock [all_clocks]
 set_platform_dont_use
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
@@ -634,8 +718,8 @@ repair_design
 puts [format "eco: after slew repair, setup WNS %.1f ps, TNS %.1f ps at SS" [worst_slack -max -corner ss] [total_negative_slack -max -corner ss]]
 
 # Repair setup on the new cells
-# The cones come from synthesis unrepaired, so the timers' decrement and the scaled start value miss the
-# period by about 200 ps at placement until they are sized and restructured.
+# The cones come from synthesis unrepaired, and at the top the timers' decrement and the scaled start value
+# missed the period by about 200 ps at placement until they were sized and restructured.
 weigh_timing_against_area 10
 repair_timing -setup -setup_margin 10
 puts [format "eco: after setup repair, setup WNS %.1f ps, TNS %.1f ps at SS" [worst_slack -max -corner ss] [total_negative_slack -max -corner ss]]

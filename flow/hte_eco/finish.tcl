@@ -1,24 +1,27 @@
-# Retry-timer ECO: fill, checks and views
+# Functional ECO: fill, checks and views
 
 source flow/platform.tcl
 source flow/checks.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
-set views build/hte_lane/views
+set level $::env(LEVEL)
 
 read_platform_lefs
-read_lef $views/hte_lane.lef
 read_platform_libs {ss ff}
-read_liberty -corner ss $views/hte_lane_ss.lib
-read_liberty -corner ff $views/hte_lane_ff.lib
+if {$level eq "hte"} {
+  set views $::env(LANE_VIEWS)
+  read_lef $views/hte_lane.lef
+  read_liberty -corner ss $views/hte_lane_ss.lib
+  read_liberty -corner ff $views/hte_lane_ff.lib
+}
 read_db $results/7_2_route.odb
 set_platform_rc
-source flow/hte/settings.tcl
+source flow/$level/settings.tcl
 set block [ord::get_db_block]
 set rules $platform_dir/rcx_patterns.rules
 
 # Fill the rows
-# The same plain fillers as the released top.
+# The same plain fillers as the released layout.
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
@@ -35,7 +38,7 @@ if {$violations > 0} {
   fail "final: $violations router violations are left"
 }
 
-# Walk the scan chains of the top
+# Walk the scan chains
 # Each chain is followed from its scan_in port through buffers and the SI pins of scan flops to its scan_out
 # port. A scan flop inverts (it has QN alone), so the inversion count is the number of flops plus inverters,
 # given as parity as in the stitched report.
@@ -162,7 +165,7 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
   incr walked
 }
 close $channel
-puts "final: $walked chains of the top walked into $results/scan_chains.txt"
+puts "final: $walked chains walked into $results/scan_chains.txt"
 
 # Save
 # The database and DEF are written before extraction, which drops the router's patches.
@@ -175,7 +178,7 @@ puts "final: saved $results/7_final.odb"
 set ::clock_tree_built 1
 extract_parasitics -for_timing -ext_model_file $rules
 foreach mode {func shift} {
-  read_constraints constraints/hte_$mode.sdc {STA-9735 STA-1122}
+  read_constraints constraints/${level}_$mode.sdc {STA-9735 STA-1122}
   set_propagated_clock [all_clocks]
   report_checks -path_delay max -corner ss -group_path_count 20 -format full_clock_expanded > $reports/7_final_setup_ss_$mode.txt
   report_checks -path_delay min -corner ff -group_path_count 20 -format full_clock_expanded > $reports/7_final_hold_ff_$mode.txt

@@ -1,22 +1,25 @@
-# Retry-timer ECO: routing and repair
+# Functional ECO: routing and repair
 
 source flow/platform.tcl
 source flow/checks.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
-set views build/hte_lane/views
+set level $::env(LEVEL)
 
 read_platform_lefs
-read_lef $views/hte_lane.lef
 read_platform_libs {ss ff}
-read_liberty -corner ss $views/hte_lane_ss.lib
-read_liberty -corner ff $views/hte_lane_ff.lib
+if {$level eq "hte"} {
+  set views $::env(LANE_VIEWS)
+  read_lef $views/hte_lane.lef
+  read_liberty -corner ss $views/hte_lane_ss.lib
+  read_liberty -corner ff $views/hte_lane_ff.lib
+}
 read_db $results/7_1_edit.odb
 set ::clock_tree_built 1
-read_constraints constraints/hte_func.sdc {STA-1122 STA-9735}
+read_constraints constraints/${level}_func.sdc {STA-1122 STA-9735}
 set_propagated_clock [all_clocks]
 set_platform_rc
-source flow/hte/settings.tcl
+source flow/$level/settings.tcl
 set_platform_dont_use
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 weigh_timing_against_area 10
@@ -26,7 +29,8 @@ use_extraction_rules $rules
 source $results/eco_lists.tcl
 
 proc use_mode {mode} {
-  read_constraints constraints/hte_$mode.sdc {STA-9735}
+  global level
+  read_constraints constraints/${level}_$mode.sdc {STA-9735}
   set_propagated_clock [all_clocks]
 }
 
@@ -93,9 +97,12 @@ foreach name $eco_touched_nets {
 puts "eco: wires of $freed changed nets freed"
 
 # Route the new and changed nets
-# The router keeps every sound wire and routes the rest.
-# The router also shifts cells by a site or two for pin access, which it leaves locked cells out of.
+# Global routing gives every net its guides again, the new nets their first. Without guides the detailed
+# router took the top's 3,400 changed nets one at a time and had not ended its first pass after 30 minutes.
+# The detailed router keeps every sound wire and routes the rest. It also shifts cells by a site or two for
+# pin access, which it leaves locked cells out of.
 lock_released
+global_route -allow_congestion -congestion_report_file $reports/7_2_grt_congestion.rpt -verbose
 detailed_route -output_drc $reports/7_2_route_drc.rpt -verbose 1
 unlock_released
 puts "eco: [count_moved] released cells moved after routing"
@@ -145,17 +152,25 @@ proc free_released {} {
 }
 
 # Repair the new cells on extracted parasitics in both modes
-# The rounds follow the routed top's own: functional setup and hold with 4 ps of hold margin, then shift hold
-# timed at the functional period and at its own, with 3 ps.
+# The rounds follow the level's own routing stage. At the top: functional setup and hold with 4 ps of hold
+# margin, then shift hold timed at the functional period and at its own, with 3 ps. In the lane: 10 ps of
+# setup and 8 ps of hold margin in each mode, with the port buffers kept.
 hold_released
 lock_released
-repair_routed -setup_margin 5 -hold_margin 4 -extract_args [list -ext_model_file $rules]
-puts "eco: [count_moved] released cells moved after the functional repair"
-read_constraints $results/../hte/hte_shift_at_func_period.sdc {STA-9735}
-set_propagated_clock [all_clocks]
-repair_routed -skip_design -hold_margin 3 -extract_args [list -ext_model_file $rules]
-use_mode shift
-repair_routed -skip_design -hold_margin 3 -extract_args [list -ext_model_file $rules]
+if {$level eq "hte"} {
+  repair_routed -setup_margin 5 -hold_margin 4 -extract_args [list -ext_model_file $rules]
+  puts "eco: [count_moved] released cells moved after the functional repair"
+  read_constraints $::env(SHIFT_AT_FUNC_SDC) {STA-9735}
+  set_propagated_clock [all_clocks]
+  repair_routed -skip_design -hold_margin 3 -extract_args [list -ext_model_file $rules]
+  use_mode shift
+  repair_routed -skip_design -hold_margin 3 -extract_args [list -ext_model_file $rules]
+} else {
+  repair_routed -setup_margin 10 -hold_margin 8 -repair_args {-skip_buffer_removal} -extract_args [list -ext_model_file $rules]
+  puts "eco: [count_moved] released cells moved after the functional repair"
+  use_mode shift
+  repair_routed -skip_design -hold_margin 8 -extract_args [list -ext_model_file $rules]
+}
 use_mode func
 unlock_released
 free_released
@@ -197,6 +212,71 @@ if {$looped > 0} {
     fail "eco: $faults wiring faults are left"
   }
 }
+
+# Swap the cells of paths that miss setup to a faster threshold voltage
+# Routing the changed nets moves the wires of their neighbours, and in the lane's ECO a released path lost
+# 17 ps on the added wire load. A faster cell of the same footprint keeps every place and wire. The swaps
+# stop at the path's launching register, so no register or clock cell changes.
+proc faster_master {master} {
+  if {[regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} faster]} {
+    return $faster
+  }
+  if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster]} {
+    return $faster
+  }
+  return ""
+}
+
+proc swap_faster {target} {
+  set swapped 0
+  for {set round 0} {$round < 8} {incr round} {
+    set ends [find_timing_paths -path_delay max -corner ss -group_path_count 200 -endpoint_path_count 1 -slack_max $target]
+    set round_swaps 0
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set inst [$pin instance]
+        if {$inst eq "NULL" || ![$pin is_driver]} {
+          continue
+        }
+        set cell [$inst liberty_cell]
+        if {$cell eq "NULL"} {
+          break
+        }
+        set master [$cell name]
+        if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} {
+          break
+        }
+        set faster [faster_master $master]
+        if {$faster eq ""} {
+          continue
+        }
+        replace_cell [get_cells [get_full_name $inst]] [get_lib_cells $faster]
+        puts "eco: [get_full_name $inst] from $master to $faster"
+        incr round_swaps
+      }
+    }
+    incr swapped $round_swaps
+    if {$round_swaps == 0} {
+      break
+    }
+  }
+  return $swapped
+}
+
+extract_parasitics -for_timing -ext_model_file $rules
+use_mode func
+set swapped [swap_faster 5]
+puts [format "eco: %d cells swapped to a faster threshold voltage, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
+  $swapped [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
+foreach mode {func shift} {
+  use_mode $mode
+  report_checks -path_delay max -corner ss -group_path_count 20 > $reports/7_2_route_setup_ss_$mode.txt
+  report_checks -path_delay min -corner ff -group_path_count 20 > $reports/7_2_route_hold_ff_$mode.txt
+  puts [format "eco: %s setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps at FF, %.1f ps at SS" $mode \
+    [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff] [worst_slack -min -corner ss]]
+}
+use_mode func
+
 detailed_route -check_only -output_drc $reports/7_2_route_drc.rpt
 set moved [count_moved]
 if {$moved > 0} {

@@ -11,7 +11,12 @@ file mkdir $results/views
 # the slow clock-to-output.
 read_platform_lefs
 read_platform_libs [list $corner]
-read_db $results/6_final.odb
+# The lane of a functional ECO gives its own database (VIEW_SOURCE).
+if {[info exists ::env(VIEW_SOURCE)]} {
+  read_db $::env(VIEW_SOURCE)
+} else {
+  read_db $results/6_final.odb
+}
 
 # Read the constraints without port drivers
 # The timing model would count the clock port's driver into every arc. The port budgets follow the tree,

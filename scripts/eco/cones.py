@@ -38,7 +38,7 @@ def plain(name):
 
 
 def base_name(instance):
-    return re.sub(r"\$_[A-Z_]+_$", "", instance)
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", instance)
 
 
 def read_liberty(paths):

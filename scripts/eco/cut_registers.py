@@ -25,7 +25,7 @@ def read_list(path):
 
 
 def base_name(instance):
-    return re.sub(r"\$_[A-Z_]+_$", "", instance)
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", instance)
 
 
 def read_netlist(path):

@@ -1,15 +1,26 @@
 #!/usr/bin/env python3
-"""Frozen table of the ECO'd top's sign-off"""
+"""Frozen table of an ECO'd level's sign-off"""
 import argparse
 import sys
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("level", choices=["hte", "hte_lane"])
+    parser.add_argument("registers", help="the ECO's register list, whose new registers are excepted")
     parser.add_argument("removed", help="cells that the edit removed, one a line with its master")
     parser.add_argument("output")
     args = parser.parse_args()
 
+    # read the new registers and the removed cells
+    new = []
+    with open(args.registers) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 2 and fields[0] == "new":
+                new.append(fields[1].split("[")[0] + "*")
+    if not new:
+        sys.exit(f"error: {args.registers} lists no new register")
     removed = []
     with open(args.removed) as handle:
         for line in handle:
@@ -22,27 +33,29 @@ def main():
     def quoted(name):
         return '"' + name.replace("\\", "\\\\").replace('"', '\\"') + '"'
 
+    # write the table
+    start = "build/hte/6_final.def" if args.level == "hte" else "build/hte_lane/6_final.def"
     lines = [
-        "# Frozen start of the retry-timer ECO, written by scripts/eco/frozen_toml.py from the edit's list of",
-        "# removed cells; make eco-final writes it again when the list changes.",
+        f"# Frozen start of the {args.level} ECO, written by scripts/eco/frozen_toml.py from the register list and the",
+        "# edit's list of removed cells; the ECO's final stage writes it again when either changes.",
         "[frozen]",
-        'start = "build/hte/6_final.def"',
+        f'start = "{start}"',
         'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]',
         "except = [",
-        '  "u_learn.u_cam.prescaler*", "u_learn.u_cam.scale*", "u_learn.u_cam.timeout_scale*", "u_regs.scale_q*",',
+        "  " + ", ".join(quoted(name) for name in new) + ",",
         '  "eco_clock_leaf_*",',
     ]
-    for start in range(0, len(removed), 6):
-        lines.append("  " + ", ".join(quoted(name) for name in removed[start:start + 6]) + ",")
+    for first in range(0, len(removed), 6):
+        lines.append("  " + ", ".join(quoted(name) for name in removed[first:first + 6]) + ",")
     lines.append("]")
     lines.append(
-        'reason = "The 87 new registers of the '
-        'tick scale and the prescaler hang on clock leaf buffers of their own (eco_clock_leaf_*), siblings of '
-        'the west block\'s register leaves. The other names are the cells of release 1.0 that only the changed '
-        f'registers read, removed with the cones that replace them ({len(removed)} cells)."')
+        f'reason = "The new registers ({", ".join(new)}) hang on clock leaf buffers of their own '
+        '(eco_clock_leaf_*), siblings of the leaves that clock the changed registers. The other names are '
+        'the cells of release 1.0 that only the changed registers read, removed with the cones that replace '
+        f'them ({len(removed)} cells)."')
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"frozen: {len(removed)} removed cells listed in {args.output}")
+    print(f"frozen: {len(new)} new register names and {len(removed)} removed cells listed in {args.output}")
 
 
 if __name__ == "__main__":

@@ -26,7 +26,8 @@ shift
 mkdir -p "$work"
 rejected=$work/rejected.txt
 : > "$rejected"
-for round in 1 2 3 4 5 6 7 8 9 10 11 12; do
+# The proof reports up to 17 differing pairs a round, so a large cone can take many rounds.
+for round in $(seq 1 40); do
   echo "match round $round: $(wc -l < "$rejected") matches rejected so far"
   python3 scripts/eco/cones.py "$list" "$synthesized" "$released" "$output" "${options[@]}" \
     --matches "$work/matches.txt" --reject "$rejected" || exit 1
@@ -41,5 +42,5 @@ for round in 1 2 3 4 5 6 7 8 9 10 11 12; do
     *) echo "match rounds: FAIL, the proof did not end"; exit 1 ;;
   esac
 done
-echo "match rounds: FAIL, matches still differ after 12 rounds"
+echo "match rounds: FAIL, matches still differ after 40 rounds"
 exit 1

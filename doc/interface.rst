@@ -821,9 +821,10 @@ first, then the lowest word). Each lane holds one report at a time, and a
 report found while one is waiting is dropped. A lane also does not report
 again the location of the last report it sent, until its next table write of
 any kind, so that a busy bucket with a bad word does not take every glean
-bus slot. The stat pulse is given in both cases. A report that reaches the
-top is stored in ``ECC_LOCATION``, replacing the previous one, and sets
-``IRQ_STATUS[0]``. The repair is the CPU's job: read the word from another
+bus slot. While the lane has a glean queued, a waiting report takes at most
+every second load of its glean port. The stat pulse is given in both cases. A report that
+reaches the top is stored in ``ECC_LOCATION``, replacing the previous one,
+and sets ``IRQ_STATUS[0]``. The repair is the CPU's job: read the word from another
 lane and write it back with WRITE.
 
 Neighbour learning
@@ -883,9 +884,14 @@ Other events:
   enters WAIT, and a new ``RETRY_LIMIT`` from the next expiry. An entry that
   is already waiting keeps the count and scale that it took on entering WAIT.
 
-The order in which entries in REQUEST are offered on ``sol_*`` is not
-specified. ``sol_vrf``, ``sol_ipv6`` and ``sol_key`` carry no meaning while
-``sol_valid`` is 0.
+Entries in REQUEST are offered on ``sol_*`` in turn, so a key in REQUEST
+waits behind the requests of at most 15 other keys before its own is
+offered. Entries in INSTALL are written in turn in the same way, and so are
+drop releases at the retry limit, each after at most 15 others of its kind.
+A forward release leaves within 54 cycles of the last ``wr_done`` of its
+install (see `Latencies`_). Beyond these bounds the order is not
+specified. ``sol_vrf``, ``sol_ipv6`` and ``sol_key`` carry no meaning
+while ``sol_valid`` is 0.
 
 Retry timing
 ~~~~~~~~~~~~
@@ -1327,8 +1333,18 @@ Latencies
    * - grants to one lane on the glean bus
      - one in 16 cycles with an empty drop queue, fewer while drop releases
        wait, every lane in turn
-   * - install, release
-     - after every lane's ``wr_done``, with no fixed bound
+   * - glean queued in a lane, loaded on its glean port
+     - ECC reports take at most every second load of the port meanwhile
+   * - entry in REQUEST, its request offered on ``sol_*``
+     - after the requests of at most 15 other keys
+   * - reply taken, install command sent to the lanes
+     - after the install commands of at most 15 other keys, each waiting for
+       credits, so with no bound in cycles
+   * - every lane's ``wr_done``, forward release loaded at the west end
+     - 54 or fewer
+   * - entry at the retry limit expires, drop release loaded
+     - after at most 15 other such drop releases, each waiting for room in
+       the drop queue
 
 Other outcomes are given above only as orders.
 
@@ -1627,8 +1643,11 @@ whose key an INSTALL4, INSTALL6 or PURGE removes from the queue is withdrawn
 (``gl_valid`` falls) and never sent. A glean stays in its queue entry until it
 is taken, so it counts as queued for the decision rules until then.
 
-The port sends a read response first, then an ECC report, then a glean, and
-takes the queued gleans in round-robin order. For read responses and ECC
+The port sends a read response first, then an ECC report, then a glean,
+except that after an ECC report a waiting report goes again only once a
+glean has been taken or the port has stood empty, while a glean is queued.
+A glean queued in the cycle before the port is loaded can find the report
+loaded ahead of it. The port takes the queued gleans in round-robin order. For read responses and ECC
 reports, ``gl_vrf`` and ``gl_ipv6`` are 0.
 
 .. list-table:: ``gl_key`` by kind

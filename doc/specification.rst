@@ -99,7 +99,12 @@ Glean queue and subnet table
 Each lane keeps its connected subnets in a 16-entry table of flops, written
 by the SUBNET command. A key that misses the table but matches a subnet is
 queued in the lane's 4-entry glean queue, unless it is already queued or the
-lane is writing it. The queue drains over the glean bus. When the queue is
+lane is writing it. The queue drains over the glean bus. The lane's glean port
+also carries read responses and ECC reports. After a report, a waiting report
+goes again only once a glean has been taken or the port has stood empty, while
+a glean is queued, so a bad word in a busy bucket leaves the gleans at least
+every second load. The rule is decided from registers alone, which keeps the
+queue's pick and the purge compare out of its timing. When the queue is
 full, the result is glean-not-queued (GNQ): the buffer manager must not park
 the packet, because no release will come for it.
 
@@ -206,6 +211,20 @@ A transfer on ``sol_*`` changes the entry only if it is still in REQUEST,
 because the request offered on the pins stays there until taken, even after
 the reply has arrived, and must not pull an entry out of INSTALL or act on a
 reused entry.
+
+Three picks take the CAM's entries in turn: the solicitation offer (entries in
+REQUEST), the install unit (INSTALL) and the retry drop (entries at the retry
+limit whose timer has run out). The first candidate above the entry taken last
+goes next, and the lowest candidate goes when none is above it, so a candidate
+waits for at most 15 others of its kind, however fast entries free and fill
+again. The solicitation offer reads the entry taken last from ``sol_entry``,
+which keeps ``sol_ready`` out of the turn, and the other two keep it in a 4-bit
+register. The turn adds a second find-first and a select ahead of each key
+multiplexer. The forward release keeps its lowest-first pick. Forward releases
+go first in the broadcast pipeline and need no credits, so the release
+register takes one every second cycle, while at most nine installs can end in
+a burst and then one every third cycle. A forward release is therefore loaded
+within 54 cycles of its last ``wr_done``.
 
 Retry timers
 ~~~~~~~~~~~~

@@ -15,7 +15,9 @@ followed them, and rows 25 to 31 from the runs that took the top through
 detailed routing and from reading their results. Rows 42 to 46 come from the
 review of the release 1.1 plan (the retry-timer ECO) against the released
 project, rows 47 to 49 from reading release 1.0's documents, and rows 50 to
-52 from the ECO's own trial runs.
+52 from the ECO's own trial runs. Rows 53 to 56 come from the review of
+release 1.2 (the picks in turn and the lane's report permission) and rows 57
+to 62 from its ECO runs at both levels.
 
 Bench runs are named by their plusargs. Placement and timing runs are
 recorded in ``runs/``, and those marked planned have not been made yet.
@@ -548,6 +550,82 @@ recorded in ``runs/``, and those marked planned have not been made yet.
      - Released cells are locked through every repair and route of the ECO,
        and each stage fails if a released cell moved.
      - sign-off's frozen check on eco-trial-3
+   * - 53
+     - The documents had the forward release taken in turn, but its pick is
+       lowest first: entries 5, 9 and 2 reaching RELEASE in three cycles
+       leave as 5, 2, 9, not 5, 9, 2.
+     - medium
+     - The documents name three picks in turn and give the forward release
+       its own bound. The release register takes one every second cycle,
+       while at most nine installs end in a burst and then one every third
+       cycle, so a forward release is loaded within 54 cycles.
+     - *Host table engine interface*, Latencies; bench ``+test=virus``
+   * - 54
+     - A 16-bit turn register loaded on ``sol_ready`` put the pin on 16 more
+       flops and a prefix chain after the pick: before repair the edit read
+       -680.6 ps at ``u_solicit.above[13]``.
+     - medium
+     - The offer reads its turn from ``sol_entry``, which holds the entry
+       loaded last. The install unit and the retry drop keep the index of the
+       entry taken last in a 4-bit register.
+     - the top's ECO route and sign-off runs
+   * - 55
+     - A report that waits after a report could wait while gleans were
+       withdrawn from the port by purges, because only a taken glean let it
+       go.
+     - low
+     - The report may go once a glean has been taken or the port has stood
+       empty.
+     - the review's own unit case; not in the bench
+   * - 56
+     - A glean pushed in the cycle in which the port takes a report is not
+       seen by the permission, which is decided from registers, so the next
+       report can go ahead of it.
+     - low
+     - The documents say so. The bound of every second load holds.
+     - *Host table engine interface*, Error correction
+   * - 57
+     - The first lane mend changed the port's select, so the ECO copied 610
+       cells of the ``gl_key`` multiplexers into the lane's south edge, and
+       the router left 69,104 violations (lane-eco-1).
+     - high
+     - The mend acts through the report permission register alone: 53 cone
+       cells.
+     - *ECO of the bounded waits*
+   * - 58
+     - Deciding the permission from the queue's pick loaded the lane's
+       longest path: setup -49.8 ps at SS after routing (lane-eco-2).
+     - high
+     - It is decided from registers (lane-eco-3).
+     - *ECO of the bounded waits*
+   * - 59
+     - Routing the lane's changed nets moved their neighbours' wires, and a
+       released SEC-DED path lost 17.5 ps to -0.9 ps at SS (lane-eco-3).
+     - medium
+     - The route stage swaps the cells of paths under 5 ps to a faster
+       threshold voltage of the same footprint (20 cells, +8.4 ps).
+     - *ECO of the bounded waits*; sign-off's slack and frozen checks
+   * - 60
+     - The top's new turn registers took a clock leaf behind the install
+       unit's payload clock gate, and the edited netlist was not equivalent
+       to the synthesized one.
+     - high
+     - Clock leaves behind a clock gate are passed over.
+     - ``make eco-equiv``
+   * - 61
+     - The top's 7,700 new cells at the mean places of their neighbours asked
+       for up to 315% of the tracks in the west block, and the router left
+       1.1 million violations.
+     - high
+     - The placer spreads the new cells inside the west block with every
+       released cell locked: global routing then leaves one track over.
+     - *ECO of the bounded waits*
+   * - 62
+     - With no guides for the new nets, the router's first pass over the
+       top's 3,382 changed nets had not ended after 30 minutes.
+     - medium
+     - The route stage routes globally first.
+     - *ECO of the bounded waits*
 
 Rows 20 and 21 come from the protocol models (see the *Protocol models*), which also confirmed fourteen scenarios that the bench
 run ``+test=model`` replays.

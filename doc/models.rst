@@ -99,9 +99,10 @@ fabric returns ``dn`` for the oldest install in flight, the prescaler tick of
 each entry, and whether an entry that enters WAIT has a ``SCALE`` above 0.
 The state holds the reply register, the glean bus register and the glean
 register (``gv``), the CAM entries with their retry counts and timers, the
-solicitation output register, the install command register, the forward
-release register, the list of installs in flight, the drop queue, the
-occupancy of the table slots and the table itself.
+solicitation output register and its turn register, the install command
+register and its turn register, the forward release register, the list of
+installs in flight, the drop queue, the occupancy of the table slots and the
+table itself.
 
 The stalls and bypasses are the ones the design states. A reply equal to
 the glean that allocates in the same cycle installs at once. A reply wins
@@ -135,6 +136,26 @@ The clock rule holds the tick of an entry outside WAIT at 1, and ``SCALE``
 at 0 in a cycle that accepts no solicitation. Neither input changes anything
 there, and leaving them free would only fire the rule again for the same
 successor.
+
+Picks in turn of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 the solicitation offer, the install unit and the retry drop
+take their candidates in turn (*Host table engine specification*, Pending-key
+CAM). The pipeline model has the first two of these picks. It keeps the
+register ``above`` of each in its state (``sol_above`` and ``install_above``,
+one bit per entry), and the reset clears both. The first candidate marked in
+``above`` is taken, or the lowest candidate when none is marked. The take sets
+``above`` to the entries strictly above the one taken, which is none after the
+highest entry, and a cycle that takes nothing leaves it as it is.
+
+A candidate of the solicitation offer is an entry in REQUEST at the clock
+edge that stays in REQUEST in that cycle, and ``sol_above`` moves only when
+the solicitation register is loaded. A candidate of the install unit is an
+entry in INSTALL at the clock edge that stays in INSTALL, and
+``install_above`` moves only when the install command register is loaded.
+With two entries only entry 1 can be marked, so after entry 0 has been taken,
+entry 1 goes next whenever both are candidates.
 
 .. list-table:: Pipeline model sizes
    :header-rows: 1
@@ -220,10 +241,9 @@ Results
 -------
 
 The figures are from one run of ``make -C models THREADS=4`` (the ``all``
-target) on the shared machine, with the pipeline model of release 1.1. The
-whole run took 7 min 48 s. The verifier reports whole seconds, so a time of 0
-is below one second. The main size of the pipeline model has 214,296 states,
-against 120,566 for the release 1.0 model.
+target) on the shared machine, with the pipeline model of release 1.2. The
+whole run took 8 min 42 s. The verifier reports whole seconds, so a time of 0
+is below one second.
 
 .. list-table:: Last run
    :header-rows: 1
@@ -236,12 +256,12 @@ against 120,566 for the release 1.0 model.
    * - ``hte_messages``
      - 21,855,936
      - 152,385,356
-     - 180
+     - 181
      - no error
    * - ``hte_messages_cam_full``
      - 8,203,928
      - 56,069,560
-     - 57
+     - 59
      - no error
    * - ``hte_messages_delete``
      - 2,572,112
@@ -274,128 +294,128 @@ states and rules are those searched up to the error.
    * - ``broken_messages_1``
      - lane suppression of a key with an install or PURGE in its FIFO
      - stale glean opens a new entry after the release
-     - 60,205
-     - 259,783
+     - 62,430
+     - 276,990
      - 0
    * - ``broken_messages_2``
      - ``wr_done`` may pass an earlier glean of its lane
      - stale glean opens a new entry after the release
-     - 55,766
-     - 247,796
+     - 60,491
+     - 273,847
      - 0
    * - ``broken_messages_3``
      - ``wr_done`` does not wait for lookups that read the old word
      - forward release before a glean result for its key
-     - 15,650
-     - 59,606
+     - 10,511
+     - 39,909
      - 0
    * - ``broken_messages_4``
      - ``dn`` after the first lane's ``wr_done``
      - forward release before every lane's ``wr_done``
-     - 6,161
-     - 21,144
+     - 5,016
+     - 16,903
      - 0
    * - ``broken_messages_5``
      - a glean matches only entries in REQUEST or WAIT
      - one CAM entry per key
-     - 577
-     - 1,446
+     - 291
+     - 622
      - 0
    * - ``broken_messages_6``
      - a reply reopens an entry in ISSUED
      - reply changed an entry that is already installing
-     - 555
-     - 1,561
+     - 285
+     - 644
      - 0
    * - ``broken_messages_7``
      - solicitation acceptance in any state
      - solicitation acceptance changed an entry not in REQUEST
-     - 266
-     - 731
+     - 572
+     - 1,558
      - 0
    * - ``broken_messages_8``
      - a CPU command passes the lane's write FIFO (delete size)
      - settled lanes hold the same table as the install unit
-     - 11,032
-     - 44,880
+     - 7,477
+     - 30,321
      - 0
    * - ``broken_messages_9``
      - drop queue room counts gleans in flight only
      - drop queue overflow
-     - 1,481,946
-     - 8,581,002
-     - 9
+     - 12,964
+     - 44,207
+     - 1
    * - ``broken_messages_10``
      - CAM full discards the glean (CAM-full size)
      - every parked key has a release on its way
-     - 442
-     - 1,201
+     - 142
+     - 294
      - 0
    * - ``broken_messages_11``
      - no ``wr_done`` for PURGE
      - deadlock
-     - 1,924,587
-     - 11,220,254
+     - 2,010,079
+     - 11,795,993
      - 13
    * - ``broken_pipeline_1``
      - no compare of the reply with the same-cycle glean
      - reply in the cycle its key is allocated did not install
-     - 145
-     - 4,227
+     - 138
+     - 4,210
      - 0
    * - ``broken_pipeline_2``
      - timer expiry over a reply in the same cycle
      - reply for a pending key did not install
-     - 6,219
-     - 285,251
+     - 7,290
+     - 398,083
      - 1
    * - ``broken_pipeline_3``
      - solicitation acceptance in any state
      - solicitation acceptance changed an entry not in REQUEST
-     - 5,036
-     - 194,021
+     - 2,184
+     - 74,455
      - 1
    * - ``broken_pipeline_4``
      - occupancy marked when the install is taken
      - two installs in one slot
-     - 5,009
-     - 303,534
+     - 7,645
+     - 521,407
      - 1
    * - ``broken_pipeline_5``
      - a glean does not match an entry in ISSUED
      - one CAM entry per key
-     - 1,600
-     - 84,474
+     - 4,251
+     - 222,796
      - 0
    * - ``broken_pipeline_6``
      - a reply reopens an entry in ISSUED
      - reply changed an entry that is already installing
-     - 1,007
-     - 39,589
+     - 2,416
+     - 106,610
      - 0
    * - ``broken_pipeline_7``
      - CAM full discards the glean (CAM-full size)
      - every glean has a release on its way
-     - 409
-     - 18,578
+     - 89
+     - 3,055
      - 0
    * - ``broken_pipeline_8``
      - forward release takes the next hop of the reply register
      - forward release carries another next hop than the table
-     - 6,751
-     - 471,181
-     - 1
+     - 9,278
+     - 620,857
+     - 2
    * - ``broken_pipeline_9``
      - no drop at the retry limit
      - deadlock
-     - 137
-     - 3,833
+     - 154
+     - 4,732
      - 0
    * - ``broken_pipeline_10``
      - expiry waits for the tick, and in the tick cycle wins over a reply
      - reply for a pending key did not install
-     - 5,457
-     - 265,655
+     - 5,361
+     - 294,761
      - 0
 
 Findings
@@ -464,6 +484,12 @@ not contain the lanes or the glean bus stations. It takes from the message
 model that a glean of an installed key arrives no later than its entry's
 ``dn``, and allows any number of cycles between an install leaving and its
 ``dn``. The drop-queue rule of the RTL is not modelled, as stated above.
+The pipeline model has no forward release pick and no retry drop pick. A
+``dn`` loads the forward release register directly, and every entry at the
+retry limit whose timer expires goes into the drop queue in that cycle, so
+the turn register of the retry drop is not modelled. The message model
+takes the entries in INSTALL lowest first and loads the solicitation
+register from any entry in REQUEST.
 Three keys with two entries in the pipeline model took about four minutes
 on its own with the release 1.0 timer, without broken variants, is not part
 of ``make model`` and has not been run with the tick.
@@ -474,5 +500,6 @@ make, such as two entries of one scale that tick in different cycles or an
 entry at ``SCALE`` 0 without a tick. ``SCALE`` is kept only as the choice
 of load. The model runs with a retry timeout of 2 only, so ``COUNT`` 0 and
 the full 16-bit timer are not searched, and it does not check how many
-cycles an entry waits (*Host table engine interface*, Retry timing). That
-wait must be covered by the testbench.
+cycles an entry waits (*Host table engine interface*, Retry timing), nor
+how many other entries a candidate of a pick waits for. Both waits must be
+covered by the testbench.

@@ -27,7 +27,7 @@ check_rumur:
 	@mkdir -p $(BUILD)
 
 # Sizes and broken variants are set by rewriting constants in a copy of the model.
-# Arguments: name, model, constants as NAME=VALUE, deadlock mode.
+# Arguments: name, model, constants as NAME=VALUE, deadlock mode, threads.
 define variant
 	@echo "== $(1): generating"
 	@cp $(2).m $(BUILD)/$(1).m
@@ -36,14 +36,14 @@ define variant
 	  grep -q "^  $$name : " $(BUILD)/$(1).m || { echo "error: no constant $$name in $(2).m"; exit 1; }; \
 	  sed -i "s/^  $$name : .*;/  $$name : $$value;/" $(BUILD)/$(1).m; \
 	done
-	@$(RUMUR) --threads $(THREADS) --deadlock-detection $(4) --output $(BUILD)/$(1).c $(BUILD)/$(1).m
+	@$(RUMUR) --threads $(5) --deadlock-detection $(4) --output $(BUILD)/$(1).c $(BUILD)/$(1).m
 	@echo "== $(1): compiling"
 	@$(CC) $(CFLAGS) -o $(BUILD)/$(1) $(BUILD)/$(1).c -lpthread
 endef
 
 # A model passes only when the search finishes with no error inside the time limit.
 define passes
-	$(call variant,$(1),$(2),$(3),$(4))
+	$(call variant,$(1),$(2),$(3),$(4),$(THREADS))
 	@echo "== $(1): searching"
 	@status=0; timeout $(TIMEOUT) $(BUILD)/$(1) > $(BUILD)/$(1).log 2>&1 || status=$$?; \
 	grep -E "states, .* rules fired" $(BUILD)/$(1).log | tail -1; \
@@ -54,8 +54,10 @@ define passes
 endef
 
 # A broken variant passes only when the search stops on the expected error.
+# It searches on one thread: with several, the first error found varies from run to run, and
+# broken_messages_8 stopped on another error in about one run of four.
 define fails
-	$(call variant,$(1),$(2),$(3) MUTANT=$(5),$(4))
+	$(call variant,$(1),$(2),$(3) MUTANT=$(5),$(4),1)
 	@echo "== $(1): searching, expecting: $(6)"
 	@status=0; timeout $(TIMEOUT) $(BUILD)/$(1) > $(BUILD)/$(1).log 2>&1 || status=$$?; \
 	if [ $$status -eq 124 ]; then echo "FAIL $(1): search not finished in $(TIMEOUT) s"; exit 1; fi; \

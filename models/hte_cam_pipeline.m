@@ -30,6 +30,7 @@ type
   nh_t : 0..NH_VALUES-1;
   slot_t : 0..SLOTS-1;
   ticks_t : 0..TICK_PATTERNS-1;
+  entry_set_t : array [entry_t] of boolean;
 
   cam_state_t : enum { FREE, REQUEST, WAIT, INSTALL, ISSUED };
   cam_entry_t : record
@@ -80,7 +81,9 @@ var
   bus : glean_t;
   glean : glean_t;
   sol : solicitation_t;
+  sol_above : entry_set_t;
   install : install_t;
+  install_above : entry_set_t;
   forward : release_t;
   flight_count : 0..FLIGHT_DEPTH;
   flight : array [0..FLIGHT_DEPTH-1] of entry_t;
@@ -167,7 +170,26 @@ begin
          & (forall k : key_t do !owed[k] end);
 end;
 
+-- Take candidates in turn. The first candidate above the entry taken last goes next, else the lowest.
+function in_turn(candidate : entry_set_t; above : entry_set_t) : entry_t;
+begin
+  for e : entry_t do
+    if candidate[e] & above[e] then return e; end;
+  end;
+  for e : entry_t do
+    if candidate[e] then return e; end;
+  end;
+  error "no candidate to take";
+end;
+
 -- State helpers
+
+procedure move_turn(var above : entry_set_t; taken : entry_t);
+begin
+  for e : entry_t do
+    above[e] := e > taken;
+  end;
+end;
 
 procedure free_entry(e : entry_t);
 begin
@@ -227,6 +249,10 @@ begin
   undefine install.slot;
   undefine install.key;
   undefine install.nh;
+  for e : entry_t do
+    sol_above[e] := false;
+    install_above[e] := false;
+  end;
   forward.valid := false;
   undefine forward.key;
   undefine forward.nh;
@@ -269,6 +295,8 @@ var old : array [entry_t] of cam_entry_t;
     old_occupied : array [slot_t] of boolean;
     before : cam_entry_t;
     hit : array [entry_t] of boolean;
+    candidate : entry_set_t;
+    taken : entry_t;
     matched : boolean;
     placed : boolean;
     allocated : boolean;
@@ -279,7 +307,6 @@ var old : array [entry_t] of cam_entry_t;
     dn_go : boolean;
     dn_entry : entry_t;
     accepted : boolean;
-    loaded : boolean;
     k : key_t;
     slot_found : boolean;
     chosen_slot : slot_t;
@@ -465,16 +492,16 @@ begin
 
   -- Load the solicitation register
   if !sol.valid | accepted then
-    loaded := false;
     for e : entry_t do
-      if !loaded & old[e].state = REQUEST & cam[e].state = REQUEST then
-        loaded := true;
-        sol.valid := true;
-        sol.entry := e;
-        sol.key := old[e].key;
-      end;
+      candidate[e] := old[e].state = REQUEST & cam[e].state = REQUEST;
     end;
-    if !loaded then
+    if exists e : entry_t do candidate[e] end then
+      taken := in_turn(candidate, sol_above);
+      move_turn(sol_above, taken);
+      sol.valid := true;
+      sol.entry := taken;
+      sol.key := old[taken].key;
+    else
       sol.valid := false;
       undefine sol.entry;
       undefine sol.key;
@@ -490,29 +517,32 @@ begin
     undefine install.key;
     undefine install.nh;
     for e : entry_t do
-      if !install.valid & old[e].state = INSTALL & cam[e].state = INSTALL then
-        slot_found := false;
-        for s : slot_t do
-          if !slot_found & !old_occupied[s] then
-            slot_found := true;
-            chosen_slot := s;
-          end;
+      candidate[e] := old[e].state = INSTALL & cam[e].state = INSTALL;
+    end;
+    if exists e : entry_t do candidate[e] end then
+      taken := in_turn(candidate, install_above);
+      move_turn(install_above, taken);
+      slot_found := false;
+      for s : slot_t do
+        if !slot_found & !old_occupied[s] then
+          slot_found := true;
+          chosen_slot := s;
         end;
-        install.valid := true;
-        install.entry := e;
-        install.key := old[e].key;
-        install.nh := old[e].nh;
-        if slot_found then
-          install.op := OP_INSTALL;
-          install.slot := chosen_slot;
-          if MUTANT != OCCUPANCY_AT_TAKE then
-            occupied[chosen_slot] := true;
-          end;
-        else
-          install.op := OP_PURGE;
-        end;
-        cam[e].state := ISSUED;
       end;
+      install.valid := true;
+      install.entry := taken;
+      install.key := old[taken].key;
+      install.nh := old[taken].nh;
+      if slot_found then
+        install.op := OP_INSTALL;
+        install.slot := chosen_slot;
+        if MUTANT != OCCUPANCY_AT_TAKE then
+          occupied[chosen_slot] := true;
+        end;
+      else
+        install.op := OP_PURGE;
+      end;
+      cam[taken].state := ISSUED;
     end;
   end;
 

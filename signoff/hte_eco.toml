@@ -1,12 +1,13 @@
 include = ["signoff/hte.limits.toml", "signoff/hte_power_sources.toml", "signoff/hte_eco_frozen.toml"]
-# Release 1.1, the retry-timer ECO on the routed top of release 1.0
+# Release 1.2, the retry-timer and pick ECO on the routed top of release 1.0, with the ECO'd lane
 # The constraint audit of the functional mode at SS ran past its 60 minutes on top-route-k (patience 3).
 patience = 6
 design = "designs/hte_eco.json"
 
-# The ECO's build folder; a trial layout is signed off with -D eco=FOLDER
+# The ECO's build folders; a trial layout is signed off with -D eco=FOLDER or -D lane_eco=FOLDER
 [vars]
 eco = "build/hte_eco"
+lane_eco = "build/hte_lane_eco"
 
 # The synthesized netlist of the patched RTL, so that equivalence is proved against the change
 [files]
@@ -28,9 +29,9 @@ model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "hte_lane"
-lef = "build/hte_lane/views/hte_lane.lef"
-gds = "build/hte_lane/6_final.gds"
-lib = { slow = "build/hte_lane/views/hte_lane_ss.lib", typical = "build/hte_lane/views/hte_lane_tt.lib", fast = "build/hte_lane/views/hte_lane_ff.lib" }
+lef = "$lane_eco/views/hte_lane.lef"
+gds = "$lane_eco/7_final.gds"
+lib = { slow = "$lane_eco/views/hte_lane_ss.lib", typical = "$lane_eco/views/hte_lane_tt.lib", fast = "$lane_eco/views/hte_lane_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -29,10 +29,11 @@ step() {
 step signoff-lane signoff run signoff/hte_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_hte_lane
 step signoff-top signoff run signoff/hte.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_hte
 
-# release 1.1: the patched copy's function at the top, and its reset from unknown state
+# the ECOs: the patched copy's function at both levels, and its reset from unknown state
 step eco-sources make eco-sources
+step signoff-lane-eco signoff run signoff/hte_lane_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_hte_lane_eco
 step signoff-eco signoff run signoff/hte_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_hte_eco
-step xcheck-eco env SOURCE_DIR=build/eco/src scripts/xcheck/run_xcheck.sh hte
+step xcheck-eco env SOURCE_DIR=build/eco/src scripts/xcheck/run_xcheck.sh hte_lane hte
 
 # reset from unknown state, with its bad-input test
 step xcheck scripts/xcheck/run_xcheck.sh hte_lane hte
@@ -70,6 +71,7 @@ step compare-digests-bad tests/compare_digests_bad.sh
 # early sign-off of both levels and of the patched top
 step early make early-ci
 step early-eco make early-eco-ci
+step early-lane-eco make early-lane-eco-ci
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

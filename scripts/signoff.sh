@@ -7,10 +7,11 @@
 # failed. Named steps run alone, in the order below. The layouts must be built first (make signoff).
 # SIGNOFF_LANE_FLAGS and SIGNOFF_TOP_FLAGS add options to each level's sign-off run, such as --release
 # for the release bars or --record to renew runs/signoff.csv; SIGNOFF_CORES sets the cores of each run.
-# SIGNOFF_RELEASE=1.1 signs off release 1.1 instead of 1.0: the lane as before, the ECO'd top
-# (signoff/hte_eco.toml, build/hte_eco) with the top's flags, every own check on the ECO's data and patched
-# sources, and last the release-1.0-digest step, which compares release 1.0's layouts and lane views with
-# runs/handoff_manifest.txt. The layouts must be built first (make eco-final).
+# SIGNOFF_RELEASE=1.2 signs off release 1.2 instead of 1.0: the ECO'd lane (signoff/hte_lane_eco.toml,
+# build/hte_lane_eco) with the lane's flags, the ECO'd top (signoff/hte_eco.toml, build/hte_eco) with the
+# top's flags, every own check on the ECOs' data and patched sources, and last the release-1.0-digest step,
+# which compares release 1.0's layouts and lane views with runs/handoff_manifest.txt. The layouts must be
+# built first (make eco-final).
 set -u
 cd "$(dirname "$0")/.."
 
@@ -45,9 +46,9 @@ release=${SIGNOFF_RELEASE:-1.0}
 
 case $release in
   1.0) ;;
-  1.1) echo "sign-off of release 1.1: the lane of release 1.0 and the ECO'd top of build/hte_eco" ;;
+  1.2) echo "sign-off of release 1.2: the ECO'd lane of build/hte_lane_eco and the ECO'd top of build/hte_eco" ;;
   *)
-    echo "unknown release $release, give SIGNOFF_RELEASE=1.0 or 1.1"
+    echo "unknown release $release, give SIGNOFF_RELEASE=1.0 or 1.2"
     exit 1
     ;;
 esac
@@ -88,10 +89,10 @@ if [ "$release" = 1.0 ]; then
   step floorplan-top scripts/check_strip/run_check_strip.sh final
 fi
 
-# Release 1.1
-if [ "$release" = 1.1 ]; then
-  # sign off the lane, then the ECO'd top, one whole run at a time
-  step signoff-lane signoff run signoff/hte_lane.toml --out build/signoff/hte_lane "${cores[@]}" ${lane_flags[@]+"${lane_flags[@]}"}
+# Release 1.2
+if [ "$release" = 1.2 ]; then
+  # sign off the ECO'd lane, then the ECO'd top, one whole run at a time
+  step signoff-lane signoff run signoff/hte_lane_eco.toml --out build/signoff/hte_lane_eco "${cores[@]}" ${lane_flags[@]+"${lane_flags[@]}"}
   step signoff-top signoff run signoff/hte_eco.toml --out build/signoff/hte_eco "${cores[@]}" ${top_flags[@]+"${top_flags[@]}"}
 
   # time both levels flat, the ECO'd top with its lanes
@@ -105,14 +106,14 @@ if [ "$release" = 1.1 ]; then
   step power-ratio scripts/power_ratio/run_power_ratio.sh eco
   step ir-drop scripts/ir_drop/run_ir_drop.sh eco
 
-  # SLVT share of the ECO'd top and the lane
+  # SLVT share of both ECO'd levels
   step vt-share scripts/vt_share/run_vt_share.sh eco
 
-  # scan shift through the lane and the ECO'd top, with the top's own chain report
-  step scan-shift-lane env CHECK_DIR=build/checks/scan_shift_hte_lane_eco SHIFT_NETLIST=build/hte_lane/6_final.v \
-    scripts/scan_shift/run_scan_shift.sh hte_lane
+  # scan shift through both ECO'd levels, each with its own chain report
+  step scan-shift-lane env CHECK_DIR=build/checks/scan_shift_hte_lane_eco SHIFT_NETLIST=build/hte_lane_eco/7_final.v \
+    SHIFT_CHAINS=build/hte_lane_eco/scan_chains.txt scripts/scan_shift/run_scan_shift.sh hte_lane
   step scan-shift-top env CHECK_DIR=build/checks/scan_shift_hte_eco SHIFT_NETLIST=build/hte_eco/7_final.v \
-    SHIFT_CHAINS=build/hte_eco/scan_chains.txt SHIFT_LANE_NETLIST=build/hte_lane/6_final.v \
+    SHIFT_CHAINS=build/hte_eco/scan_chains.txt SHIFT_LANE_NETLIST=build/hte_lane_eco/7_final.v \
     scripts/scan_shift/run_scan_shift.sh hte
 
   # reset from unknown state, on the patched sources
@@ -120,7 +121,7 @@ if [ "$release" = 1.1 ]; then
 
   # request and result ports of the ECO'd top on their lane pins
   step abutted-ports python3 scripts/abutted_ports/abutted_ports.py build/hte_eco/7_final.def \
-    build/hte_lane/views/hte_lane.lef build/hte_lane/6_final.v
+    build/hte_lane_eco/views/hte_lane.lef build/hte_lane_eco/7_final.v
 
   # the strip's floorplan on the ECO'd top
   step floorplan-top scripts/check_strip/run_check_strip.sh eco

@@ -1,17 +1,20 @@
 #!/usr/bin/env bash
-# IR drop of release 1.1 on damaged inputs
+# IR drop of release 1.2 on damaged inputs
 #
 # Usage: tests/ir_drop_eco_bad.sh
-# Needs the virus power that scripts/power_ratio/run_power_ratio.sh eco leaves in its build folder.
+# Needs both ECO'd levels' databases and the ECO'd lane's views, and the virus power that
+# scripts/power_ratio/run_power_ratio.sh eco leaves in its build folder.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 export PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 database=build/hte_eco/7_final.odb
+lane_database=build/hte_lane_eco/7_final.odb
 work=build/own_checks/ir_drop_bad_eco
 failed=0
 mkdir -p "$work"
-for input in "$database" build/own_checks/power_ratio_eco/virus_instances.tsv; do
+for input in "$database" "$lane_database" build/hte_lane_eco/views/hte_lane.lef build/hte_lane_eco/views/hte_lane_tt.lib \
+  build/own_checks/power_ratio_eco/virus_instances.tsv; do
   if [ ! -r "$input" ]; then
     echo "FAIL cannot read $input"
     exit 1
@@ -49,10 +52,14 @@ if [ $status -ne 0 ] || [ ! -r "$work/open_lane.odb" ]; then
 else
   expect_failure open_lane "u_lane3 VDD M6 pins: 0 of [0-9]+ shapes reached by 0 vias, not joined by the top's grid" \
     IR_TOP_DATABASE=$work/open_lane.odb
+  if ! grep -q "^analyzing hte_lane, $lane_database " "$work/open_lane.log"; then
+    echo "  FAIL the eco stage did not analyze the ECO'd lane's database (log $work/open_lane.log)"
+    failed=1
+  fi
 fi
 rm -f "$work/open_lane.odb"
 
-echo "case missing_power: no virus power of release 1.1"
+echo "case missing_power: no virus power of release 1.2"
 mkdir -p "$work/no_power"
 expect_failure missing_power "cannot read $work/no_power/virus_instances.tsv" IR_POWER_DIR=$work/no_power
 

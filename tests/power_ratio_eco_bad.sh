@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
-# Power ratio of release 1.1 on damaged sources
+# Power ratio of release 1.2 on damaged sources
 #
 # Usage: tests/power_ratio_eco_bad.sh
-# Each case takes a copy of the patched sources (build/eco/src) with one file removed. The netlists and
-# parasitics of the eco stage must exist, because the check reads them before the sources.
+# Each case takes a copy of the patched sources (build/eco/src) with one file removed. The netlists of the
+# eco stage, which the sign-off runs of both ECO'd levels write, must exist, because the check reads them
+# before the sources.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -11,7 +12,7 @@ sources=build/eco/src
 work=build/own_checks/power_ratio_bad_eco
 failed=0
 mkdir -p "$work"
-for input in build/signoff/hte_eco/layout/final.v build/signoff/hte_lane/layout/final.v "$sources/rtl/hte_pkg.sv" \
+for input in build/signoff/hte_eco/layout/final.v build/signoff/hte_lane_eco/layout/final.v "$sources/rtl/hte_pkg.sv" \
   "$sources/tb/hte_tb.sv"; do
   if [ ! -r "$input" ]; then
     echo "FAIL cannot read $input"

@@ -2,8 +2,8 @@
 # Reset check of the patched sources on damaged copies
 #
 # Usage: tests/xcheck_eco_bad.sh
-# Each case damages a copy of the patched sources of release 1.1 (build/eco/src) and runs the check on it
-# through SOURCE_DIR.
+# Each case damages a copy of the patched sources of release 1.2 (build/eco/src), which carry the ECOs of
+# both levels, and runs the check on it through SOURCE_DIR.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -47,13 +47,14 @@ expect_failure() {
   fi
 }
 
-echo "case as_built: the patched sources as they are, which must read back their own ID"
+echo "case as_built: both levels of the patched sources as they are, the top reading back its own ID"
 mkdir -p "$work"
 id=$(sed -n "s/.*ID_VALUE = 32'h\([0-9a-fA-F_]*\);.*/\1/p" "$sources/rtl/top/hte_regs.sv" | tr -d _)
 log=$work/as_built.log
-SOURCE_DIR=$sources CHECK_DIR=$work/as_built scripts/xcheck/run_xcheck.sh hte > "$log" 2>&1
+SOURCE_DIR=$sources CHECK_DIR=$work/as_built scripts/xcheck/run_xcheck.sh hte_lane hte > "$log" 2>&1
 status=$?
-if [ $status -eq 0 ] && [ -n "$id" ] && grep -q "^sources: .* from $sources/rtl$" "$log" && grep -q -i "ID reads 0x$id" "$log"; then
+if [ $status -eq 0 ] && [ -n "$id" ] && grep -q "^sources: .* from $sources/rtl$" "$log" && grep -q -i "ID reads 0x$id" "$log" &&
+  grep -q '^XCHECK PASS hte_lane hte$' "$log"; then
   grep -E '^sources: |ID reads|^XCHECK' "$log" | sed 's/^/  /'
   echo "  ok, exit $status"
 else
@@ -71,6 +72,13 @@ fi
 echo "case lane_valid: lookup valid of the lane without reset, in the patched copy"
 if damage lane_valid rtl/lane/hte_lane.sv "      s0_valid <= 1'b0;"; then
   expect_failure lane_valid hte_lane "res_valid is unknown"
+else
+  failed=1
+fi
+
+echo "case lane_eco_pending: the pending report of the patched glean queue without reset"
+if damage lane_eco_pending rtl/lane/hte_lane_glean_queue.sv "      report_pending <= 1'b0;"; then
+  expect_failure lane_eco_pending hte_lane "gl_valid is unknown"
 else
   failed=1
 fi

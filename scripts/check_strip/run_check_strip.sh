@@ -4,7 +4,7 @@
 # Usage: scripts/check_strip/run_check_strip.sh [place|final|eco]
 # The final stage reads both levels' routed DEFs. The placed stage reads the top's placed DEF and the lane's
 # routed DEF, or its placed one before the lane is routed. The eco stage reads the ECO'd top
-# (build/hte_eco/7_final.def) with the lane's routed DEF, judges it as a routed top and writes to
+# (build/hte_eco/7_final.def) with the ECO'd lane's DEF, judges it as a routed top and writes to
 # build/own_checks/check_strip_eco. By default the final stage is taken once both routed DEFs exist.
 # CHECK_DESIGN, CHECK_LANE_DESIGN, CHECK_LANE_LEF and CHECK_SETTINGS replace the inputs, and CHECK_DIR the
 # build folder.
@@ -34,7 +34,8 @@ case $stage in
     ;;
   eco)
     top=build/hte_eco/7_final.def
-    lane=build/hte_lane/6_final.def
+    lane=build/hte_lane_eco/7_final.def
+    lane_lef=build/hte_lane_eco/views/hte_lane.lef
     judged=final
     ;;
   place)
@@ -47,7 +48,7 @@ esac
 export CHECK_STAGE=$judged
 export CHECK_DESIGN=${CHECK_DESIGN:-$top}
 export CHECK_LANE_DESIGN=${CHECK_LANE_DESIGN:-$lane}
-export CHECK_LANE_LEF=${CHECK_LANE_LEF:-build/hte_lane/views/hte_lane.lef}
+export CHECK_LANE_LEF=${CHECK_LANE_LEF:-${lane_lef:-build/hte_lane/views/hte_lane.lef}}
 export CHECK_SETTINGS=${CHECK_SETTINGS:-flow/hte/settings.tcl}
 for input in "$CHECK_DESIGN" "$CHECK_LANE_DESIGN" "$CHECK_LANE_LEF" "$CHECK_SETTINGS"; do
   [ -r "$input" ] || fail "cannot read $input"

@@ -4,8 +4,9 @@
 # Usage: scripts/flat_timing/run_flat_timing.sh [place|final|eco]
 # The placed stage times both levels' placed netlists with placement estimates and ideal clocks, the final
 # stage the final netlists and extracted parasitics that both levels' whole sign-off runs leave, with
-# propagated clocks. The eco stage is the final stage of release 1.1, with the ECO'd top's sign-off run
-# (build/signoff/hte_eco) in place of the top's, and its results go to build/own_checks/flat_timing_eco. By
+# propagated clocks. The eco stage is the final stage of release 1.2, with the ECO'd levels' sign-off runs
+# (build/signoff/hte_lane_eco, build/signoff/hte_eco) in place of theirs, and its results go to
+# build/own_checks/flat_timing_eco. By
 # default the final stage is taken once both routed netlists exist. FLAT_SDC_FUNC and FLAT_SDC_SHIFT replace
 # a mode's constraints, FLAT_TOP_RUN and FLAT_LANE_RUN the sign-off runs' folders, and CHECK_DIR the build
 # folder.
@@ -57,7 +58,7 @@ case $stage in
   final|eco)
     # Take the netlist that the sign-off run wrote beside its parasitics, so that both come from one layout.
     top_run=${FLAT_TOP_RUN:-build/signoff/$([ "$stage" = eco ] && echo hte_eco || echo hte)}
-    lane_run=${FLAT_LANE_RUN:-build/signoff/hte_lane}
+    lane_run=${FLAT_LANE_RUN:-build/signoff/$([ "$stage" = eco ] && echo hte_lane_eco || echo hte_lane)}
     export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-$top_run/layout/final.v} FLAT_LANE_NETLIST=${FLAT_LANE_NETLIST:-$lane_run/layout/final.v}
     export FLAT_CLOCKS=propagated
     top_parasitics=${FLAT_TOP_PARASITICS:-$top_run/parasitics}

@@ -12,10 +12,11 @@ RECORD ?= 0
 # at again, as tests/handoff_bad.sh does with its damaged copies.
 HANDOFF_AFTER ?= lane-final lane-abstract top-final
 
-# Release 1.1: the ECO'd top with release 1.0's lane
-HANDOFF_ECO_DIR ?= build/handoff_1.1
+# Release 1.2: the ECO'd lane and the ECO'd top
+HANDOFF_ECO_DIR ?= build/handoff_1.2
+HANDOFF_ECO_LANE ?= build/hte_lane_eco
 HANDOFF_ECO_TOP ?= build/hte_eco
-HANDOFF_ECO_AFTER ?= lane-final lane-abstract eco-final
+HANDOFF_ECO_AFTER ?= eco-lane-abstract eco-final
 
 .PHONY: handoff handoff-eco handoff-bad
 
@@ -24,8 +25,8 @@ handoff: $(HANDOFF_AFTER)
 	  HANDOFF_LANE=$(HANDOFF_LANE) HANDOFF_TOP=$(HANDOFF_TOP) RECORD=$(RECORD) scripts/handoff/run_handoff.sh
 
 handoff-eco: $(HANDOFF_ECO_AFTER)
-	HANDOFF_RELEASE=1.1 HANDOFF_DIR=$(HANDOFF_ECO_DIR) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_LEVELS="$(HANDOFF_LEVELS)" \
-	  HANDOFF_LANE=$(HANDOFF_LANE) HANDOFF_TOP=$(HANDOFF_ECO_TOP) RECORD=$(RECORD) scripts/handoff/run_handoff.sh
+	HANDOFF_RELEASE=1.2 HANDOFF_DIR=$(HANDOFF_ECO_DIR) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_LEVELS="$(HANDOFF_LEVELS)" \
+	  HANDOFF_LANE=$(HANDOFF_ECO_LANE) HANDOFF_TOP=$(HANDOFF_ECO_TOP) RECORD=$(RECORD) scripts/handoff/run_handoff.sh
 
 handoff-bad:
 	tests/handoff_bad.sh

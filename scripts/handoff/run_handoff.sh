@@ -5,10 +5,10 @@
 # HANDOFF_DIR names the output folder, HANDOFF_LEVELS the levels, HANDOFF_LANE and HANDOFF_TOP their build
 # folders, and HANDOFF_SIGNOFF the folder of the whole sign-off runs. RECORD=1 copies a complete manifest to
 # runs/handoff_manifest.txt.
-# HANDOFF_RELEASE=1.1 hands off release 1.1 into build/handoff_1.1: the ECO'd top from build/hte_eco
-# (7_final.*, its own scan_chains.txt) with the parasitics of its sign-off run (hte_eco), and the lane as
-# released in 1.0. The lane's layout and views must then match the digests of runs/handoff_manifest.txt, and
-# RECORD=1 copies the manifest to runs/handoff_manifest_1.1.txt.
+# HANDOFF_RELEASE=1.2 hands off release 1.2 into build/handoff_1.2: the ECO'd lane from build/hte_lane_eco
+# and the ECO'd top from build/hte_eco (7_final.*, each with its own scan_chains.txt), with the parasitics of
+# their sign-off runs (hte_lane_eco, hte_eco). The lane's netlist and DEF must then hold the new registers of
+# eco/lane_registers.txt, and RECORD=1 copies the manifest to runs/handoff_manifest_1.2.txt.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
@@ -16,30 +16,35 @@ export PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 export PYTHONDONTWRITEBYTECODE=1
 
 release=${HANDOFF_RELEASE:-1.0}
-released=runs/handoff_manifest.txt
 case $release in
   1.0)
     out_default=build/handoff
+    lane_default=build/hte_lane
+    lane_stem=6_final
+    lane_run=hte_lane
     top_default=build/hte
     top_stem=6_final
     top_run=hte
-    record_file=$released
+    record_file=runs/handoff_manifest.txt
     ;;
-  1.1)
-    out_default=build/handoff_1.1
+  1.2)
+    out_default=build/handoff_1.2
+    lane_default=build/hte_lane_eco
+    lane_stem=7_final
+    lane_run=hte_lane_eco
     top_default=build/hte_eco
     top_stem=7_final
     top_run=hte_eco
-    record_file=runs/handoff_manifest_1.1.txt
+    record_file=runs/handoff_manifest_1.2.txt
     ;;
   *)
-    echo "HANDOFF FAIL: unknown release '$release', give HANDOFF_RELEASE=1.0 or 1.1"
+    echo "HANDOFF FAIL: unknown release '$release', give HANDOFF_RELEASE=1.0 or 1.2"
     exit 1
     ;;
 esac
 out=${HANDOFF_DIR:-$out_default}
 levels=${HANDOFF_LEVELS:-hte_lane hte}
-lane_dir=${HANDOFF_LANE:-build/hte_lane}
+lane_dir=${HANDOFF_LANE:-$lane_default}
 top_dir=${HANDOFF_TOP:-$top_default}
 signoff=${HANDOFF_SIGNOFF:-build/signoff}
 record=${RECORD:-0}
@@ -59,8 +64,8 @@ mkdir -p "$out" "$work" || { echo "HANDOFF FAIL: cannot make $out"; exit 1; }
 : > "$work/failed.txt"
 : > "$work/notes.txt"
 echo "handoff: levels $levels into $out, sign-off runs from $signoff"
-if [ "$release" = 1.1 ]; then
-  echo "release 1.1: hte from $top_dir/$top_stem.* with the sign-off run $signoff/$top_run, hte_lane as released in 1.0" |
+if [ "$release" = 1.2 ]; then
+  echo "release 1.2: hte_lane from $lane_dir/$lane_stem.* with the sign-off run $signoff/$lane_run, hte from $top_dir/$top_stem.* with the sign-off run $signoff/$top_run" |
     tee -a "$work/notes.txt"
 fi
 
@@ -260,26 +265,37 @@ power_plan() {
   [ "${PIPESTATUS[0]}" -eq 0 ]
 }
 
-# Compare the lane with its release 1.0 hand-off
-# Release 1.1 changes the top alone, so the lane's layout and views must be release 1.0's, digest for digest.
-# The GDS is left out, because its header holds the time it was streamed, and so are the parasitics, which a
-# new sign-off run of the lane writes again.
-lane_as_released() {
-  local pairs=()
-  for file in hte_lane.def hte_lane.v hte_lane.lef; do
-    pairs+=("hte_lane/$file=$dest/$file")
-  done
-  for corner in $corners; do
-    pairs+=("hte_lane/hte_lane_$corner.lib=$dest/hte_lane_$corner.lib" "hte_lane/hte_lane_$corner.arrival=$dest/hte_lane_$corner.arrival")
-  done
-  python3 scripts/handoff/compare_digests.py "$released" "${pairs[@]}" | sed 's/^/  /'
-  [ "${PIPESTATUS[0]}" -eq 0 ]
+# Check that the lane is the ECO'd one
+# Release 1.2 changes the lane as well, so its delivered netlist and DEF must both hold every register that
+# the lane's ECO adds, none of which release 1.0's lane has.
+lane_is_eco() {
+  local registers=eco/lane_registers.txt
+  need "$registers" "$dest/hte_lane.v" "$dest/hte_lane.def" || return 1
+  local names=$(awk '$1 == "new" { sub(/\[.*/, "", $2); print $2 }' "$registers" | sort -u)
+  if [ -z "$names" ]; then
+    echo "  $registers lists no new register"
+    return 1
+  fi
+  local missing=0 name pattern
+  while read -r name; do
+    pattern=$(printf '%s' "$name" | sed 's/[.$]/\\&/g; s/\*/[^ ]*/g')
+    if ! grep -q -E "^ *[A-Za-z]\w* \\\\?$pattern[[\$ ]" "$dest/hte_lane.v"; then
+      echo "  $dest/hte_lane.v holds no register $name of the lane's ECO"
+      missing=1
+    fi
+    if ! grep -q -E "^ *- $pattern[[\$ ]" "$dest/hte_lane.def"; then
+      echo "  $dest/hte_lane.def holds no register $name of the lane's ECO"
+      missing=1
+    fi
+  done <<< "$names"
+  [ $missing -eq 0 ] || return 1
+  echo "  the netlist and DEF hold the new registers of the lane's ECO: $(paste -s -d ' ' <<< "$names")"
 }
 
 # Collect each level
 for level in $levels; do
   case $level in
-    hte_lane) build=$lane_dir; stem=6_final; run=hte_lane ;;
+    hte_lane) build=$lane_dir; stem=$lane_stem; run=$lane_run ;;
     hte) build=$top_dir; stem=$top_stem; run=$top_run ;;
     *) fail "unknown level $level"; continue ;;
   esac
@@ -298,8 +314,8 @@ for level in $levels; do
   item "pin list" pin_list
   item "scan report" scan_report
   item "supply pins and bumps" power_plan
-  if [ "$release" = 1.1 ] && [ "$level" = hte_lane ]; then
-    item "layout and views as in release 1.0" lane_as_released
+  if [ "$release" = 1.2 ] && [ "$level" = hte_lane ]; then
+    item "registers of the lane's ECO" lane_is_eco
   fi
 done
 

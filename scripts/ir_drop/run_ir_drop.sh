@@ -5,9 +5,9 @@
 # Each level's database is analyzed with the cell power of the flat virus run that
 # scripts/power_ratio/run_power_ratio.sh leaves in its build folder (IR_POWER_DIR). By default the routed
 # databases are taken once both exist, else the placed ones with their grids. The eco stage analyzes the
-# ECO'd top (build/hte_eco/7_final.odb) with the routed lane, at the virus power of the power ratio's eco
-# stage, and writes to build/own_checks/ir_drop_eco. The ECO left the top's grid and bumps as they were, so
-# the top's bump points serve both releases. IR_SOURCES replaces the top's bump points, IR_TOP_DATABASE the
+# ECO'd top (build/hte_eco/7_final.odb) with the ECO'd lane (build/hte_lane_eco/7_final.odb), at the virus
+# power of the power ratio's eco stage, and writes to build/own_checks/ir_drop_eco. The ECOs left the grids
+# and bumps as they were, so the top's bump points serve both releases. IR_SOURCES replaces the top's bump points, IR_TOP_DATABASE the
 # top's database and CHECK_DIR the build folder.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -49,10 +49,10 @@ case $stage in
     echo "note: the levels are not routed, so their placed databases are analyzed with their grids"
     ;;
   final) lane_database=build/hte_lane/6_final.odb; top_file=build/hte/6_final.odb ;;
-  eco) lane_database=build/hte_lane/6_final.odb; top_file=build/hte_eco/7_final.odb ;;
+  eco) lane_database=build/hte_lane_eco/7_final.odb; top_file=build/hte_eco/7_final.odb ;;
   *) fail "unknown stage $stage" ;;
 esac
-views=build/hte_lane/views
+views=$([ "$stage" = eco ] && echo build/hte_lane_eco/views || echo build/hte_lane/views)
 sources=${IR_SOURCES:-build/hte/power_sources.toml}
 top_database=${IR_TOP_DATABASE:-$top_file}
 need "$lane_database" "$top_database" "$views/hte_lane.lef" "$views/hte_lane_tt.lib" "$sources" \

@@ -4,8 +4,8 @@
 # Usage: scripts/power_ratio/run_power_ratio.sh [place|final|eco]
 # Both bench runs are simulated on the level netlists of the stage, the top's with the lane's in every lane
 # instance. The activity of a window of each run is dumped and the power is computed at TT from it. The eco
-# stage is the final stage of release 1.1: the ECO'd top's sign-off run (build/signoff/hte_eco) with the
-# lane's, simulated with the patched package and testbench of build/eco/src, and its results go to
+# stage is the final stage of release 1.2: the ECO'd levels' sign-off runs (build/signoff/hte_eco and
+# build/signoff/hte_lane_eco), simulated with the patched package and testbench of build/eco/src, and its results go to
 # build/own_checks/power_ratio_eco. SOURCE_DIR replaces the folder that holds rtl/ and tb/.
 # POWER_WINDOW_VIRUS and POWER_WINDOW_WORKLOAD ("BEGIN END" in ns) replace the windows that are found from
 # the runs' own progress lines, CHECK_DIR the build folder, and POWER_JUDGE_ONLY=1 judges the power files
@@ -48,7 +48,7 @@ if [ "${POWER_JUDGE_ONLY:-0}" != 1 ]; then
   case $stage in
     place) top_netlist=build/hte/5_place.v; lane_netlist=build/hte_lane/5_place.v ;;
     final) top_netlist=build/signoff/hte/layout/final.v; lane_netlist=build/signoff/hte_lane/layout/final.v ;;
-    eco) top_netlist=build/signoff/hte_eco/layout/final.v; lane_netlist=build/signoff/hte_lane/layout/final.v ;;
+    eco) top_netlist=build/signoff/hte_eco/layout/final.v; lane_netlist=build/signoff/hte_lane_eco/layout/final.v ;;
     *) fail "unknown stage $stage" ;;
   esac
   sources=${SOURCE_DIR:-$([ "$stage" = eco ] && echo build/eco/src)}
@@ -76,7 +76,7 @@ if [ "${POWER_JUDGE_ONLY:-0}" != 1 ]; then
     lane_spef=$work/hte_lane.spef
   else
     top_spef=${POWER_TOP_SPEF:-build/signoff/$([ "$stage" = eco ] && echo hte_eco || echo hte)/parasitics/TT.spef}
-    lane_spef=${POWER_LANE_SPEF:-build/signoff/hte_lane/parasitics/TT.spef}
+    lane_spef=${POWER_LANE_SPEF:-build/signoff/$([ "$stage" = eco ] && echo hte_lane_eco || echo hte_lane)/parasitics/TT.spef}
   fi
   need "$top_spef" "$lane_spef"
 

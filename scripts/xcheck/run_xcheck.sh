@@ -3,7 +3,7 @@
 #
 # Usage: scripts/xcheck/run_xcheck.sh [hte_lane] [hte]
 # SOURCE_DIR names the folder that holds rtl/ and tb/, the repository by default. With SOURCE_DIR set (as
-# build/eco/src for the patched sources of release 1.1) the results go to build/checks/xcheck_eco. RTL_DIR
+# build/eco/src for the patched sources of release 1.2) the results go to build/checks/xcheck_eco. RTL_DIR
 # selects another copy of rtl/ alone and CHECK_DIR the build folder.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)

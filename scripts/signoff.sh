@@ -114,7 +114,7 @@ if [ "$release" = 1.2 ]; then
     SHIFT_CHAINS=build/hte_lane_eco/scan_chains.txt scripts/scan_shift/run_scan_shift.sh hte_lane
   step scan-shift-top env CHECK_DIR=build/checks/scan_shift_hte_eco SHIFT_NETLIST=build/hte_eco/7_final.v \
     SHIFT_CHAINS=build/hte_eco/scan_chains.txt SHIFT_LANE_NETLIST=build/hte_lane_eco/7_final.v \
-    scripts/scan_shift/run_scan_shift.sh hte
+    SHIFT_LANE_CHAINS=build/hte_lane_eco/scan_chains.txt scripts/scan_shift/run_scan_shift.sh hte
 
   # reset from unknown state, on the patched sources
   step xcheck env SOURCE_DIR=build/eco/src scripts/xcheck/run_xcheck.sh hte_lane hte

@@ -835,7 +835,12 @@ Verification
 The self-checking testbench and its reference model are written from the
 *Host table engine interface*, apart from the RTL, and check what the ports
 show against the interface's rules. Each lane is tested where it stands in
-the top, with no bench of its own. Every run prints its progress, its figures
+the top, with no bench of its own. In every run, monitors at the pins hold
+the waits of release 1.2 to their bounds: at most 15 other offers on
+``sol_*`` while a key is in REQUEST, 45 other forward releases between a
+key's answer and its release (the install order is not seen at the pins),
+and 23 other retry drops ahead of a key at its limit (15 and the drop
+queue's 8). Every run prints its progress, its figures
 and a final pass or fail line, and has a watchdog. The runs' results stand in
 the sign-off records (``runs/signoff_runs.rst``), and their figures in
 ``runs/signoff.csv``.
@@ -850,11 +855,16 @@ the sign-off records (``runs/signoff_runs.rst``), and their figures in
      - sustained workload at 893 Mpps per lane with installs in idle slots,
        measuring the lookup rate and latency
    * - ``+test=virus``
-     - the power virus, and the share of idle slots that carried a write
+     - the power virus, and the share of idle slots that carried a write; in
+       release 1.2 also the virus with key pairs renewed every 67 lookups,
+       every answered key released behind at most 45 others
    * - ``+test=learn``
      - glean to release, replies meeting gleans and installs, two lanes
        gleaning one key, ``sol_ready`` toggling, IPv4 keys with nonzero
-       upper bits
+       upper bits; in release 1.2 also a full CAM under retry timeout 1 and
+       limit 15, and under the reset values with ``sol_ready`` one cycle in
+       100, every key in REQUEST offered behind at most 15 others, and
+       bursts of retry drops
    * - ``+test=limits``
      - full glean queue, CAM, drop queue, table and write FIFO, retry expiry
        and retry limit; in release 1.1 also every ``SCALE`` from 0 to 15 at
@@ -863,7 +873,9 @@ the sign-off records (``runs/signoff_runs.rst``), and their figures in
        the expiring tick and 17 unanswered keys against 16 entries
    * - ``+test=ecc``
      - single and double errors in lookups and read-modify-writes, lost
-       half-word giving GNQ
+       half-word giving GNQ; in release 1.2 also one bad word under streamed
+       installs and two bad words read by turns, each followed by a clean
+       glean released within 800 cycles
    * - ``+test=cpu``
      - registers (in release 1.1 the ``ID`` revision 0x02 and
        ``RETRY_TIMEOUT[19:16]``), CPU write and install to one word,

@@ -227,13 +227,46 @@ proc faster_master {master} {
   return ""
 }
 
+# Hold slack at FF of the worst path through a cell's output
+proc hold_through {name} {
+  set pins [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set paths [find_timing_paths -path_delay min -corner ff -through $pins -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [[lindex $paths 0] slack]
+}
+
+# Tell whether a path runs from a register to a register, from its pins listed from the endpoint back
+proc from_register {pins} {
+  foreach pin $pins {
+    set inst [$pin instance]
+    if {$inst eq "NULL" || [$inst liberty_cell] eq "NULL"} {
+      return 0
+    }
+    if {[regexp {^(DFF|SDF)} [[$inst liberty_cell] name]] && [$pin is_driver]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Only paths between registers take swaps, and a swap is kept only while every path through the cell keeps
+# 8 ps of hold at FF. The port paths are held to budgets on both sides: swaps on the reply key's input
+# paths left rpl_key[10] at -4.2 ps of hold in sign-off and rpl_key[17] at -8.2 ps in flat timing, where
+# this stage read 8 ps or more.
 proc swap_faster {target} {
+  global hold_floor
   set swapped 0
   for {set round 0} {$round < 8} {incr round} {
     set ends [find_timing_paths -path_delay max -corner ss -group_path_count 200 -endpoint_path_count 1 -slack_max $target]
     set round_swaps 0
     foreach end $ends {
-      foreach pin [[$end path] pins] {
+      set pins [[$end path] pins]
+      if {![from_register $pins]} {
+        continue
+      }
+      foreach pin $pins {
         set inst [$pin instance]
         if {$inst eq "NULL" || ![$pin is_driver]} {
           continue
@@ -250,8 +283,16 @@ proc swap_faster {target} {
         if {$faster eq ""} {
           continue
         }
-        replace_cell [get_cells [get_full_name $inst]] [get_lib_cells $faster]
-        puts "eco: [get_full_name $inst] from $master to $faster"
+        set name [get_full_name $inst]
+        if {[hold_through $name] < $hold_floor} {
+          continue
+        }
+        replace_cell [get_cells $name] [get_lib_cells $faster]
+        if {[hold_through $name] < $hold_floor} {
+          replace_cell [get_cells $name] [get_lib_cells $master]
+          continue
+        }
+        puts "eco: $name from $master to $faster"
         incr round_swaps
       }
     }
@@ -265,6 +306,7 @@ proc swap_faster {target} {
 
 extract_parasitics -for_timing -ext_model_file $rules
 use_mode func
+set hold_floor 8e-12
 set swapped [swap_faster 5]
 puts [format "eco: %d cells swapped to a faster threshold voltage, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
   $swapped [worst_slack -max -corner ss] [worst_slack -min -corner ff]]

@@ -12,12 +12,14 @@ engine specification*.
 The block is not signed off at the top as it stands. Read `Known limits and open items`_ before you take
 any figure below as final.
 
-Release 1.1 changes the retry timers of the pending-key CAM (*Host table engine interface*, Retry
-timing) by an ECO on the routed top of release 1.0 (top-eco-e). The ECO'd top (eco-trial-3) keeps the
-outline, the ports with their pins and pin order, the place of every cell that it did not replace, and
-the clock tree apart from the 87 new registers and their six clock leaves, which sign-off's frozen check
-confirms. The lane and its views are release 1.0's. The placement, pin and clock figures below are
-therefore top-eco-e's, and `Known limits and open items`_ gives those that the ECO moved.
+Release 1.2 changes the retry timers of the pending-key CAM (*Host table engine interface*, Retry
+timing) and bounds the waits at the lane's glean port and at three of the CAM's picks (Neighbour
+learning, Error correction, Latencies), by ECOs on the routed lane (lane-route-r) and top (top-eco-e)
+of release 1.0. The ECO'd lane (lane-eco-5) and top (top-eco12-4) keep the outline, the ports with their
+pins and pin order, the place of every cell that they did not replace, and the clock tree apart from the
+new registers and their clock leaves, which sign-off's frozen check confirms at both levels. The lane's
+LEF is release 1.0's, byte for byte. The placement, pin and clock figures below are therefore those of
+release 1.0, and `Known limits and open items`_ gives those that the ECOs moved.
 
 Placement
 ---------
@@ -246,14 +248,14 @@ keeps the table.
      - Clock
      - Flops of
      - Length
-   * - 0 to 8, 10 to 14
+   * - 0 to 7, 9 to 14
      - ``clk``
      - the top
      - 796 or 797
-   * - 9
+   * - 8
      - ``clk``
-     - the top, with the 87 registers of release 1.1 at its end
-     - 884 (797 in release 1.0)
+     - the top, with the 95 registers of release 1.2's ECO at its end
+     - 892 (797 in release 1.0)
    * - 15
      - ``pclk``
      - the top's APB slave
@@ -261,7 +263,7 @@ keeps the table.
    * - ``16 + 8N + k``
      - ``clk``
      - lane ``N``, its chain ``k``
-     - 885 or 886
+     - 885 or 886; chain 4, with the lane ECO's 2 registers, 888
 
 The lengths are those of the ECO'd top (``build/hte_eco/scan_chains.txt``, walked in its own database)
 and of lane-route-r, 68,817 flops in all. Some chains
@@ -418,11 +420,13 @@ or in the README.
        station 6 leaves reset, so the value never reaches a port
      - ``--only bench,mutants`` on ``2df71a9``
 
-For release 1.1, the ECO'd top (eco-trial-3) has passed sign-off's frozen, equiv, rtl, placement, lvs,
-drc and slack checks in ``--only`` runs, with the same two tool rows open. Its flat timing misses hold at
-FF by 0.6 ps on ``sol_ready`` into ``u_learn.u_cam.asked[3]``, so give ``sol_ready`` at least 1 ps more
-hold margin than the budget's 0 ps until this is closed. Its whole sign-off run and its hand-off views have
-not been made.
+For release 1.2, the ECO'd lane (lane-eco-5) has passed every check of its whole sign-off run but the
+record, which had no row yet. The ECO'd top (top-eco12-6) misses hold at FF by 0.3 ps at one endpoint
+inside the west block (``u_acks.g_lane[7].stage[0]`` into ``u_broadcast.done_q[7]``), with the same two
+tool rows open, and its whole run had not ended. Flat timing misses hold at FF by 2.8 ps on
+``rpl_key[29]`` into ``u_learn.reply_address[29]`` and by 0.4 ps on two ``rpl_vrf`` bits, so give the
+reply pins at least 3 ps more hold margin than the budget's 0 ps until this is closed. The setup of the
+reply key's paths is +0.7 ps at SS. The hand-off views of release 1.2 have not been collected.
 
 These limits hold by design. The SRAM has a typical view only, which timing derates by 10%, and its power
 is an estimate. A copy of the table holds 3,072 IPv4 hosts, the low end of the accepted range. The routed

@@ -1,32 +1,29 @@
 Host table engine release notes
 ===============================
 
-Release 1.1 (in work)
+Release 1.2 (in work)
 ---------------------
 
-Release 1.1 changes one thing: the retry timers of the pending-key CAM count ticks of a shared prescaler,
-one tick every 2^``SCALE`` cycles, with ``SCALE`` in the new field ``RETRY_TIMEOUT[19:16]`` (reset 0). A
-wait can reach 65,535 x 2^15 cycles, about 2.1 s, where release 1.0 stopped at 65.5 us, well short of the
-CPU's round trip of milliseconds. At ``SCALE`` 0 the block behaves as release 1.0, cycle for cycle. The
-``ID`` register reads 0x4854_4502. No port, lane or other register changes (*Host table engine
-interface*, Retry timing).
+Release 1.2 carries two changes, both as ECOs on the routed layouts of release 1.0.
 
-The change is an ECO on the routed top of release 1.0. Release 1.0's RTL, bench, constraints and scripts
-are unchanged, and the RTL and bench changes are the patches in ``eco/``, which ``make`` applies to a copy.
-The ECO stage reuses every released net whose function it can prove equal to a net of the new logic,
-adds 1,459 cells (87 of them registers) in the west block with every released cell locked, removes 573,
-gives the new registers six clock leaves of their own and joins them to scan chain 9 (now 884 flops,
-inversion parity 0), and repairs and routes the new cells alone. The lanes are not touched. Its layout
-of record is eco-trial-3 (``runs/eco_retry.rst``).
+- The retry timers of the pending-key CAM count ticks of a shared prescaler, one tick every
+  2^``SCALE`` cycles, with ``SCALE`` in the field ``RETRY_TIMEOUT[19:16]`` (reset 0). A wait can reach
+  65,535 x 2^15 cycles, about 2.1 s. At ``SCALE`` 0 the block behaves as release 1.0, cycle for cycle.
+  The ``ID`` register reads 0x4854_4502. This change was release 1.1, which was not released.
+- Every wait that a fixed-priority pick could make last as long as other traffic is bounded: a lane's
+  ECC reports take at most every second load of its glean port while a glean is queued, an entry in
+  REQUEST is offered behind at most 15 other keys, an entry in INSTALL is installed behind at most 15
+  others, a drop at the retry limit goes behind at most 15 others, and a forward release is loaded
+  within 54 cycles of its last ``wr_done`` (*Host table engine interface*, Latencies).
 
-Release 1.1 is not released. On eco-trial-3, ``--only`` sign-off runs passed frozen, equiv, rtl,
-structure, crossings, placement, grid, macros, corners, slack (setup +0.6 ps at SS, hold +1.5 ps at FF),
-lvs and drc, and failed only the two tool rows. The bench, coverage and mutants pass on the patched RTL
-(30 of 30, 18 of 20 control). The own checks pass but flat timing, which misses hold at FF by 0.6 ps: IR drop 1.23% (VDD) and 1.31%
-(VSS) over both levels at 1.25 times the virus power, power ratio 1.225, clock groups within 14.8 ps.
-The ECO'd top's power, IR and gatesim checks, its whole run and a release run from a clean checkout have
-not been made, so the hand-off of release 1.1 (``make handoff-eco``) is not complete. What stays open is
-listed in ``signoff/pending`` and in the README.
+No port, register or timing budget changes. Release 1.0's RTL, bench, constraints and scripts are
+unchanged, and the RTL and bench changes are the patches in ``eco/``, which ``make`` applies to a copy.
+The lane's ECO adds 53 cone cells and 2 registers and removes 48 cells (lane-eco-5). The top's ECO adds
+7,054 cells with 95 registers, all in the west block, and removes 4,697 (top-eco12-4), because the turn
+changes the select of three 140-bit key multiplexers. The lanes' LEF is release 1.0's, byte for byte
+(``runs/eco_bounds.rst``).
+
+Release 1.2 is not released, and its status is the README's.
 
 Release 1.0
 -----------

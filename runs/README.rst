@@ -350,7 +350,12 @@ Records
 - ``eco_retry.rst``: the ECO of release 1.1 on the released top, eco-trial-1 to 5: whole cones that did
   not route, nets matched by random patterns that sign-off's equivalence refuted, matches proved, and
   three clock leaf attachments against flat hold at FF.
+- ``eco_bounds.rst``: the ECOs of release 1.2 on both released levels, lane-eco-1 to 5 and top-eco12-1 to
+  6: the glean port's select that did not route, the permission from the pick and from registers, the
+  faster-threshold swaps, the gated clock leaf, the placer's spread of the top's new cells, global routing
+  ahead of the detailed router, and the swaps kept off the port paths.
 - ``signoff_runs.rst``: the whole sign-off runs of lane-route-o and top-route-k with the ``--only`` runs of
   top-eco-b and the own checks, the release attempt at ``904d709``, and the earlier runs.
-- ``layout.png``, ``layout_west.png``: the routed top of top-route-k and its west end; ``ir_final_*.png``:
+- ``layout.png``, ``layout_west.png``: the routed top of release 1.2 (top-eco12-6) and its west end;
+  ``hte_lane_eco.png``: the ECO'd lane lane-eco-5; ``ir_final_*.png``:
   the drop maps of ``scripts/ir_drop final`` on top-route-k and lane-route-o.

@@ -1,11 +1,90 @@
 Sign-off runs
 =============
 
-The current runs are the release runs of commit ``090f85f`` (lane-route-r and top-eco-e), below. The
+The runs of release 1.2 come first. The current runs of release 1.0 are the release runs of commit
+``090f85f`` (lane-route-r and top-eco-e), below. The
 top's figures in ``signoff.csv`` come from two runs on top-eco-e with ``--record --only``: bench, size,
 placement, slack and power before the release, and the routing check's wire length after it. The rest
 of its row (the constraint audits' counts) is top-eco-b's, which the release run reproduced. The earlier
 runs below are kept for their record.
+
+Release 1.2 in work, 2026-12-25
+-------------------------------
+
+``make top-final lane-abstract`` on a new machine rebuilt release 1.0 from commit ``740d45a``, and
+``make eco-final`` then built the ECO'd lane and top (``eco_bounds.rst``). The release-1.0-digest step of
+``scripts/signoff.sh`` found the DEF and netlists of both levels and the lane's LEF and Liberty views of
+release 1.0 as in ``handoff_manifest.txt`` (8 files).
+
+The ECO'd lane lane-eco-5 had a whole run (``signoff run signoff/hte_lane_eco.toml -j 4``, 11:24 to
+12:29 UTC, beside the top's runs)::
+
+  PASS  frozen       7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  bench        15 of 15 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  ERROR record       0 of 1 items passed
+        error run: runs/signoff.csv has no row for hte_lane_eco: run once with --record, and commit it
+  SIGNOFF FAIL hte_lane_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Every check but the record passed: setup +10.7 ps at SS and hold +1.9 ps at FF, lines and branches 100%,
+mutants 30 of 30 and 20 of 20, IR drop 0.238% (VDD) and 0.272% (VSS) at the virus power of 32.71 mW,
+the frozen start (lane-route-r) kept. A second whole run with ``--record``, to write the lane's row, started at 12:54 UTC.
+
+The ECO'd top top-eco12-6 had a whole run from 12:13 UTC (``signoff run signoff/hte_eco.toml -j 10``),
+beside the lane's runs and CI. By this landing it had reported::
+
+  PASS  design       14 of 14 items passed, 224 s
+  PASS  placement    4 of 4 items passed, 315 s
+  PASS  equiv        6 of 6 items passed, 322 s
+  PASS  bench        16 of 16 items passed, 346 s
+  PASS  coverage     3 of 3 items passed, 474 s
+  PASS  rtl          7 of 7 items passed, 642 s
+  PASS  frozen       7 of 7 items passed, 811 s
+  PASS  gatesim      24 of 24 items passed, 916 s
+  PASS  lvs          7 of 7 items passed, 1281 s
+  PASS  mutants      2 of 2 items passed, 1563 s
+  PASS  crossings    6 of 6 items passed, 2115 s
+  PASS  grid         7 of 7 items passed, 2440 s
+  PASS  macros       7 of 7 items passed, 2876 s
+  PASS  power        4 of 4 items passed, 3104 s
+  PASS  drc          3 of 3 items passed, 3263 s
+  OPEN  parasitics   0 of 3 items passed, 3429 s
+  OPEN  electrical   12 of 13 items passed, 3429 s
+  FAIL  slack        34 of 36 items passed, 3430 s
+        fail hold/func/FF: -0.000337 ns (at least 0), u_acks.g_lane[7].stage[0]$_DFF_P_/QN to u_broadcast.done_q[7]$_DFF_P_/D; 1 of 27507 endpoints miss, by 0.000337 ns in all
+        fail hold/shift/FF: -0.000337 ns (at least 0), u_acks.g_lane[7].stage[0]$_DFF_P_/QN to u_broadcast.done_q[7]$_DFF_P_/D; 1 of 27507 endpoints miss, by 0.000337 ns in all
+  PASS  corners      11 of 11 items passed, 3430 s
+
+with lock, size and structure passing too. The worst slacks in its timing tables are setup +0.7 ps at SS
+in func (``rpl_key[4]`` into ``u_learn.reply_address[4]``) and +148.9 ps in shift, and hold -0.3 ps at FF
+and +16.0 ps at SS. Coverage is 99.7% of lines and 98.8% of branches, and mutants 28 of 30 and 18 of 20
+in control logic (survivors 12, 29, 98 and 103: a clock gate's ``scan_en``, lane 7's write FIFO tail
+compare, entry 15's scale capture and station 6's ``ready_out`` reset). Electrical and parasitics are
+open on the tool rows alone. Routing, clocks, the constraint audits, IR, levels, goals and record had not
+reported at this landing.
+
+Own checks on lane-eco-5 and top-eco12-6 (``SIGNOFF_RELEASE=1.2 scripts/signoff.sh`` with named steps):
+power ratio 1.220 (virus 128.477 mW, workload 105.296 mW of standard-cell power at TT), IR drop 1.226%
+(VDD: lane 0.357%, top 0.869%) and 1.313% (VSS: 0.427%, 0.886%) at 1.25 times the virus power, clock
+groups 197 pairs within 21.8 ps at SS, scan shift through 8 lane chains and 80 top chains, the reset check
+on the patched RTL, the abutted-port check, the strip check (13 of 13) and the SLVT share (4.9%) pass.
+Flat timing fails::
+
+  func hold at FF: WNS -2.8 ps, TNS -3.9 ps, worst lane crossing 2.2 ps, MISSED
+        -2.8 ps  rpl_key[29] -> u_learn.reply_address[29]$_DFF_P_/D
+        -0.4 ps  rpl_vrf[0] -> u_learn.reply_vrf[0]$_DFF_P_/D
+        -0.3 ps  rpl_vrf[9] -> u_learn.reply_vrf[9]$_DFF_P_/D
+        -0.3 ps  u_acks.g_lane[7].stage[0]$_DFF_P_/QN -> u_broadcast.done_q[7]$_DFF_P_/D
+  FLAT TIMING FAIL eco: WNS ps func setup SS 7.7, func hold SS 11.9, func hold FF -2.8, shift setup SS 161.0, shift hold SS 11.9, shift hold FF -2.8
+
+``make ci`` passed 22 of 22 on a clean clone of ``8da7702`` through ``.ci/run`` with an empty ``HOME``, in
+44 minutes beside these runs.
 
 Release 1.1 in work, 2026-12-24
 -------------------------------

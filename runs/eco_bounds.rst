@@ -1,0 +1,163 @@
+ECO of the bounded waits
+========================
+
+Release 1.2 bounds four waits that could last as long as other traffic did (*Host table engine
+interface*, Neighbour learning and Error correction): the lane's glean port lets a queued glean go
+between ECC reports, and the top's solicitation offer, install unit and retry drop take their candidates
+in turn. Both changes are ECOs on the routed layouts of release 1.0, lane-route-r and top-eco-e, which
+``make`` rebuilt on 2026-12-25 from commit ``740d45a``. The top's ECO also carries release 1.1's retry
+timer, so one ECO stage takes the top from release 1.0 to 1.2. Every run below was made with ``make
+eco-final`` at seven threads; timing is the flow's own on extracted wires, setup at SS and hold at FF in
+the functional mode, and the last column gives sign-off's ``--only`` figures where a run had one.
+
+The lane
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 10 16 12 16
+
+   * - Run
+     - Change to the glean port
+     - Cone cells
+     - Setup, hold (ps)
+     - DRC
+     - Sign-off
+   * - lane-eco-1
+     - the load's select gives a queued glean the load after a report
+     - 610
+     - not reached
+     - 69,104
+     - routing stopped
+   * - lane-eco-2
+     - a permission register ``report_held``, found from the queue's pick
+     - 56
+     - -49.8, +7.4
+     - 0
+     - not run
+   * - lane-eco-3
+     - the permission found from registers alone
+     - 56
+     - -0.9, +6.8
+     - 0
+     - not run
+   * - lane-eco-4
+     - as lane-eco-3, with 20 cells swapped to a faster threshold voltage
+     - 56
+     - +8.4, +6.8
+     - 0
+     - +10.9, +1.4
+   * - lane-eco-5
+     - as lane-eco-4, and the permission returns when the port stands empty
+     - 53
+     - +5.5, +6.7
+     - 0
+     - +10.7, +1.9
+
+The first mend changed which source the port loads, which feeds all 148 bits of ``gl_*``: the ECO
+copied the ``gl_key`` multiplexers, 610 cells, into the south edge of the lane, and the router stopped
+with 69,104 violations, 18,781 of them shorts on M6 around x = 86 to 114 um, y = 12 to 14 um. Acting
+through the permission register instead leaves the multiplexers as they are. Found from the queue's pick
+(lane-eco-2), the permission loaded the lane's longest path, from ``purge_key[107]`` through
+``pick_valid`` into ``u_glean.next_start[1]``, at -49.8 ps. Found from registers (lane-eco-3), the new
+logic met timing, but a released path of the SEC-DED correction, ``s2_word[158]`` into ``s3_data[194]``,
+lost 17.5 ps against release 1.0 (from +16.6 to -0.9 ps), because routing the changed nets moved the
+wires around it (``net8332`` from 26.6 to 28.9 fF). The route stage now swaps the cells of paths under
+5 ps to a faster threshold voltage of the same footprint, which keeps every place and wire. The review of
+release 1.2 (*Host table engine design review*, rows 53 to 56) then found that withdrawn gleans could
+hold a report back; lane-eco-5 lets the report go once the port has stood empty. A version that also
+read the glean being pushed and the purge compare copied 339 cells of the subnet and purge compares and
+read -94.5 ps at placement, and was not routed.
+
+The layout of record is lane-eco-5: 53 cone cells, 2 new registers (``report_pending`` and
+``report_last``, on a clock leaf of their own beside ``clkbuf_leaf_168_clk`` and at the end of scan
+chain 4, now 888 flops), 48 released cells removed, 16 cells swapped, and the lane's LEF unchanged.
+
+The top
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 10 16 12 16
+
+   * - Run
+     - Change
+     - New cells
+     - Setup, hold (ps)
+     - DRC
+     - Outcome
+   * - top-eco12-1
+     - 16-bit turn registers at all four picks
+     - 7,691
+     - -22.5, -20.4 at placement
+     - not routed
+     - not equivalent
+   * - top-eco12-2
+     - clock leaves behind a clock gate passed over; forward release lowest first
+     - 7,691
+     - not reached
+     - not reached
+     - first routing pass unfinished after 30 min
+   * - top-eco12-3
+     - as top-eco12-2, placed by the placer inside the west block and routed globally first
+     - 7,691
+     - global route only
+     - not reached
+     - one track over
+   * - top-eco12-4
+     - the offer's turn read from ``sol_entry``, 4-bit turn registers
+     - 7,054
+     - +5.0, +0.4
+     - 0
+     - hold -4.2 ps at FF
+   * - top-eco12-5
+     - as top-eco12-4, a swap kept only with 8 ps of hold through the cell
+     - 7,054
+     - +5.0, +1.6
+     - 0
+     - flat hold -8.2 ps at FF
+   * - top-eco12-6
+     - as top-eco12-5, swaps on paths from register to register only
+     - 7,054
+     - +2.4, +1.6
+     - 0
+     - setup +0.7, hold -0.3
+
+The turn changes the one-hot select of three 140-bit key multiplexers, so the ECO rebuilds them: 5,503
+cone cells after 19 proof rounds (214 matches rejected), and 4,697 released cells swept. In
+top-eco12-1 four new turn registers took a clock leaf behind the install unit's payload clock gate, and
+the edited netlist failed the equivalence check on ``u_learn.u_install.above[*]`` and
+``u_learn.u_release.drop_above[*]``; the edit now passes over such leaves. At the mean places of their
+neighbours the new cells asked global routing for up to 315% of the tracks at (62.7, 55.9) um, and the
+detailed router left 1.1 million violations in its first pass. Spread by the placer inside the west
+block (density 0.6, every released cell locked) the same cells left one track over in global routing.
+Without guides the detailed router took the 3,382 changed nets one at a time, and had not ended its first
+pass after 30 minutes; the route stage now routes globally first. The review then moved the offer's turn
+to ``sol_entry`` and replaced the 16-bit turn registers by 4-bit indexes (row 54), which took 8 of the 48
+new flops and ``sol_ready``'s new loads away.
+
+top-eco12-4 routed with 0 violations: before the swap pass setup +2.4 ps and hold +1.6 ps, after 45 swaps
+setup +5.0 ps and hold +0.4 ps, on ``rpl_key[10]`` into ``u_learn.reply_address[10]``, whose input buffer
+the swap pass had made faster. Sign-off (``--only lock,frozen,equiv,slack``) read that path at -4.2 ps of
+hold at FF, with 6 endpoints missing by 17.7 ps in all, and setup +2.1 ps. With each swap kept only while
+8 ps of hold stay through the cell (top-eco12-5), the pass swapped 31 cells, many of them the hold cells
+of the reply key's input paths, and flat timing read ``rpl_key[17]`` at -8.2 ps: this stage reads those
+input paths 8 ps or more better than sign-off does. The swaps now take only paths from register to
+register, and the top takes none (top-eco12-6).
+
+top-eco12-6 is the top of record. Its whole sign-off run (``hte_eco``, from 12:13 UTC) read::
+
+  FAIL  slack        34 of 36 items passed, 3430 s
+        fail hold/func/FF: -0.000337 ns (at least 0), u_acks.g_lane[7].stage[0]$_DFF_P_/QN to u_broadcast.done_q[7]$_DFF_P_/D; 1 of 27507 endpoints miss, by 0.000337 ns in all
+        fail hold/shift/FF: -0.000337 ns (at least 0), u_acks.g_lane[7].stage[0]$_DFF_P_/QN to u_broadcast.done_q[7]$_DFF_P_/D; 1 of 27507 endpoints miss, by 0.000337 ns in all
+
+Setup is +0.7 ps at SS in func (``rpl_key[4]`` into ``u_learn.reply_address[4]``) and +148.9 ps in
+shift, hold +16.0 ps at SS. The one hold miss is a released path between two released registers. The same
+endpoint missed by 1.8 ps on eco-trial-4 of release 1.1, where the new registers' clock leaves were shown
+to load its branch; on top-eco12-6 the clock arrivals have not been traced yet. Flat timing reads hold at
+FF -2.8 ps on ``rpl_key[29]`` into ``u_learn.reply_address[29]``, -0.4 ps on two ``rpl_vrf`` bits and -0.3
+ps on ``done_q[7]``. The route stage changes new cells alone, so it cannot mend either, and a hold cell
+would not serve the reply key's paths, whose setup at SS is +0.7 to +2.1 ps in the same run: their window
+is a few picoseconds wide. The next step is to trace the capture clocks of ``u_learn.reply_address`` and
+``u_broadcast.done_q`` against release 1.0's and hang the new registers' leaves where they do not load
+those branches.

@@ -153,11 +153,33 @@ top-eco12-6 is the top of record. Its whole sign-off run (``hte_eco``, from 12:1
 
 Setup is +0.7 ps at SS in func (``rpl_key[4]`` into ``u_learn.reply_address[4]``) and +148.9 ps in
 shift, hold +16.0 ps at SS. The one hold miss is a released path between two released registers. The same
-endpoint missed by 1.8 ps on eco-trial-4 of release 1.1, where the new registers' clock leaves were shown
-to load its branch; on top-eco12-6 the clock arrivals have not been traced yet. Flat timing reads hold at
-FF -2.8 ps on ``rpl_key[29]`` into ``u_learn.reply_address[29]``, -0.4 ps on two ``rpl_vrf`` bits and -0.3
-ps on ``done_q[7]``. The route stage changes new cells alone, so it cannot mend either, and a hold cell
-would not serve the reply key's paths, whose setup at SS is +0.7 to +2.1 ps in the same run: their window
-is a few picoseconds wide. The next step is to trace the capture clocks of ``u_learn.reply_address`` and
-``u_broadcast.done_q`` against release 1.0's and hang the new registers' leaves where they do not load
-those branches.
+endpoint missed by 1.8 ps on eco-trial-4 of release 1.1. Flat timing reads hold at FF -2.8 ps on
+``rpl_key[29]`` into ``u_learn.reply_address[29]``, -0.4 ps on two ``rpl_vrf`` bits and -0.3 ps on
+``done_q[7]``. Timed at FF on extracted wires in the layout tool, the capture clocks arrive later than in
+release 1.0 while the launch clock does not move:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Clock pin
+     - top-eco-e (ps)
+     - top-eco12-6 (ps)
+   * - ``u_acks.g_lane[7].stage[0]`` (launch)
+     - 455.8
+     - 455.8
+   * - ``u_broadcast.done_q[7]``
+     - 493.8
+     - 495.7
+   * - ``u_learn.reply_address[29]``
+     - 484.5
+     - 491.4
+   * - ``u_learn.reply_address[4]``
+     - 495.8
+     - 497.6
+
+Both the new clock leaves on the input nets of released leaves and the routing of the clock nets they
+touch can move those arrivals; which of them does has not been measured. The route stage changes new
+cells alone, so it cannot mend either miss, and a hold cell would not serve the reply key's paths, whose
+setup at SS is +0.7 to +2.1 ps in the same run: their window is a few picoseconds wide. The next step is to
+bring these capture clocks back to release 1.0's arrivals.

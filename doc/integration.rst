@@ -420,8 +420,7 @@ or in the README.
        station 6 leaves reset, so the value never reaches a port
      - ``--only bench,mutants`` on ``2df71a9``
 
-For release 1.2, the ECO'd lane (lane-eco-5) has passed every check of its whole sign-off run but the
-record, which had no row yet. The ECO'd top (top-eco12-6) misses hold at FF by 0.3 ps at one endpoint
+For release 1.2, the ECO'd lane (lane-eco-5) is signed off (SIGNOFF PASS in a whole run). The ECO'd top (top-eco12-6) misses hold at FF by 0.3 ps at one endpoint
 inside the west block (``u_acks.g_lane[7].stage[0]`` into ``u_broadcast.done_q[7]``), with the same two
 tool rows open, and its whole run had not ended. Flat timing misses hold at FF by 2.8 ps on
 ``rpl_key[29]`` into ``u_learn.reply_address[29]`` and by 0.4 ps on two ``rpl_vrf`` bits, so give the

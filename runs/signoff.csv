@@ -31,3 +31,18 @@ hte_lane,setup_slack_ns,0.011363
 hte_lane,synth_cells,27047
 hte_lane,timed_endpoints,30392
 hte_lane,wire_length_um,582659
+hte_lane_eco,bench_idle_write_share_pct,88
+hte_lane_eco,bench_lane_mpps,893
+hte_lane_eco,bench_lookup_latency_cycles,6
+hte_lane_eco,cell_area_um2,5566.21
+hte_lane_eco,core_area_um2,24547.6
+hte_lane_eco,die_area_um2,24547.6
+hte_lane_eco,excepted_endpoints,0
+hte_lane_eco,exceptions,1
+hte_lane_eco,hold_slack_ns,0.001893
+hte_lane_eco,period_ns,1
+hte_lane_eco,power_mw,32.7067
+hte_lane_eco,setup_slack_ns,0.010689
+hte_lane_eco,synth_cells,28187
+hte_lane_eco,timed_endpoints,30400
+hte_lane_eco,wire_length_um,588155

@@ -34,7 +34,12 @@ The ECO'd lane lane-eco-5 had a whole run (``signoff run signoff/hte_lane_eco.to
 
 Every check but the record passed: setup +10.7 ps at SS and hold +1.9 ps at FF, lines and branches 100%,
 mutants 30 of 30 and 20 of 20, IR drop 0.238% (VDD) and 0.272% (VSS) at the virus power of 32.71 mW,
-the frozen start (lane-route-r) kept. A second whole run with ``--record``, to write the lane's row, started at 12:54 UTC.
+the frozen start (lane-route-r) kept. A second whole run with ``--record``
+(``--out build/signoff/hte_lane_eco_record``, 12:54 to 13:38 UTC) passed the same checks and wrote the
+lane's row::
+
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS hte_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The ECO'd top top-eco12-6 had a whole run from 12:13 UTC (``signoff run signoff/hte_eco.toml -j 10``),
 beside the lane's runs and CI. By this landing it had reported::

@@ -354,7 +354,8 @@ Records
   6: the glean port's select that did not route, the permission from the pick and from registers, the
   faster-threshold swaps, the gated clock leaf, the placer's spread of the top's new cells, global routing
   ahead of the detailed router, and the swaps kept off the port paths.
-- ``signoff_runs.rst``: the whole sign-off runs of lane-route-o and top-route-k with the ``--only`` runs of
+- ``signoff_runs.rst``: release 1.2's runs (lane-eco-5 signed off, top-eco12-6's whole run in part), the
+  whole sign-off runs of lane-route-o and top-route-k with the ``--only`` runs of
   top-eco-b and the own checks, the release attempt at ``904d709``, and the earlier runs.
 - ``layout.png``, ``layout_west.png``: the routed top of release 1.2 (top-eco12-6) and its west end;
   ``hte_lane_eco.png``: the ECO'd lane lane-eco-5; ``ir_final_*.png``:

@@ -518,7 +518,7 @@ diff -ruN a/tb/hte_tb.sv b/tb/hte_tb.sv
 +      damaged = '{damaged[0], damaged[2], damaged[1], damaged[3]};
 +    end
 +
-+    // look up the damaged buckets at the packet rate, with the clean key after the lead
++    // look up the damaged buckets at the packet rate, with the clean key after the opening phase
 +    key = new_subnet_key(5);
 +    start = cycle + 10;
 +    accumulator = 0;

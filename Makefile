@@ -315,7 +315,7 @@ include scripts/handoff/handoff.mk
 # registers that eco/lane_registers.txt and eco/registers.txt list may differ from release 1.0, and the
 # released lane's and top's routed databases then take their new cones (flow/hte_eco/). The ECO'd top is
 # placed with the ECO'd lane's views. Release 1.0's own targets are left as they are.
-.PHONY: eco-synth-ci early-eco-ci eco-equiv eco-sources eco-synth eco-registers eco-cones eco-edit eco-route eco-final eco-signoff eco-picture
+.PHONY: eco-synth-ci early-eco-ci eco-equiv eco-sources eco-synth eco-registers eco-cones eco-margins eco-edit eco-route eco-final eco-signoff eco-picture
 ECO := build/hte_eco
 ECO_SRC := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -403,9 +403,15 @@ eco-cones: eco-registers top-final
 	    -- $(LANE)/views/hte_lane_ss.lib $(SLOW_LIBS) | tee $(ECO)/logs/eco_cones.log)
 
 # The edit on, the top reads the ECO'd lane's views.
-eco-edit: eco-cones eco-lane-abstract
-	$(call stage,$(ECO)/7_1_edit.odb,$(TOP)/6_final.odb $(ECO)/eco_cones.tcl $(ECO_LAYOUT_INPUTS) flow/hte_eco/edit.tcl,\
-	  ECO_START=$(TOP)/6_final.odb $(TOP_ECO_ENV) $(call layout_env,hte,$(ECO)) $(call layout,flow/hte_eco/edit.tcl,$(ECO)/logs/7_1_edit.log))
+# The released clock branches' margins decide which of them take the new registers' leaves.
+eco-margins: top-final eco-lane-abstract
+	$(call stage,$(ECO)/clock_margins.txt,$(TOP)/6_final.odb $(ECO_LAYOUT_INPUTS) flow/hte_eco/margins.tcl,\
+	  ECO_START=$(TOP)/6_final.odb $(TOP_ECO_ENV) $(call layout_env,hte,$(ECO)) $(call layout,flow/hte_eco/margins.tcl,$(ECO)/logs/7_0_margins.log))
+
+eco-edit: eco-cones eco-lane-abstract eco-margins
+	$(call stage,$(ECO)/7_1_edit.odb,$(TOP)/6_final.odb $(ECO)/eco_cones.tcl $(ECO)/clock_margins.txt $(ECO_LAYOUT_INPUTS) flow/hte_eco/edit.tcl,\
+	  ECO_START=$(TOP)/6_final.odb ECO_CLOCK_MARGINS=$(ECO)/clock_margins.txt $(TOP_ECO_ENV) \
+	    $(call layout_env,hte,$(ECO)) $(call layout,flow/hte_eco/edit.tcl,$(ECO)/logs/7_1_edit.log))
 
 # Stop unless the edited netlist is equal to the synthesized one
 eco-equiv: eco-edit

@@ -372,6 +372,35 @@ foreach inst $movable {
   $inst setPlacementStatus PLACED
 }
 
+# Trace a clock pin back to its port through buffers and clock gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set terms [$net getBTerms]
+    if {[llength $terms] > 0} {
+      return [[lindex $terms 0] getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 # Hang the new registers on clock leaves of their own
 # Each group of up to 16 new registers, taken in order along x, gets a buffer of the same cell as the nearest
 # leaf that clocks the changed registers, on that leaf's own input net, so the new registers see the depth,
@@ -411,6 +440,7 @@ proc behind_gate {leaf} {
   }
   return 1
 }
+
 set leaves [dict create]
 foreach inst $changed_registers {
   set leaf [leaf_driver $inst]
@@ -418,8 +448,45 @@ foreach inst $changed_registers {
     dict set leaves [$leaf getName] $leaf
   }
 }
+
+# Take the leaves from branches with margin where the level gives the branches' margins
+# At the top, two new leaves on the branch above u_learn.reply_address[29] and the new wire that reached them
+# delayed that register's clock by 5.5 ps at FF (top-eco12-6), and the reply key's input paths have no hold
+# to spare. Only branches whose registers keep 15 ps of capture hold at FF and 100 ps of launch setup at SS
+# then take the new leaves.
+if {[info exists ::env(ECO_CLOCK_MARGINS)]} {
+  set roomy [dict create]
+  set channel [open $::env(ECO_CLOCK_MARGINS)]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+) \d+ (\S+) (\S+)$} $line -> branch hold setup] && $hold >= 15.0 && $setup >= 100.0} {
+      dict set roomy $branch 1
+    }
+  }
+  close $channel
+  set root [clock_root [[lindex [dict values $leaves] 0] findITerm A]]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || [dict exists $new_set [$inst getName]]} {
+      continue
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL"} {
+      continue
+    }
+    set leaf [leaf_driver $inst]
+    if {![regexp {^BUF} [[$leaf getMaster] getName]] || [dict exists $leaves [$leaf getName]]} {
+      continue
+    }
+    set branch [[$leaf findITerm A] getNet]
+    if {$branch ne "NULL" && [dict exists $roomy [$branch getName]] && ![behind_gate $leaf]
+        && [clock_root [$leaf findITerm A]] eq $root} {
+      dict set leaves [$leaf getName] $leaf
+    }
+  }
+  puts "eco: [dict size $roomy] clock branches with margin, [dict size $leaves] leaves on them"
+}
 if {[dict size $leaves] == 0} {
-  fail "eco: no clock leaf buffer drives the changed registers"
+  fail "eco: no clock leaf buffer to hang the new registers on"
 }
 set ordered [lsort -command {apply {{a b} {
   expr {[lindex [dict get $::position [$a getName]] 0] < [lindex [dict get $::position [$b getName]] 0] ? -1 : 1}
@@ -528,34 +595,6 @@ proc chain_tail {chain} {
     }
     set net [$reader getNet]
   }
-}
-# Trace a clock pin back to its port through buffers and clock gates
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 100} {incr depth} {
-    set terms [$net getBTerms]
-    if {[llength $terms] > 0} {
-      return [[lindex $terms 0] getName]
-    }
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set input [$driver findITerm A]
-    if {$input eq "NULL"} {
-      set input [$driver findITerm CLK]
-    }
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
 }
 
 set sum_x 0.0

@@ -180,6 +180,46 @@ if {$moved > 0} {
 }
 puts "eco: no released cell moved"
 
+# Mend hold on the released endpoints that the ECO left short
+# New wires beside the west clock trunk delay the clocks of the west block by about 1.3 ps at FF, which
+# left u_broadcast.done_q[7] at -0.3 ps in sign-off (top-eco12-6) while this stage read +1.6 ps. At the
+# top, released endpoints within 6 ps of hold at FF that keep 20 ps of setup at SS take hold cells on their
+# own data net. The reply inputs keep under 20 ps of setup and are left as they are.
+if {$level eq "hte"} {
+  extract_parasitics -for_timing -ext_model_file $rules
+  use_mode func
+  hold_released
+  set short_ends 0
+  foreach end [find_timing_paths -path_delay min -corner ff -group_path_count 500 -endpoint_path_count 1 -slack_max 6] {
+    set pin [lindex [[$end path] pins] 0]
+    set setup [get_property $pin slack_max]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $setup < 20.0} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![dict exists $released [$inst getName]]} {
+      continue
+    }
+    [$iterm getNet] setDoNotTouch 0
+    $inst setDoNotTouch 0
+    incr short_ends
+    puts [format "eco: released endpoint %s, hold %.1f ps at FF, setup %.1f ps at SS" [get_full_name $pin] \
+      [expr {[$end slack] * 1e12}] $setup]
+  }
+  if {$short_ends > 0} {
+    lock_released
+    repair_routed -skip_design -hold_margin 6 -setup_margin 5 -extract_args [list -ext_model_file $rules]
+    unlock_released
+  }
+  free_released
+  set moved [count_moved]
+  if {$moved > 0} {
+    fail "eco: $moved released cells moved in the hold repair"
+  }
+  puts "eco: $short_ends released endpoints took hold repair"
+}
+
 # Report routed timing
 extract_parasitics -for_timing -ext_model_file $rules
 foreach mode {func shift} {

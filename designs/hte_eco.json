@@ -79,7 +79,10 @@
       "+test=glean_bus",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=model"
+      "+test=model",
+      "+test=slot_marks",
+      "+test=fifo_probe",
+      "+test=scale_held"
     ]
   },
   "spec": "doc/specification.rst",

@@ -893,3 +893,18 @@ the sign-off records (``runs/signoff_runs.rst``), and their figures in
      - random mix against the reference model
    * - ``+test=model``
      - each counterexample of the protocol models replayed
+   * - ``+test=slot_marks``
+     - release 1.2: installs into way-0 buckets 0x65, 0x00 and 0xFF around
+       an install into another row, the second key joining the first in its
+       word, the words read back against the model and every key looked up
+       in every lane
+   * - ``+test=fifo_probe``
+     - release 1.2: lane 7 looks up a key 4 to 20 cycles after its reply,
+       with the install in each write FIFO entry in turn, then eight installs
+       held in a busy lane 7 with the first four keys looked up behind a full
+       glean queue as the last four arrive, always glean and never GNQ
+   * - ``+test=scale_held``
+     - release 1.2: 16 keys fill the CAM at ``SCALE`` 5 and ``COUNT`` 12, and
+       ``RETRY_TIMEOUT`` becomes ``SCALE`` 0 and ``COUNT`` 9 during their
+       waits; no retry comes before the old wait ends, and the keys drop at
+       ``RETRY_LIMIT`` 2

@@ -79,10 +79,7 @@
       "+test=glean_bus",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=model",
-      "+test=slot_marks",
-      "+test=fifo_probe",
-      "+test=scale_held"
+      "+test=model"
     ]
   },
   "spec": "doc/specification.rst",

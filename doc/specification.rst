@@ -864,13 +864,20 @@ the sign-off records (``runs/signoff_runs.rst``), and their figures in
        upper bits; in release 1.2 also a full CAM under retry timeout 1 and
        limit 15, and under the reset values with ``sol_ready`` one cycle in
        100, every key in REQUEST offered behind at most 15 others, and
-       bursts of retry drops
+       bursts of retry drops; ahead of these, lane 7 looking up a key 4 to
+       20 cycles after its reply with the install in each write FIFO entry
+       in turn, and eight installs held in a busy lane 7 with the first four
+       keys looked up behind a full glean queue as the last four arrive,
+       always glean and never GNQ
    * - ``+test=limits``
      - full glean queue, CAM, drop queue, table and write FIFO, retry expiry
        and retry limit; in release 1.1 also every ``SCALE`` from 0 to 15 at
        count 1, exact waits at ``SCALE`` 0, waits within one tick on short
        counts, rewrites of ``RETRY_TIMEOUT`` during a wait, replies across
-       the expiring tick and 17 unanswered keys against 16 entries
+       the expiring tick and 17 unanswered keys against 16 entries; in
+       release 1.2, ahead of these, 16 keys filling the CAM at ``SCALE`` 5
+       and ``COUNT`` 12 while ``RETRY_TIMEOUT`` becomes ``SCALE`` 0 and
+       ``COUNT`` 9, with no retry before the old wait ends
    * - ``+test=ecc``
      - single and double errors in lookups and read-modify-writes, lost
        half-word giving GNQ; in release 1.2 also one bad word under streamed
@@ -879,7 +886,10 @@ the sign-off records (``runs/signoff_runs.rst``), and their figures in
    * - ``+test=cpu``
      - registers (in release 1.1 the ``ID`` revision 0x02 and
        ``RETRY_TIMEOUT[19:16]``), CPU write and install to one word,
-       read-back, subnets, delete, a mixed IPv4 and IPv6 bucket
+       read-back, subnets, delete, a mixed IPv4 and IPv6 bucket; in release
+       1.2, ahead of these, installs into way-0 buckets 0x65, 0x00 and 0xFF
+       around an install into another row, each second key joining the first
+       in its word, the words read back and every key looked up in every lane
    * - ``+test=reset_core``
      - core reset alone in mid-traffic, with APB accesses during it and in
        the first cycle after
@@ -893,18 +903,3 @@ the sign-off records (``runs/signoff_runs.rst``), and their figures in
      - random mix against the reference model
    * - ``+test=model``
      - each counterexample of the protocol models replayed
-   * - ``+test=slot_marks``
-     - release 1.2: installs into way-0 buckets 0x65, 0x00 and 0xFF around
-       an install into another row, the second key joining the first in its
-       word, the words read back against the model and every key looked up
-       in every lane
-   * - ``+test=fifo_probe``
-     - release 1.2: lane 7 looks up a key 4 to 20 cycles after its reply,
-       with the install in each write FIFO entry in turn, then eight installs
-       held in a busy lane 7 with the first four keys looked up behind a full
-       glean queue as the last four arrive, always glean and never GNQ
-   * - ``+test=scale_held``
-     - release 1.2: 16 keys fill the CAM at ``SCALE`` 5 and ``COUNT`` 12, and
-       ``RETRY_TIMEOUT`` becomes ``SCALE`` 0 and ``COUNT`` 9 during their
-       waits; no retry comes before the old wait ends, and the keys drop at
-       ``RETRY_LIMIT`` 2

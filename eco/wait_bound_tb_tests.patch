@@ -1,9 +1,38 @@
 Occupancy rows, write FIFO probe and held retry scales (release 1.2): testbench
 
 diff -u a/tb/hte_tb.sv b/tb/hte_tb.sv
---- a/tb/hte_tb.sv	2026-12-25 16:32:53.008585221 +0000
-+++ b/tb/hte_tb.sv	2026-12-25 16:32:53.011045895 +0000
-@@ -4561,6 +4561,255 @@
+--- a/tb/hte_tb.sv
++++ b/tb/hte_tb.sv
+@@ -1296,6 +1296,7 @@
+   endfunction
+ 
+   event stop_run;
++  bit more_parts = 0;
+ 
+   // ---------------------------------------------------------------------------
+   // per-cycle process: sample the outputs of the last edge, then drive the next
+@@ -1934,6 +1935,12 @@
+ 
+   // Look up every installed host again, drain, check the counters and report the run
+   task automatic finish_run();
++    finish_part();
++    if (!more_parts) ->stop_run;
++  endtask
++
++  // End a part of a run with the checks of its end
++  task automatic finish_part();
+     set_sources(SOURCE_OFF, 0);
+     note($sformatf("looking up all %0d installed hosts once more", hosts.size()));
+     foreach (hosts[i]) queue_lookup(i % LANES, hosts[i], 0, 0);
+@@ -1948,7 +1955,6 @@
+       if (learning.parked[k] > 0) fail($sformatf("glean result for %s never released", key_text(k)));
+     end
+     report_waits();
+-    ->stop_run;
+   endtask
+ 
+   // ---------------------------------------------------------------------------
+@@ -4561,6 +4567,255 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -259,21 +288,44 @@ diff -u a/tb/hte_tb.sv b/tb/hte_tb.sv
    // run control
  
    longint watchdog_cycles = 20000;
-@@ -4611,6 +4860,7 @@
-       "learn", "ecc": watchdog_cycles = 64000;
+@@ -4607,8 +4862,9 @@
+     self_check_model();
+     case (test_name)
+       "virus": watchdog_cycles = 40000;
+-      "cpu": watchdog_cycles = 48000;
+-      "learn", "ecc": watchdog_cycles = 64000;
++      "cpu": watchdog_cycles = 56000;
++      "learn": watchdog_cycles = 96000;
++      "ecc": watchdog_cycles = 64000;
        "limits": watchdog_cycles = 300000;
        "workload", "reset_apb", "glean_bus", "model": watchdog_cycles = 14000;
-+      "fifo_probe": watchdog_cycles = 40000;
        default: watchdog_cycles = 24000;
-     endcase
-     bench_active = 1;
-@@ -4640,6 +4890,9 @@
+@@ -4631,10 +4887,25 @@
+     case (test_name)
+       "workload": test_workload();
+       "virus": test_virus();
+-      "learn": test_learn();
+-      "limits": test_limits();
++      "learn": begin
++        more_parts = 1;
++        test_learn();
++        more_parts = 0;
++        test_fifo_probe();
++      end
++      "limits": begin
++        more_parts = 1;
++        test_limits();
++        more_parts = 0;
++        test_scale_held();
++      end
+       "ecc": test_ecc();
+-      "cpu": test_cpu();
++      "cpu": begin
++        more_parts = 1;
++        test_cpu();
++        more_parts = 0;
++        test_slot_marks();
++      end
+       "reset_core": test_reset_core();
+       "reset_apb": test_reset_apb();
        "glean_bus": test_glean_bus();
-       "random": test_random();
-       "model": test_model();
-+      "slot_marks": test_slot_marks();
-+      "fifo_probe": test_fifo_probe();
-+      "scale_held": test_scale_held();
-       default: begin
-         fail($sformatf("unknown test %s", test_name));
-         ->stop_run;

@@ -15,7 +15,7 @@ any figure below as final.
 Release 1.2 changes the retry timers of the pending-key CAM (*Host table engine interface*, Retry
 timing) and bounds the waits at the lane's glean port and at three of the CAM's picks (Neighbour
 learning, Error correction, Latencies), by ECOs on the routed lane (lane-route-r) and top (top-eco-e)
-of release 1.0. The ECO'd lane (lane-eco-5) and top (top-eco12-4) keep the outline, the ports with their
+of release 1.0. The ECO'd lane (lane-eco-5) and top (top-eco12-11) keep the outline, the ports with their
 pins and pin order, the place of every cell that they did not replace, and the clock tree apart from the
 new registers and their clock leaves, which sign-off's frozen check confirms at both levels. The lane's
 LEF is release 1.0's, byte for byte. The placement, pin and clock figures below are therefore those of
@@ -420,12 +420,11 @@ or in the README.
        station 6 leaves reset, so the value never reaches a port
      - ``--only bench,mutants`` on ``2df71a9``
 
-For release 1.2, the ECO'd lane (lane-eco-5) is signed off (SIGNOFF PASS in a whole run). The ECO'd top (top-eco12-6) misses hold at FF by 0.3 ps at one endpoint
-inside the west block (``u_acks.g_lane[7].stage[0]`` into ``u_broadcast.done_q[7]``), with the same two
-tool rows open, and its whole run had not ended. Flat timing misses hold at FF by 2.8 ps on
-``rpl_key[29]`` into ``u_learn.reply_address[29]`` and by 0.4 ps on two ``rpl_vrf`` bits, so give the
-reply pins at least 3 ps more hold margin than the budget's 0 ps until this is closed. The setup of the
-reply key's paths is +0.7 ps at SS. The hand-off views of release 1.2 have not been collected.
+For release 1.2, the ECO'd lane (lane-eco-5) is signed off (SIGNOFF PASS in a whole run). The ECO'd top
+(top-eco12-11) meets every setup and hold item of its sign-off (setup +2.1 ps at SS, hold +1.5 ps at FF),
+with the same two tool rows open, and flat timing passes with hold +1.3 ps at FF on ``rpl_vrf[0]``; its
+whole run had not ended, so it is not signed off. The reply inputs keep only a few picoseconds either
+way, as in release 1.0. The hand-off views of release 1.2 have not been collected.
 
 These limits hold by design. The SRAM has a typical view only, which timing derates by 10%, and its power
 is an estimate. A copy of the table holds 3,072 IPv4 hosts, the low end of the accepted range. The routed

@@ -122,6 +122,36 @@ The top
      - +2.4, +1.6
      - 0
      - setup +0.7, hold -0.3
+   * - top-eco12-7
+     - new leaves on clock branches with margin; the free tracks beside every clock wire near the new cells blocked, two a side
+     - 7,054
+     - -21.8, -32.6
+     - 22,279
+     - not signed off
+   * - top-eco12-8
+     - as top-eco12-7, one track a side and only beside the ungated tree above the leaves
+     - 7,054
+     - -8.9, -3.7
+     - 0
+     - branches rerouted, their clocks 5 ps later
+   * - top-eco12-9
+     - as top-eco12-7, one track a side beside the trunk alone, over the whole die
+     - 7,054
+     - -2.7, +1.6
+     - 0
+     - setup -1.0 (``--only slack``, func at SS and FF)
+   * - top-eco12-10
+     - new leaves on clock branches with margin, no blocked tracks
+     - 7,054
+     - -0.8, +1.4
+     - 0
+     - not signed off
+   * - top-eco12-11
+     - as top-eco12-10, hold cells on 11 released endpoints within 6 ps of hold
+     - 7,054
+     - -0.8, +2.0
+     - 0
+     - setup +2.1, hold +1.5; flat hold +1.3
 
 The turn changes the one-hot select of three 140-bit key multiplexers, so the ECO rebuilds them: 5,503
 cone cells after 19 proof rounds (214 matches rejected), and 4,697 released cells swept. In
@@ -145,7 +175,7 @@ of the reply key's input paths, and flat timing read ``rpl_key[17]`` at -8.2 ps:
 input paths 8 ps or more better than sign-off does. The swaps now take only paths from register to
 register, and the top takes none (top-eco12-6).
 
-top-eco12-6 is the top of record. Its whole sign-off run (``hte_eco``, from 12:13 UTC) read::
+top-eco12-6 was the top of record until top-eco12-11. Its whole sign-off run (``hte_eco``, from 12:13 UTC) read::
 
   FAIL  slack        34 of 36 items passed, 3430 s
         fail hold/func/FF: -0.000337 ns (at least 0), u_acks.g_lane[7].stage[0]$_DFF_P_/QN to u_broadcast.done_q[7]$_DFF_P_/D; 1 of 27507 endpoints miss, by 0.000337 ns in all
@@ -178,8 +208,96 @@ release 1.0 while the launch clock does not move:
      - 495.8
      - 497.6
 
-Both the new clock leaves on the input nets of released leaves and the routing of the clock nets they
-touch can move those arrivals; which of them does has not been measured. The route stage changes new
-cells alone, so it cannot mend either miss, and a hold cell would not serve the reply key's paths, whose
-setup at SS is +0.7 to +2.1 ps in the same run: their window is a few picoseconds wide. The next step is to
-bring these capture clocks back to release 1.0's arrivals.
+The clock arrivals above are from the report paths of that session. Timed again at FF on extracted wires,
+as the pin's earliest arrival, with the same method for each layout, the capture clocks of the west block
+came out as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - Clock pin
+     - top-eco-e (ps)
+     - top-eco12-6 (ps)
+     - top-eco12-11 (ps)
+   * - ``u_acks.g_lane[7].stage[0]`` (launch)
+     - 401.1
+     - 401.1
+     - 401.1
+   * - ``u_broadcast.done_q[7]``
+     - 432.6
+     - 434.3
+     - 433.7
+   * - ``u_learn.reply_address[29]``
+     - 425.7
+     - 431.4
+     - 426.7
+   * - ``u_learn.reply_address[4]``
+     - 434.2
+     - 435.8
+     - 435.6
+
+Two causes add up. The two new clock leaves beside ``clkbuf_leaf_55`` joined the branch net
+``clknet_3_2__f_clk_tap_w_net``, whose wire the router then laid anew (111.5 um before, 126.8 um after):
+the branch buffer's delay rose by 1.0 ps and the leaf of ``reply_address[29]`` by 4.3 ps. And the new and
+rerouted nets took free tracks beside the west trunk, whose M4 run ``clk_west_r7_net`` rose from 18.9 to
+20.3 fF with its wire unchanged, so every clock of the west block arrives 1.3 ps later. The edit now reads
+each released clock branch's margins from a stage of its own (``make eco-margins``) and hangs the new
+leaves only on branches whose registers keep 15 ps of capture hold at FF and 100 ps of launch setup at SS:
+all six went beside ``clkbuf_leaf_61`` on ``clknet_3_3__f_clk_tap_w_net`` (262 registers, 17.7 ps and
+176.3 ps).
+
+Blocking the free tracks beside the clock wires during the ECO route did not serve. Beside every clock
+wire near the new cells (top-eco12-7) the router stopped with 22,279 violations. Beside the ungated tree
+above the leaves (top-eco12-8) it routed clean, but moved the branch nets (``clknet_3_1`` and
+``clknet_3_4`` lengthened), whose registers then clocked about 5 ps later. Beside the trunk alone over the
+whole die (top-eco12-9) it rerouted 38 clock nets of the lanes' taps and gates in the east, and although
+the trunk lost 1 fF again the reply key's setup went down with its earlier capture clock: sign-off
+(``--only slack``, stopped after the functional mode) read setup -1.0 ps at SS on ``rpl_key[4]`` and hold
++11.2 ps at FF on the reply inputs. The blocking was taken out.
+
+The reply inputs sit in a window of a few picoseconds in both views: sign-off, which times the top with
+the lanes' views, has their setup at SS within +0.4 to +3 ps and their hold at FF above +11 ps, while
+flat timing, whose input budgets count the lanes' registers into the mean clock arrival, has their hold at
+FF within a few picoseconds. A route whose wires move the west clocks by a picosecond moves them through
+that window. The trunk's coupling stays, and the route stage now gives hold cells to the released
+endpoints within 6 ps of hold at FF that keep 20 ps of setup at SS: in top-eco12-11, ``done_q[7]``
+(3.8 ps in that stage, three hold cells) and ten scan inputs of ``u_regs``.
+
+top-eco12-11 is the top of record, built by ``make eco-final`` at seven threads with the scripts of commit
+``b36ec7f``; its lane edit and route came out byte for byte as lane-eco-5's. In its sign-off (*Sign-off
+runs*, Release 1.2) slack passes in every mode and corner: setup +2.1 ps at SS in func (``rpl_key[23]``
+into ``u_learn.reply_address[23]``), hold +1.5 ps at FF (the scan input of ``u_release_out.rel_flush``,
+as in release 1.0), and ``done_q[7]`` is no longer among the worst. Flat timing passes with hold +1.3 ps
+at FF on ``rpl_vrf[0]``. The layout tool's timing of the same paths on extracted wires, against release
+1.0 and top-eco12-6, reads the reply inputs some picoseconds away from sign-off, so only the differences
+between the columns count:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - top-eco-e (ps)
+     - top-eco12-6 (ps)
+     - top-eco12-11 (ps)
+   * - ``rpl_key[4]``, hold
+     - -2.5
+     - -4.2
+     - -4.8
+   * - ``rpl_key[28]``, setup
+     - +34.4
+     - +34.1
+     - +24.3
+   * - ``rpl_key[29]``, hold
+     - -4.2
+     - -10.1
+     - -4.7
+   * - ``done_q[7]``, hold
+     - +5.1
+     - +3.1
+     - +75.2
+
+``rpl_key[28]`` lost setup in this reading because its input buffer, a weak hold cell driving 38 um of
+wire through the west block, gained 1 fF from new neighbours; sign-off reads that path at +0.7 ps in
+top-eco12-9 and at +2.1 ps or more in top-eco12-11.

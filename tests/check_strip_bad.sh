@@ -75,7 +75,7 @@ elif case == "cell_in_channel":
             break
     if not match:
         sys.exit(f"no placed standard cell in {source}")
-    x = (int(lane.group(1)) - 6000) // 54 * 54
+    x = (int(lane.group(1)) - 2160) // 54 * 54
     y = int(lane.group(2)) + 10 * 270
     text = text[:match.start(3)] + f"{x} {y}" + text[match.end(4):]
     print(f"  {match.group(1)} moved into the channel west of u_lane1, at x {x / 1000} um")

@@ -422,9 +422,12 @@ or in the README.
 
 For release 1.2, the ECO'd lane (lane-eco-5) is signed off (SIGNOFF PASS in a whole run). The ECO'd top
 (top-eco12-11) meets every setup and hold item of its sign-off (setup +2.1 ps at SS, hold +1.5 ps at FF),
-with the same two tool rows open, and flat timing passes with hold +1.3 ps at FF on ``rpl_vrf[0]``; its
-whole run had not ended, so it is not signed off. The reply inputs keep only a few picoseconds either
-way, as in release 1.0. The hand-off views of release 1.2 have not been collected.
+with the same two tool rows open, and flat timing passes with hold +1.3 ps at FF on ``rpl_vrf[0]``. It
+is not signed off, because its whole run fails the clock checks on the six clock leaves that the ECO
+adds for its new registers: 65.7 ps of clock slew at TT on 16 registers (60 ps allowed), and
+``u_learn.u_cam.timeout_scale[0]`` clocked 54.0 ps after the mean port register at SS (50 ps allowed).
+The reply inputs keep only a few picoseconds either way, as in release 1.0. ``make handoff-eco``
+collects the hand-off views of release 1.2, but they are not those of a signed-off layout.
 
 These limits hold by design. The SRAM has a typical view only, which timing derates by 10%, and its power
 is an estimate. A copy of the table holds 3,072 IPv4 hosts, the low end of the accepted range. The routed

@@ -301,3 +301,36 @@ between the columns count:
 ``rpl_key[28]`` lost setup in this reading because its input buffer, a weak hold cell driving 38 um of
 wire through the west block, gained 1 fF from new neighbours; sign-off reads that path at +0.7 ps in
 top-eco12-9 and at +2.1 ps or more in top-eco12-11.
+
+top-eco12-11 fails sign-off's clock checks on its own clock leaves (*Sign-off runs*, Release 1.2, night).
+The edit's six leaves each take 15 or 16 new registers in order along x, on the branch beside
+``clkbuf_leaf_61``, and copy that leaf's BUFx4f. In the west block this makes groups up to 99 um tall
+with 51 to 121 um of leaf wire (a scratch probe on ``7_final.odb``, the three longest of six):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 16 22 20
+
+   * - Leaf net
+     - Loads
+     - Wire (um)
+     - Registers' y (um)
+     - Slew at SS (ps)
+   * - ``eco_clock_leaf_0_net``
+     - 16
+     - 121.0
+     - 10.8 to 109.6
+     - 94.0
+   * - ``eco_clock_leaf_1_net``
+     - 16
+     - 92.1
+     - 67.0 to 114.2
+     - 74.0
+   * - ``eco_clock_leaf_3_net``
+     - 16
+     - 77.5
+     - 95.0 to 124.2
+     - 69.7
+
+The next top ECO should group the new registers by place in both directions and size each leaf to its
+group, and then be routed and signed off whole again.

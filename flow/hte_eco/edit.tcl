@@ -401,11 +401,7 @@ proc clock_root {iterm} {
   return ""
 }
 
-# Hang the new registers on clock leaves of their own
-# Each group of up to 16 new registers, taken in order along x, gets a buffer of the same cell as the nearest
-# leaf that clocks the changed registers, on that leaf's own input net, so the new registers see the depth,
-# cell and wire of the leaves around them. One leaf on each of six branch nets (eco-trial-4) and a branch of
-# their own on the tree's root (eco-trial-5) moved the released registers' clocks more than this does.
+# Find the clock leaves that the new registers may hang on
 proc leaf_driver {inst} {
   set net [[$inst findITerm CLK] getNet]
   foreach iterm [$net getITerms] {
@@ -414,6 +410,14 @@ proc leaf_driver {inst} {
     }
   }
   fail "eco: the clock net of [$inst getName] has no driver"
+}
+proc leaf_driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 # A leaf behind a clock gate is passed over: the new registers take their enables in their data inputs.
 proc behind_gate {leaf} {
@@ -488,84 +492,143 @@ if {[info exists ::env(ECO_CLOCK_MARGINS)]} {
 if {[dict size $leaves] == 0} {
   fail "eco: no clock leaf buffer to hang the new registers on"
 }
-set ordered [lsort -command {apply {{a b} {
-  expr {[lindex [dict get $::position [$a getName]] 0] < [lindex [dict get $::position [$b getName]] 0] ? -1 : 1}
-}}} $new_registers]
-set clock_leaves {}
+# Split the new registers into groups by place
+# A group is cut in two across its longer side, at its median register, until it holds at most 16 registers
+# and, at the top, its bounding box spans at most 40 um of width and height together, so that its leaf drives
+# a short net as the tree's own leaves do. Groups taken 16 at a time in order along x spanned up to 99 um of
+# the west block's height, with up to 121 um of leaf wire and 65.7 ps of clock slew at TT. The lane's two new
+# registers share one leaf.
 set group_size 16
-for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
-  set group [lrange $ordered $first [expr {$first + $group_size - 1}]]
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach inst $group {
-    lassign [dict get $position [$inst getName]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+set group_span [expr {$level eq "hte" ? 40.0 * $units : 1e18}]
+proc by_axis {axis where a b} {
+  set pa [lindex [dict get $where [$a getName]] $axis]
+  set pb [lindex [dict get $where [$b getName]] $axis]
+  if {$pa != $pb} {
+    return [expr {$pa < $pb ? -1 : 1}]
   }
-  set x [expr {$sum_x / [llength $group]}]
-  set y [expr {$sum_y / [llength $group]}]
-  set nearest ""
-  set best 1e18
-  dict for {name leaf} $leaves {
-    lassign [centre $leaf] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $leaf
+  return [string compare [$a getName] [$b getName]]
+}
+proc place_groups {registers where} {
+  global group_size group_span
+  set xs [lmap inst $registers {lindex [dict get $where [$inst getName]] 0}]
+  set ys [lmap inst $registers {lindex [dict get $where [$inst getName]] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $registers] == 1 || ([llength $registers] <= $group_size && $width + $height <= $group_span)} {
+    return [list [lsort -command [list by_axis 0 $where] $registers]]
+  }
+  set sorted [lsort -command [list by_axis [expr {$width >= $height ? 0 : 1}] $where] $registers]
+  set half [expr {[llength $sorted] / 2}]
+  concat [place_groups [lrange $sorted 0 [expr {$half - 1}]] $where] [place_groups [lrange $sorted $half end] $where]
+}
+
+# Give each group a leaf of the clock tree's kind
+# The leaf is of the same cell as the nearest leaf that clocks the changed registers and stands at its group's
+# centre. At the lane it hangs on that leaf's own input net, so the new registers see the depth, cell and wire
+# of the leaves around them; at the top it hangs on the new registers' own branch (below).
+proc hang_on_leaves {groups where {branch_net ""}} {
+  global block leaves clock_leaves touched
+  foreach group $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $group {
+      lassign [dict get $where [$inst getName]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
     }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    set nearest ""
+    set best 1e18
+    dict for {name leaf} $leaves {
+      lassign [centre $leaf] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $leaf
+      }
+    }
+    set index [llength $clock_leaves]
+    set leaf [odb::dbInst_create $block [$nearest getMaster] "eco_clock_leaf_$index"]
+    set leaf_net [odb::dbNet_create $block "eco_clock_leaf_${index}_net"]
+    $leaf_net setSigType CLOCK
+    if {$branch_net eq ""} {
+      [$leaf findITerm A] connect [[$nearest findITerm A] getNet]
+      lappend touched [[[$nearest findITerm A] getNet] getName]
+    } else {
+      [$leaf findITerm A] connect $branch_net
+    }
+    [$leaf findITerm Y] connect $leaf_net
+    foreach inst $group {
+      [$inst findITerm CLK] connect $leaf_net
+    }
+    $leaf setLocation [expr {int($x)}] [expr {int($y)}]
+    $leaf setPlacementStatus PLACED
+    lappend clock_leaves $leaf
+    puts [format "eco: clock leaf %d (%s, as %s) on %s drives %d new registers" $index [[$nearest getMaster] getName] \
+      [$nearest getName] [[[$leaf findITerm A] getNet] getName] [llength $group]]
   }
-  set index [llength $clock_leaves]
-  set leaf [odb::dbInst_create $block [$nearest getMaster] "eco_clock_leaf_$index"]
-  set leaf_net [odb::dbNet_create $block "eco_clock_leaf_${index}_net"]
-  $leaf_net setSigType CLOCK
-  [$leaf findITerm A] connect [[$nearest findITerm A] getNet]
-  [$leaf findITerm Y] connect $leaf_net
-  foreach inst $group {
-    [$inst findITerm CLK] connect $leaf_net
-  }
-  $leaf setLocation [expr {int($x)}] [expr {int($y)}]
-  $leaf setPlacementStatus PLACED
-  lappend clock_leaves $leaf
-  lappend touched [[[$nearest findITerm A] getNet] getName]
-  puts [format "eco: clock leaf %d (%s) beside %s drives %d new registers" $index [[$nearest getMaster] getName] [$nearest getName] [llength $group]]
 }
 
 # Give each group its scan enable
 # A buffer on the scan enable net of the nearest old scan flop feeds the group's SE pins.
-set enable_buffers {}
-set index 0
-foreach leaf $clock_leaves {
-  set loads {}
-  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [$iterm getInst]
+proc feed_scan_enables {} {
+  global block clock_leaves changed_registers buffer_master enable_buffers touched
+  set index [llength $enable_buffers]
+  foreach leaf [lrange $clock_leaves $index end] {
+    set loads {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
     }
-  }
-  lassign [centre $leaf] x y
-  set nearest ""
-  set best 1e18
-  foreach inst $changed_registers {
-    lassign [centre $inst] other_x other_y
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $inst
+    lassign [centre $leaf] x y
+    set nearest ""
+    set best 1e18
+    foreach inst $changed_registers {
+      lassign [centre $inst] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $inst
+      }
     }
+    set enable_net [[$nearest findITerm SE] getNet]
+    set buffer [odb::dbInst_create $block $buffer_master "eco_scan_enable_$index"]
+    set branch [odb::dbNet_create $block "eco_scan_enable_${index}_net"]
+    [$buffer findITerm A] connect $enable_net
+    [$buffer findITerm Y] connect $branch
+    foreach inst $loads {
+      [$inst findITerm SE] connect $branch
+    }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    lappend enable_buffers $buffer
+    lappend touched [$enable_net getName]
+    incr index
   }
-  set enable_net [[$nearest findITerm SE] getNet]
-  set buffer [odb::dbInst_create $block $buffer_master "eco_scan_enable_$index"]
-  set branch [odb::dbNet_create $block "eco_scan_enable_${index}_net"]
-  [$buffer findITerm A] connect $enable_net
-  [$buffer findITerm Y] connect $branch
-  foreach inst $loads {
-    [$inst findITerm SE] connect $branch
-  }
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  lappend enable_buffers $buffer
-  lappend touched [$enable_net getName]
-  incr index
 }
+
+# Hang the new registers on leaves where their cones put them
+# The lane's two new registers keep this leaf. The top's are grouped again after the placer has spread them,
+# below. For the spread they hang 16 at a time in order along x beside the nearest leaf: spread without these
+# nets, the new cells' wires passed closer to the reply key's input wires, and after routing rpl_key[31]
+# kept -5.1 ps of setup at SS against +1.7 ps with them.
+set clock_leaves {}
+set enable_buffers {}
+if {$level ne "hte"} {
+  hang_on_leaves [place_groups $new_registers $position] $position
+} else {
+  set ordered [lsort -command {apply {{a b} {
+    expr {[lindex [dict get $::position [$a getName]] 0] < [lindex [dict get $::position [$b getName]] 0] ? -1 : 1}
+  }}} $new_registers]
+  set groups {}
+  for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
+    lappend groups [lrange $ordered $first [expr {$first + $group_size - 1}]]
+  }
+  hang_on_leaves $groups $position
+}
+feed_scan_enables
 
 # Join the new registers to the scan chain that ends nearest them
 # The chain's last flop feeds the new registers in order of distance, and the last of them takes the chain's
@@ -692,6 +755,81 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus [lindex [dict get $released $name] 0]
   }
 }
+
+# Hang the top's new registers on leaves where the placer put them
+# The spread's leaves and scan enable buffers give way to new ones, which go to their groups' centres and
+# are legalized there.
+if {$level eq "hte"} {
+  foreach inst [concat $clock_leaves $enable_buffers] {
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $inst
+  }
+  set clock_leaves {}
+  set enable_buffers {}
+  set placed [dict create]
+  foreach inst $new_registers {
+    dict set placed [$inst getName] [centre $inst]
+  }
+  set groups [place_groups $new_registers $placed]
+
+  # Give the top's new leaves a branch of their own
+  # The branch buffer is of the same cell as the branch above the leaf nearest the new registers, on that
+  # branch's own input net, at the centre of the new registers, so the new registers are clocked one branch
+  # and one leaf below that node as the released registers beside them are, and the released branch nets
+  # keep their loads. Hung on the released branch beside clkbuf_leaf_61, 16 new leaves took that net to
+  # 353 um and 41 loads, with 103 ps of slew at SS, and clocked the new registers up to 92 ps after the mean.
+  set sum_x 0.0
+  set sum_y 0.0
+  dict for {name point} $placed {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  set x [expr {$sum_x / [dict size $placed]}]
+  set y [expr {$sum_y / [dict size $placed]}]
+  set nearest ""
+  set best 1e18
+  dict for {name leaf} $leaves {
+    lassign [centre $leaf] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  set above [leaf_driver_of [[$nearest findITerm A] getNet]]
+  if {$above eq "" || ![regexp {^BUF} [[$above getMaster] getName]]} {
+    fail "eco: the branch above [$nearest getName] has no buffer to copy"
+  }
+  set parent_net [[$above findITerm A] getNet]
+  set branch [odb::dbInst_create $block [$above getMaster] eco_clock_branch]
+  set branch_net [odb::dbNet_create $block eco_clock_branch_net]
+  $branch_net setSigType CLOCK
+  [$branch findITerm A] connect $parent_net
+  [$branch findITerm Y] connect $branch_net
+  $branch setLocation [expr {int($x)}] [expr {int($y)}]
+  $branch setPlacementStatus PLACED
+  lappend touched [$parent_net getName]
+  puts [format "eco: clock branch (%s) beside %s on %s" [[$above getMaster] getName] [$above getName] [$parent_net getName]]
+  hang_on_leaves $groups $placed $branch_net
+  feed_scan_enables
+  foreach inst [$block getInsts] {
+    if {[dict exists $released [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $released $name]} {
+      $inst setPlacementStatus [lindex [dict get $released $name] 0]
+    }
+  }
+  set all_new [concat $new_cells $new_registers $clock_leaves $enable_buffers [list $branch]]
+}
 check_placement -verbose
 
 # Check that the new cells stay in the west block, or at the lane inside its outline
@@ -748,6 +886,33 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $held_nets] nets and [llength $held_cells] cells held for repair"
+
+# Size each new leaf to its group
+# A leaf whose registers see more than 55 ps of clock slew at SS, the tree builder's bound on a register's
+# clock slew, takes the next larger of the tree's buffer cells.
+set leaf_cells {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+proc leaf_slew {leaf} {
+  set worst 0.0
+  set net [get_nets [[[$leaf findITerm Y] getNet] getName]]
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+foreach leaf $clock_leaves {
+  set name [$leaf getName]
+  while {1} {
+    set slew [leaf_slew $leaf]
+    set master [[$leaf getMaster] getName]
+    set next [lsearch -exact $leaf_cells $master]
+    if {$slew <= 55.0 || $next < 0 || $next == [llength $leaf_cells] - 1} {
+      break
+    }
+    replace_cell [get_cells [db_name $name]] [get_lib_cells [lindex $leaf_cells [expr {$next + 1}]]]
+    estimate_parasitics -placement
+  }
+  puts [format "eco: clock leaf %s (%s), clock slew %.1f ps at SS at its registers" $name $master $slew]
+}
 foreach inst [$block getInsts] {
   if {[dict exists $released [$inst getName]]} {
     $inst setPlacementStatus LOCKED

@@ -45,12 +45,19 @@ def main():
         "  " + ", ".join(quoted(name) for name in new) + ",",
         '  "eco_clock_leaf_*",',
     ]
+    if args.level == "hte":
+        lines.append('  "eco_clock_branch",')
     for first in range(0, len(removed), 6):
         lines.append("  " + ", ".join(quoted(name) for name in removed[first:first + 6]) + ",")
     lines.append("]")
+    if args.level == "hte":
+        hung = ("hang on clock leaf buffers of their own (eco_clock_leaf_*) under a branch buffer of their own "
+                "(eco_clock_branch), a sibling of the branch above the leaves that clock the changed registers")
+    else:
+        hung = ("hang on clock leaf buffers of their own (eco_clock_leaf_*), siblings of the leaves that clock "
+                "the changed registers")
     lines.append(
-        f'reason = "The new registers ({", ".join(new)}) hang on clock leaf buffers of their own '
-        '(eco_clock_leaf_*), siblings of the leaves that clock the changed registers. The other names are '
+        f'reason = "The new registers ({", ".join(new)}) {hung}. The other names are '
         'the cells of release 1.0 that only the changed registers read, removed with the cones that replace '
         f'them ({len(removed)} cells)."')
     with open(args.output, "w") as handle:

@@ -777,11 +777,14 @@ if {$level eq "hte"} {
   set groups [place_groups $new_registers $placed]
 
   # Give the top's new leaves a branch of their own
-  # The branch buffer is of the same cell as the branch above the leaf nearest the new registers, on that
-  # branch's own input net, at the centre of the new registers, so the new registers are clocked one branch
-  # and one leaf below that node as the released registers beside them are, and the released branch nets
-  # keep their loads. Hung on the released branch beside clkbuf_leaf_61, 16 new leaves took that net to
-  # 353 um and 41 loads, with 103 ps of slew at SS, and clocked the new registers up to 92 ps after the mean.
+  # The branch buffer is of the same cell as the branch above the leaf nearest the new registers, and stands
+  # at the new registers' centre, so the released branch nets keep their loads. Its input is the nearest net
+  # of the ungated tree that feeds the clock gates: a buffer's output whose loads are clock gates or buffers
+  # that drive only clock gates. From there one branch and one leaf clock the new registers near the mean
+  # arrival, and the tap's tree, which clocks the reply inputs' registers, keeps its loads. On the released
+  # branch beside clkbuf_leaf_61 the new leaves took that net to 353 um and clocked the new registers up to
+  # 92 ps after the mean; on the tap's own first net the branch buffer's 4 fF delayed every branch of the tap
+  # by 5.5 ps at FF, and flat timing read the reply inputs' hold at FF at -4.2 ps.
   set sum_x 0.0
   set sum_y 0.0
   dict for {name point} $placed {
@@ -804,7 +807,56 @@ if {$level eq "hte"} {
   if {$above eq "" || ![regexp {^BUF} [[$above getMaster] getName]]} {
     fail "eco: the branch above [$nearest getName] has no buffer to copy"
   }
-  set parent_net [[$above findITerm A] getNet]
+  proc feeds_gates_only {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr loads
+        continue
+      }
+      if {![regexp {^BUF} $master]} {
+        return 0
+      }
+      set out [[[$iterm getInst] findITerm Y] getNet]
+      if {$out eq "NULL"} {
+        return 0
+      }
+      foreach other [$out getITerms] {
+        if {[$other isInputSignal] && !([string match ICG* [[[$other getInst] getMaster] getName]]
+            && [[$other getMTerm] getName] eq "CLK")} {
+          return 0
+        }
+      }
+      incr loads
+    }
+    return [expr {$loads > 0}]
+  }
+  set parent_net ""
+  set best 1e18
+  foreach net [$block getNets] {
+    set driver [leaf_driver_of $net]
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || ![feeds_gates_only $net]
+        || [[$driver findITerm A] getNet] eq "NULL"} {
+      continue
+    }
+    # a buffer whose input traces back to a dead end is no clock net
+    if {[catch {clock_root [$driver findITerm A]} root] || $root ne "clk"} {
+      continue
+    }
+    lassign [centre $driver] net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set parent_net $net
+    }
+  }
+  if {$parent_net eq ""} {
+    fail "eco: no net of the ungated clock tree feeds the clock gates"
+  }
   set branch [odb::dbInst_create $block [$above getMaster] eco_clock_branch]
   set branch_net [odb::dbNet_create $block eco_clock_branch_net]
   $branch_net setSigType CLOCK
@@ -813,7 +865,8 @@ if {$level eq "hte"} {
   $branch setLocation [expr {int($x)}] [expr {int($y)}]
   $branch setPlacementStatus PLACED
   lappend touched [$parent_net getName]
-  puts [format "eco: clock branch (%s) beside %s on %s" [[$above getMaster] getName] [$above getName] [$parent_net getName]]
+  puts [format "eco: clock branch (%s, as %s) on %s, %.1f um from the new registers' centre" [[$above getMaster] getName] \
+    [$above getName] [$parent_net getName] [expr {$best / $units}]]
   hang_on_leaves $groups $placed $branch_net
   feed_scan_enables
   foreach inst [$block getInsts] {

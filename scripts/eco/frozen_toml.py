@@ -52,7 +52,7 @@ def main():
     lines.append("]")
     if args.level == "hte":
         hung = ("hang on clock leaf buffers of their own (eco_clock_leaf_*) under a branch buffer of their own "
-                "(eco_clock_branch), a sibling of the branch above the leaves that clock the changed registers")
+                "(eco_clock_branch) on the ungated clock tree that feeds the clock gates")
     else:
         hung = ("hang on clock leaf buffers of their own (eco_clock_leaf_*), siblings of the leaves that clock "
                 "the changed registers")

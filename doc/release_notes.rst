@@ -19,8 +19,8 @@ Release 1.2 carries two changes, both as ECOs on the routed layouts of release 1
 No port, register or timing budget changes. Release 1.0's RTL, bench, constraints and scripts are
 unchanged, and the RTL and bench changes are the patches in ``eco/``, which ``make`` applies to a copy.
 The lane's ECO adds 53 cone cells and 2 registers and removes 48 cells (lane-eco-5). The top's ECO adds
-7,054 cells with 95 registers, all in the west block, and removes 4,697 (top-eco12-11), because the turn
-changes the select of three 140-bit key multiplexers; its route adds hold cells to 11 released endpoints. The lanes' LEF is release 1.0's, byte for byte
+7,073 cells with 95 registers, all in the west block, and removes 4,697 (top-eco12-19), because the turn
+changes the select of three 140-bit key multiplexers; its route adds hold cells to 4 released endpoints. The lanes' LEF is release 1.0's, byte for byte
 (``runs/eco_bounds.rst``).
 
 Release 1.2 is not released, and its status is the README's.

@@ -351,15 +351,16 @@ Records
   not route, nets matched by random patterns that sign-off's equivalence refuted, matches proved, and
   three clock leaf attachments against flat hold at FF.
 - ``eco_bounds.rst``: the ECOs of release 1.2 on both released levels, lane-eco-1 to 5 and top-eco12-1 to
-  11: the glean port's select that did not route, the permission from the pick and from registers, the
+  19: the glean port's select that did not route, the permission from the pick and from registers, the
   faster-threshold swaps, the gated clock leaf, the placer's spread of the top's new cells, global routing
   ahead of the detailed router, the swaps kept off the port paths, the capture clocks that the new leaves
-  and wires moved, the clock branches with margin, the blocked tracks that did not serve, and the hold
-  cells on released endpoints.
-- ``signoff_runs.rst``: release 1.2's runs (lane-eco-5 signed off, top-eco12-6's and top-eco12-11's whole
-  runs in part, the own checks on top-eco12-11), the
+  and wires moved, the clock branches with margin, the blocked tracks that did not serve, the hold
+  cells on released endpoints, and the grouping of the new registers by place under a branch buffer of
+  their own.
+- ``signoff_runs.rst``: release 1.2's runs (lane-eco-5 signed off, top-eco12-6's, top-eco12-11's and
+  top-eco12-16's whole runs, the slack and own checks on top-eco12-19), the
   whole sign-off runs of lane-route-o and top-route-k with the ``--only`` runs of
   top-eco-b and the own checks, the release attempt at ``904d709``, and the earlier runs.
-- ``layout.png``, ``layout_west.png``: the routed top of release 1.2 (top-eco12-11) and its west end;
+- ``layout.png``, ``layout_west.png``: the routed top of release 1.2 (top-eco12-19) and its west end;
   ``hte_lane_eco.png``: the ECO'd lane lane-eco-5; ``ir_final_*.png``:
   the drop maps of ``scripts/ir_drop final`` on top-route-k and lane-route-o.

@@ -151,7 +151,55 @@ The top
      - 7,054
      - -0.8, +2.0
      - 0
-     - setup +2.1, hold +1.5; flat hold +1.3
+     - setup +2.1, hold +1.5; flat hold +1.3; clock slew and port skew missed
+   * - top-eco12-12
+     - registers grouped after the spread by place (at most 16 within 25 um), 14 leaves on the branch beside ``clkbuf_leaf_61``
+     - 7,070
+     - -5.1, +1.0
+     - 0
+     - not signed off
+   * - top-eco12-13
+     - as top-eco12-12, the released nets of reply inputs under 3 ps of setup routed again at twice the spacing
+     - 7,070
+     - -23.6, +1.0
+     - 0
+     - not signed off
+   * - top-eco12-14
+     - as top-eco12-13, only those nets of 20 um or more
+     - 7,070
+     - -21.9, +1.0
+     - 0
+     - not signed off
+   * - top-eco12-15
+     - as top-eco12-12, spread with the x-ordered provisional leaves, 18 leaves on the same branch
+     - not kept
+     - +1.7, +1.0
+     - 0
+     - setup +0.5, hold +1.5; new registers 65 to 92 ps after the mean
+   * - top-eco12-16
+     - as top-eco12-15, at most 40 um, 15 leaves under a branch buffer of their own on ``clknet_0_clk_tap_w_net``
+     - 7,073
+     - +2.1, +1.7
+     - 0
+     - setup +0.8, hold +1.5; flat hold -4.2
+   * - top-eco12-17
+     - as top-eco12-16, at most 60 um, 12 leaves on the branch beside ``clkbuf_leaf_61`` (trial)
+     - not kept
+     - +2.7, +0.6
+     - 0
+     - new registers 78 to 90 ps after the mean
+   * - top-eco12-18
+     - as top-eco12-16, the branch buffer on ``clknet_leaf_91_clk_gate_w_net`` (trial)
+     - 7,073
+     - +3.2, +1.4
+     - 0
+     - setup +2.2, hold -0.6 (func); flat hold -0.8
+   * - top-eco12-19
+     - as top-eco12-16, the branch buffer on the nearest net that feeds only clock gates (``clk_balance_156_net``)
+     - 7,073
+     - +3.3, +2.4
+     - 0
+     - flat hold +1.4; sign-off below
 
 The turn changes the one-hot select of three 140-bit key multiplexers, so the ECO rebuilds them: 5,503
 cone cells after 19 proof rounds (214 matches rejected), and 4,697 released cells swept. In
@@ -264,7 +312,7 @@ that window. The trunk's coupling stays, and the route stage now gives hold cell
 endpoints within 6 ps of hold at FF that keep 20 ps of setup at SS: in top-eco12-11, ``done_q[7]``
 (3.8 ps in that stage, three hold cells) and ten scan inputs of ``u_regs``.
 
-top-eco12-11 is the top of record, built by ``make eco-final`` at seven threads with the scripts of commit
+top-eco12-11 was the top of record until top-eco12-19, built by ``make eco-final`` at seven threads with the scripts of commit
 ``b36ec7f``; its lane edit and route came out byte for byte as lane-eco-5's. In its sign-off (*Sign-off
 runs*, Release 1.2) slack passes in every mode and corner: setup +2.1 ps at SS in func (``rpl_key[23]``
 into ``u_learn.reply_address[23]``), hold +1.5 ps at FF (the scan input of ``u_release_out.rel_flush``,
@@ -332,5 +380,48 @@ with 51 to 121 um of leaf wire (a scratch probe on ``7_final.odb``, the three lo
      - 95.0 to 124.2
      - 69.7
 
-The next top ECO should group the new registers by place in both directions and size each leaf to its
-group, and then be routed and signed off whole again.
+The edit now groups the top's new registers where the placer has put them (top-eco12-12 on; top-eco12-16
+was built by the scripts of commit ``5639719``). A group is cut at its median register across its longer side until it holds at
+most 16 registers that span at most 40 um of width and height together, and each group's BUFx4f leaf
+stands at its centre; a leaf whose registers would see more than 55 ps of clock slew at SS at placement
+takes the next larger buffer of the tree (none did). Three things followed from the trials above, each
+read in the route stage's own timing (setup at SS and hold at FF in func) and, where named, by sign-off
+or a scratch probe on the routed database:
+
+- Where the placer spreads the new cells without the provisional leaves (top-eco12-12), the new wires
+  pass closer to the reply key's input wires: ``rpl_key[31]``'s input buffer gained 1.4 fF on its 43 um
+  wire, and its setup fell from +15.4 ps (release 1.0) to -5.1 ps. Routing those released nets again at
+  twice the spacing (top-eco12-13 and 14) gave them 6 to 25% more wire and worse setup (-21.9 ps), and
+  was taken out. With the x-ordered leaves in the spread, as before, the placement is top-eco12-11's,
+  and the leaves are taken down and hung again after it (top-eco12-15 on).
+- Leaves hung on the released branch beside ``clkbuf_leaf_61`` (top-eco12-15) took that branch net to
+  353 um and 41 loads, with 103 ps of slew at SS at its driver, and sign-off's timing clocked the new
+  registers 65 to 92 ps after the mean of the 12,045 registers of ``clk`` at SS (0.7465 ns). Its slack
+  check passed (setup +0.5 ps at SS on ``rpl_key[23]``), and 34 released endpoints took hold cells in
+  the route stage. Twelve leaves on that branch (top-eco12-17) read 78 to 90 ps after the mean in the
+  probe.
+- A branch buffer of the new registers' own (``eco_clock_branch``, the BUFx12f of the branch above the
+  nearest leaf) keeps the released branches as they were. On ``clknet_0_clk_tap_w_net`` (top-eco12-16)
+  sign-off's timing clocks the new registers 17.5 to 37.2 ps after the mean at SS (``timeout_scale``
+  18.0 to 21.3 ps), 10 released endpoints took hold cells, and the worst clock slew at TT in sign-off's
+  register table is 28.0 ps. But the buffer's 2.2 fF of pin and 1.8 fF of wire on that net delay every
+  branch of the west tap by about 5.5 ps at FF, and flat timing, whose input budgets count the lanes'
+  registers into the mean arrival, reads the reply inputs' hold at FF at -4.2 ps (``rpl_vrf[0]``),
+  against +1.3 ps on top-eco12-11. On the gate tree's leaf net nearest the new registers (top-eco12-18,
+  a trial in a separate work tree) the tap's branches keep their loads and the new registers read 7 to
+  30 ps before the mean in the probe, but the six clock gates under that net moved: sign-off's slack
+  check read hold -0.6 ps at FF on ``u_broadcast.done_q[7]`` (stopped after the functional mode), and
+  flat timing -0.8 ps on ``rpl_vrf[0]``, where the probe finds the reply registers' clock 2.4 ps later at
+  FF than in release 1.0, 1.7 ps of it from 1.3 fF of new coupling on the west trunk's
+  ``clk_west_r7_net`` along y = 10 um.
+- On the nearest net that feeds only clock gates (top-eco12-19, ``clk_balance_156_net``, one gate under
+  it, 10.5 um from the new registers' centre) the probe reads the new registers 13.3 ps before to 8.4 ps
+  after the mean at SS and the reply registers' clock 1.1 ps later at FF than in release 1.0; 4 released
+  endpoints took hold cells, and flat timing passes with hold +1.4 ps at FF (``done_q[7]``; ``rpl_vrf[0]``
+  +1.6 ps) and setup +7.7 ps at SS.
+
+top-eco12-19 is the top of record (``make eco-final`` at seven threads with the scripts of commit
+``d2b3c24``); the lane's edit and route with these scripts came out byte for byte as lane-eco-5's. Its
+sign-off is in *Sign-off runs*, Release 1.2, 2026-12-26, evening. The reply inputs' window stays narrow:
+sign-off's setup at SS and flat timing's hold at FF leave them a few picoseconds each, and the west
+block's clock moves both through it.

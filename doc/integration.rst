@@ -15,9 +15,10 @@ any figure below as final.
 Release 1.2 changes the retry timers of the pending-key CAM (*Host table engine interface*, Retry
 timing) and bounds the waits at the lane's glean port and at three of the CAM's picks (Neighbour
 learning, Error correction, Latencies), by ECOs on the routed lane (lane-route-r) and top (top-eco-e)
-of release 1.0. The ECO'd lane (lane-eco-5) and top (top-eco12-11) keep the outline, the ports with their
+of release 1.0. The ECO'd lane (lane-eco-5) and top (top-eco12-19) keep the outline, the ports with their
 pins and pin order, the place of every cell that they did not replace, and the clock tree apart from the
-new registers and their clock leaves, which sign-off's frozen check confirms at both levels. The lane's
+new registers and their clock leaves (at the top also their branch buffer), which sign-off's frozen check
+confirms at both levels. The lane's
 LEF is release 1.0's, byte for byte. The placement, pin and clock figures below are therefore those of
 release 1.0, and `Known limits and open items`_ gives those that the ECOs moved.
 
@@ -421,13 +422,12 @@ or in the README.
      - ``--only bench,mutants`` on ``2df71a9``
 
 For release 1.2, the ECO'd lane (lane-eco-5) is signed off (SIGNOFF PASS in a whole run). The ECO'd top
-(top-eco12-11) meets every setup and hold item of its sign-off (setup +2.1 ps at SS, hold +1.5 ps at FF),
-with the same two tool rows open, and flat timing passes with hold +1.3 ps at FF on ``rpl_vrf[0]``. It
-is not signed off, because its whole run fails the clock checks on the six clock leaves that the ECO
-adds for its new registers: 65.7 ps of clock slew at TT on 16 registers (60 ps allowed), and
-``u_learn.u_cam.timeout_scale[0]`` clocked 54.0 ps after the mean port register at SS (50 ps allowed).
-The reply inputs keep only a few picoseconds either way, as in release 1.0. ``make handoff-eco``
-collects the hand-off views of release 1.2, but they are not those of a signed-off layout.
+(top-eco12-19) has had no whole sign-off run, so release 1.2 is not signed off. Its new registers hang on
+15 leaves under a branch buffer of their own on the ungated tree that feeds the clock gates, clocked
+within 10.5 ps of the mean arrival at SS in sign-off's timing; its slack check passes (setup +1.0 ps at SS, hold +1.4 ps at FF),
+and flat timing passes with hold +1.4 ps at FF. The reply inputs keep only a few picoseconds either way,
+as in release 1.0. ``make handoff-eco`` collects the hand-off views of release 1.2, but they are not
+those of a signed-off layout.
 
 These limits hold by design. The SRAM has a typical view only, which timing derates by 10%, and its power
 is an estimate. A copy of the table holds 3,072 IPv4 hosts, the low end of the accepted range. The routed

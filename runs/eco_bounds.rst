@@ -418,7 +418,8 @@ or a scratch probe on the routed database:
   it, 10.5 um from the new registers' centre) the probe reads the new registers 13.3 ps before to 8.4 ps
   after the mean at SS and the reply registers' clock 1.1 ps later at FF than in release 1.0; 4 released
   endpoints took hold cells, and flat timing passes with hold +1.4 ps at FF (``done_q[7]``; ``rpl_vrf[0]``
-  +1.6 ps) and setup +7.7 ps at SS.
+  +1.6 ps) and setup +7.7 ps at SS. Sign-off's slack check passes (setup +1.0 ps at SS, hold +1.4 ps at
+  FF), and its SS table puts the new registers 10.5 ps before to 9.7 ps after the mean of 0.7448 ns.
 
 top-eco12-19 is the top of record (``make eco-final`` at seven threads with the scripts of commit
 ``d2b3c24``); the lane's edit and route with these scripts came out byte for byte as lane-eco-5's. Its
